@@ -268,12 +268,173 @@ at every flip-flop.
      - 891
      - 1573
 
-Routing layers
---------------
+Clock tree
+----------
 
-Signals and the clock route on M2 to M6 (``TILE_MIN_ROUTING_LAYER``, ``TILE_MAX_ROUTING_LAYER``), cell pins use M1,
-and the power grid ends on M6. Nothing of the tile lies above M6, which is the specification's top layer for the
-tile.
+``clk`` enters at the middle of the south edge and reaches 3,564 scan flip-flops. All but 79 of them sit behind
+one of 37 clock gates (``wge_icg``, an ``ICGx1_ASAP7_75t_L`` each), which the placer has put near their
+registers in the band of their column.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Flip-flops each
+   * - ``u_icg_control``
+     - 1
+     - 269
+   * - ``shadow_pair[p].u_icg``
+     - 4
+     - 64
+   * - ``column[j].u_icg_chain``
+     - 4
+     - 142
+   * - ``column[j].u_icg_active``
+     - 4
+     - 64
+   * - ``column[j].u_col/gate[s].u_icg``, s = 1 to 6
+     - 24
+     - 139, 127, 124, 70, 42, 32
+   * - none (the free-running input ranks: gradient bus, strobes, reset and each column's ``adv``)
+     -
+     - 79
+
+``flow/cts.tcl`` builds the tree with OpenROAD's ``clock_tree_synthesis`` (``make tile-cts``). The builder treats
+the gates as the first sinks of ``clk``, builds a tree of its own below each gate, and then inserts delay buffers
+until the gated and free branches reach their registers at the same time. The settings are in ``flow/wge_tile.mk``.
+
+.. list-table:: Tree settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Clock wire estimate
+     - M5 (``set_wire_rc -clock -layer M5``)
+     - The platform's clock wire is 51 ohm/um, M5 is 19 ohm/um. The estimate matches the layers the clock is
+       routed on, so the builder adds no buffers for resistance that the routed tree does not have.
+   * - Clock routing layers
+     - M4 to M6
+     - In a trial with the clock on M2 to M6, the global router put parts of the gated trees on M2 and M3. The
+       skew at FF grew from 24 to 37 ps, hold read -20.6 ps after it had been repaired on the estimate, and 823
+       more hold buffers were needed, against 156 with M4 to M6.
+   * - Root buffer
+     - ``BUFx12f_ASAP7_75t_L``
+     - It drives the trunk up the 158 um of the tile, and the builder also uses it for the upper levels below each
+       gate. With ``BUFx8_ASAP7_75t_L`` the mean insertion delay at SS rose from 295 to 322 ps and the skew from
+       36 to 52 ps.
+   * - Buffer list
+     - ``BUFx4``, ``BUFx6f``, ``BUFx8`` (LVT)
+     - Leaf and balancing buffers. Every SLVT cell is barred while the tree is built, so the dummy loads that
+       balance the branches are LVT too.
+   * - Sink clusters
+     - 20 flip-flops within 12 um
+     - A band holds about 740 flip-flops in 45 x 37 um, so 20 of them fill a patch of about 12 um. A leaf buffer
+       then drives about 12 fF of clock pins and about 20 um of wire.
+   * - Buffer distance
+     - 50 um
+     - The trunk's 158 um then take at most three repeaters, and 50 um of M5 adds only about 5 ps.
+   * - Dummy loads
+     - kept (356 cells)
+     - They even out the load of the leaf buffers. Without them the skew at SS was 55 ps instead of 36 ps.
+
+The insertion delay is the clock arrival at the flip-flops' clock pins, counted from the ``clk`` port, midway
+between the early and late derated arrival. The skew is the spread between the earliest and the latest
+flip-flop.
+
+.. list-table:: Insertion delay and skew (ps)
+   :header-rows: 1
+
+   * - Stage, parasitics
+     - SS mean
+     - SS min to max
+     - SS skew
+     - FF mean
+     - FF min to max
+     - FF skew
+   * - 4_1 tree, estimate (``make tile-cts``)
+     - 294.8
+     - 274.4 to 310.1
+     - 35.6
+     - 164.7
+     - 152.5 to 176.1
+     - 23.6
+   * - 5_1 global route (``make tile-route``)
+     - 302.7
+     - 283.0 to 321.6
+     - 38.6
+     - 170.1
+     - 157.5 to 182.2
+     - 24.7
+   * - 6 final, extracted (``make tile-final``)
+     - 263.9
+     - 244.9 to 283.8
+     - 39.0
+     - 151.1
+     - 137.3 to 164.5
+     - 27.1
+
+``make tile-final`` writes the extracted figures to ``build/wge_tile/views/wge_tile.clock.json``. The top's clock
+tree reads that file and delivers each tile's ``clk`` pin earlier by the tile's mean insertion delay.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the register
+nearest the mean arrival. ``flow/cts_repair.tcl`` then repairs slew, capacitance and fanout, setup (LVT first,
+then SLVT) and hold at SS and FF with a hold margin of 10 ps, because the tile's hold read 4 to 6 ps worse in
+flat timing of both levels than in the tile alone. ``scan_en`` is released for the hold repair, so the paths from
+each flip-flop to the next in its scan chain are repaired together with the functional paths, and the shift mode
+needs no second pass. The repair inserts about 3,100 hold buffers. About 900 of them end on a scan input, where
+a flip-flop's output goes straight to the next one in its chain, and most of the rest sit behind the input ports,
+whose minimum delay of 0 counts from the mean arrival while the derated capture clock of a later register comes
+after it.
+
+Routing
+-------
+
+Signals route on M2 to M6 and the clock on M4 to M6 (``TILE_MIN_ROUTING_LAYER``, ``TILE_MIN_CLOCK_LAYER``,
+``TILE_MAX_ROUTING_LAYER``). Cell pins use M1, and the power grid ends on M6. Nothing of the tile lies above M6,
+which is the specification's top layer for the tile.
+
+``flow/global_route.tcl`` routes with a capacity reduction of 25% on every layer and stops on any overflow. It
+times the design on the global routes' parasitics, repairs again when setup is negative or hold is below half its
+margin, and routes the moved nets again. ``flow/detail_route.tcl`` routes with the thread count fixed at 6 and fails
+on any marker the router leaves. ``flow/fill.tcl`` fills every free site with the platform's filler and decap cells
+of both threshold voltages, because an SLVT cell's neighbour must carry the same implant, and the taps stay where
+they are. Before that it removes tie cells that drive nothing and names the port bits plainly (``psum_in[0]``), so
+that the final netlist has the RTL's buses. ``flow/final.tcl`` writes the database, DEF and netlist, then extracts the
+parasitics with the platform's ``rcx_patterns.rules``, which have one corner, read for SS and FF alike.
+``flow/gds.py`` streams the DEF with KLayout, the platform's layer map and the kit's cell GDS, with the cells kept
+as instances.
+
+.. list-table:: Routing (``make tile-route``)
+   :header-rows: 1
+
+   * - Layer
+     - Usage at global route
+     - Overflow
+     - Wire after detailed route (um)
+   * - M2
+     - 40.4%
+     - 0
+     - 35,706
+   * - M3
+     - 52.7%
+     - 0
+     - 78,524
+   * - M4
+     - 11.6%
+     - 0
+     - 20,633
+   * - M5
+     - 13.9%
+     - 0
+     - 13,829
+   * - M6
+     - 1.1%
+     - 0
+     - 1,240
+
+The detailed route ends with no marker and 331,028 vias, after 64 minutes on 6 threads.
 
 Floorplan check
 ---------------

@@ -235,3 +235,230 @@ them:
      - During a reset of 4 cycles or more the rank without its reset takes the value of its neighbour, which is in
        reset, and hands it to the next rank, which is in reset too. A stale start or end therefore never leaves the
        chain.
+
+Scan, reset and floorplan checks
+--------------------------------
+
+Four checks stand beside the sign-off command and cover what it does not judge. Each is a make
+target in ``flow/checks.mk``, takes its databases or netlists as make variables, writes a short report under
+``runs/`` that names the script and its inputs, and exits non-zero when a limit is missed or when the check cannot
+run (a missing file, a tool error, a time-out, a report line that is not understood). ``make checks`` runs all four.
+Each target prints its run time and adds it to ``build/checks/times.txt``.
+
+.. list-table:: Check targets
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Inputs (make variables and defaults)
+     - Report
+   * - ``check-scan-tile``, ``check-scan-top`` (``check-scan`` runs both)
+     - ``scripts/scan_sim.py``, ``tb/scan_tile_tb.sv``, ``tb/scan_top_tb.sv``, ``tb/scan_shift_check.sv``,
+       ``tb/scan_gate_check.sv``
+     - ``CHECK_TILE_NETLIST`` and ``CHECK_TOP_NETLIST``, by default ``build/NAME/6_final.v``, else a netlist written
+       from the level's latest database. ``CHECK_TILE_STITCH`` (``build/wge_tile/reports/3_1_scan_chains.txt``) and
+       ``CHECK_TOP_STITCH`` (``build/wge_top/logs/3_place.log``).
+     - ``runs/check-scan-tile.txt``, ``runs/check-scan-top.txt``
+   * - ``check-reset``
+     - ``scripts/reset_sim.sh``, ``tb/reset_x_tb.sv``
+     - ``CHECK_RESET_RTL`` (``rtl``), ``CHECK_RESET_PULSES`` (``4 16``)
+     - ``runs/check-reset.txt``
+   * - ``check-vt``
+     - ``scripts/vt_check.py``
+     - ``CHECK_TILE_DB`` and ``CHECK_TOP_DB``, by default ``build/NAME/6_final.odb``, else the level's latest
+       database. ``CHECK_SLVT_MAX_PCT`` (32).
+     - ``runs/check-vt.txt``
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.py``, the checks of ``flow/top_checks.tcl``
+     - ``CHECK_TILE_DB``, ``CHECK_TOP_DB``, ``CHECK_CHANNEL_MAX_UM`` (12.0)
+     - ``runs/check-floorplan.txt``
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The check first traces every chain in the netlist, from ``scan_in[c]`` through the scan flip-flops and any buffers
+and inverters to ``scan_out[c]``. A chain that forks, ends on another port, meets a flip-flop twice or passes a net
+with more than one driver fails here. The length of each chain and its inversion (one per QN output and per inverter)
+come from this trace, and the lengths must equal the stitch report's. At the top, chains 0 to 3 enter each tile at
+``scan_in[c]`` and leave at ``scan_out[c]``, and the tile's own trace gives what lies between.
+
+The netlist is then simulated in Verilator with ``scan_en`` held at 1 and both clocks at the 4 ns shift period. Cell
+models come from the kit's Liberty files through Yosys ``read_liberty``, the clock gate from
+``tb/cells/ICGx1_ASAP7_75t_L.v`` and the SRAMs from ``tb/macros``. Cells without connections (taps, fill) get empty
+modules. Every chain is fed its own pseudo-random sequence, and after as many cycles as the chain is long, each bit
+at ``scan_out[c]`` must equal the bit shifted in that many cycles before, inverted when the trace says so. A chain
+that differs is searched for the length and inversion that it does show. ``tb/scan_gate_check.sv`` is bound into
+every clock gate cell and fails the run when a gate passes no edge in a shift cycle. In shift the gate enables come
+from scanned registers, so a gate whose test enable does not reach 1 closes in some cycles. The netlist of the tile is written with one
+port per bit, so the script places it behind a wrapper with the RTL's vector ports, which Verilator also compiles
+once for the sixteen instances (``--hierarchical``).
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+``tb/reset_x_tb.sv`` holds ``rst_n`` and ``s_axi_aresetn`` low together for 4 ``clk`` cycles (the specification's
+shortest pulse) in one run and for 16 in another, with every input defined and ``scan_en`` at 0. No register has an
+initial value, so every register starts at X. From the release on, the bench samples the stream ready signals,
+``m_res_valid``, ``m_res_last``, the AXI ready, valid and response outputs and the ``psum_out_valid`` of each of the
+sixteen tiles in the middle of each of 41 ``clk`` cycles. Any X or Z fails the run.
+
+The simulation is of the RTL as elaborated by Yosys (``read_slang --keep-hierarchy``, ``proc``), written as Verilog
+with one module per instance and no generate blocks, and run in Icarus. Icarus cannot build the RTL itself in
+reasonable time. Its elaboration searches the scopes that each generate block has made in every instance of the
+module, so its time grows with the square of the instances of a module with generate blocks, and the tiles hold
+thousands of per-bit generate blocks in their adders and leading-zero counters. Conditions that are unknown become
+multiplexer selects after ``proc``, which give X where the two values differ. The check is therefore no more optimistic
+than an RTL simulation.
+
+.. list-table:: Build time of the four-state simulation of wge_top (Icarus 13)
+   :header-rows: 1
+
+   * - Input
+     - Build
+   * - RTL, 2 tiles alone (``wge_tile`` instantiated twice)
+     - 6 s
+   * - RTL, 4 tiles alone
+     - 27 s
+   * - RTL, 8 tiles alone
+     - 135 s
+   * - RTL, ``wge_top``
+     - 1,156 s (1,148 s of elaboration)
+   * - Elaborated by Yosys, one flat module
+     - 35 s in Yosys, 241 s in Icarus
+   * - Elaborated by Yosys, one module per instance (``scripts/reset_sim.sh``)
+     - 32 s in Yosys, 10 s in Icarus
+
+The first runs of this bench reported every output unknown in every cycle. The cause was the bench, not the design.
+Icarus 13 returns 1 for ``$isunknown`` of a function call even when the result is known (``control(4)`` was
+``00``), so the bench now tests a stored copy of the outputs bit by bit.
+
+Threshold voltage and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-vt`` counts the cells of each level by their flavour (the ``_SL``, ``_L`` and ``_R`` suffix). Physical-only
+cells (taps, fill and decap) are left out, which raises the SLVT share, and the macros and the hardened tiles are
+not cells of the top. The SLVT share of each level must not exceed 32%.
+
+``check-floorplan`` runs ``scripts/check_floorplan.py`` on the tile's database, as ``make tile-check`` does in CI,
+and the top's checks on the top's database. At the top, the tiles must stand in one row with one orientation, so
+that bit i of ``psum_out`` meets bit i of the next tile's ``psum_in`` at the same height, and the plain channel
+between neighbours must be wider than zero and at most 12 um. The ``s_act_`` and ``s_grad_`` ports must lie on
+the west edge, the ``m_res_`` ports on the east edge, every other port on the south edge and none on the north
+edge, and the macros must be placed, fixed and clear of each other. Fill and decap cells are left out of the tile's
+placed utilization, and the chain trace follows buffer strings of any length, because hold repair after the clock
+tree puts long strings of buffers on the chains.
+
+Results
+~~~~~~~
+
+The tile has a final database and netlist (``build/wge_tile/6_final.odb`` and ``6_final.v``, routed and filled).
+The top has none yet, so its checks ran on ``4_dplace.odb`` and on a netlist written from it with OpenROAD's
+``write_verilog``. Each figure below names the command that gave it. Run times are on three cores.
+
+.. list-table:: Scan shift, the tile's ``6_final.v`` and the top's netlist from ``4_dplace.odb``
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops per chain (trace and stitch report)
+     - Inverting
+     - Shift
+   * - wge_tile 0 to 3
+     - 891
+     - yes
+     - all bits equal
+   * - wge_top 0 to 3 (through the 16 tiles)
+     - 14,256
+     - no
+     - all bits equal
+   * - wge_top 4 to 6
+     - 1,475
+     - yes
+     - all bits equal
+   * - wge_top 7
+     - 1,474
+     - no
+     - all bits equal
+   * - wge_top 8 (``s_axi_aclk``)
+     - 88
+     - no
+     - all bits equal
+
+Every clock gate passed every shift edge, 37 in the tile and 619 in the top with its tiles. The tile's netlist
+carries its clock tree and the hold buffers on its chains. The tile took 168 s (``make check-scan-tile``, 162 s of
+it the Verilator build) and the top 360 s (``make check-scan-top``, with a Verilator build of 321 s and a shift of
+14,768 cycles in 29 s). Netlists written from the tile's ``3_2_dplace.odb`` and ``5_1_grt.odb`` and from an earlier
+``4_dplace.odb`` of the top gave the same chains and passed as well.
+
+These results are for netlists in which one net was renamed first. As written, the tile's ``6_final.v`` and the
+netlists written from the databases fail the trace, and ``make check-scan`` fails on them::
+
+   scan_sim: net scan_out_net_0 of wge_tile on a chain has 2 drivers: _2585_/L, scan_out_buffer_0/Y
+   scan_sim: net _01224_ of wge_top on a chain has 2 drivers: _36051_/L, \m_res_data[77]_reg/QN
+
+The RTL ties the scan outputs low, and the stitch scripts move each ``scan_out`` port to the end of its chain but
+leave the old tie net under the port's name. In the tile it is driven by a ``TIELOx1`` cell and drives nothing else.
+In the top the tie of ``scan_out[4]`` also drives ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and the 128 bits of tile
+0's ``psum_in``. The databases are connected correctly, but ``write_verilog`` names the tie net and the port alike, so
+every netlist written from them joins the port to the tie. In the written top, the chain's last flip-flop and the tie
+cell both drive ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and tile 0's ``psum_in``. The check passes once the tie net
+has a name of its own (the tile's unused tie cell can be removed instead).
+
+.. list-table:: Reset, threshold voltage and floorplan
+   :header-rows: 1
+
+   * - Check (command)
+     - Input
+     - Result
+   * - ``make check-reset``
+     - ``rtl/``
+     - All 27 outputs known in all 41 cycles after a 4-cycle and after a 16-cycle reset. Yosys 39 s, Icarus 16 s,
+       13 and 14 s for the runs, 82 s in all.
+   * - ``make check-vt``
+     - ``6_final.odb`` (tile), ``4_dplace.odb`` (top)
+     - SLVT 1,144 of 33,921 cells (3.4%) in the tile and 3,007 of 27,712 cells (10.9%) in the top, with 36,369 and
+       32,246 physical-only cells left out. 3 s.
+   * - ``make check-floorplan``
+     - ``6_final.odb`` (tile), ``4_dplace.odb`` (top)
+     - All 6,168 tile checks pass (starting utilization 0.580, placed 0.646, chains of 891). Channels of 6.426 um
+       between all 16 tiles, 324 ports west, 131 east, 129 south and none north, 42 macros clear. 7 s.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was seen to fail on a bad input made in a build folder.
+
+.. list-table:: Failures on bad inputs
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Output
+   * - ``check-scan-tile``
+     - Tile netlist with the ``SE`` pin of the clock gate ``column[0].u_col/gate[1]`` tied to 0
+     - ``closed in shift (SE 0) at 6000 ps``. Chains 0 and 1 differ in 264 and 233 of 513 bits and match no length.
+       SCAN_SIM FAIL.
+   * - ``check-scan-tile``, ``check-scan-top``
+     - The tile's ``6_final.v`` and the netlists written from the databases, as they are
+     - The two-driver messages above. SCAN_SIM FAIL before the simulation.
+   * - ``check-reset``
+     - Copy of ``rtl/`` in which ``wge_egress`` lost the reset of ``out_valid``
+     - ``m_res_valid: unknown in 40 of 41 cycles, first in cycle 1 after the release`` and ``m_res_last: unknown in
+       41 of 41 cycles``, after both pulses. RESET_SIM FAIL.
+   * - ``check-vt``
+     - Tile database with every LVT cell that has an SLVT twin swapped to it
+     - ``vt_check: FAIL wge_tile: SLVT share 100.0% above 32%``
+   * - ``check-floorplan``
+     - Top database with tile 15 moved 10 um east and ``scan_en`` moved to the north edge
+     - ``check_channels: 16.426 um between pair[7].tile[0].u_tile and pair[7].tile[1].u_tile``,
+       ``check_pin_sides: scan_en on the north edge, expected south``, and three macro overlaps with the moved tile.
+       FLOORPLAN_CHECK FAIL.
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+The scan simulation is two-state and zero-delay, so it shows the order and wiring of the chains, the scan enables and
+the clock gates in shift, but neither capture nor shift timing (which sign-off times in the ``shift`` mode). Both
+clocks run at one period in the top's shift, as the shift constraints state. The trace counts inversion through QN
+outputs and inverters only, and a chain through any other cell fails it. The reset simulation judges the outputs
+after the release, not during the reset, and runs no traffic. It is a simulation of the elaborated RTL, not of a
+netlist, so the scan multiplexers and the tile's netlist are not part of it.

@@ -78,3 +78,95 @@ proc check_constraints {report} {
   puts "check_constraints: $problems findings, see $report"
   return $problems
 }
+
+# Tiles in one row with one orientation, so psum_out bit i meets psum_in bit i of the next tile at the same height,
+# and no plain channel between neighbours wider than the limit.
+proc check_channels {tile_master limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      lappend tiles [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  if {![llength $tiles]} {
+    puts "check_channels: no $tile_master instance"
+    return 1
+  }
+  set errors 0
+  set first [lindex $tiles 0 1]
+  set row [[$first getBBox] yMin]
+  set widest 0.0
+  set narrowest inf
+  set previous ""
+  foreach entry [lsort -integer -index 0 $tiles] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    if {[$box yMin] != $row || [$inst getOrient] ne [$first getOrient]} {
+      puts "check_channels: [$inst getName] leaves the row or its orientation"
+      incr errors
+    }
+    if {$previous ne ""} {
+      set channel [expr {([$box xMin] - [[$previous getBBox] xMax]) / double($dbu)}]
+      set widest [expr {max($widest, $channel)}]
+      set narrowest [expr {min($narrowest, $channel)}]
+      if {$channel <= 0 || $channel > $limit_um} {
+        puts [format "check_channels: %.3f um between %s and %s" $channel [$previous getName] [$inst getName]]
+        incr errors
+      }
+    }
+    set previous $inst
+  }
+  puts [format "check_channels: %d tiles, channels %.3f to %.3f um, limit %.1f um, %d errors" [llength $tiles] \
+    $narrowest $widest $limit_um $errors]
+  return $errors
+}
+
+# Ports by edge: the streams in on the west, the results out on the east, every other port on the south, and
+# nothing on the north.
+proc check_pin_sides {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set errors 0
+  set sides [dict create west 0 east 0 south 0 north 0]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+      puts "check_pin_sides: $name has [llength $pins] pins"
+      incr errors
+      continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box xMin] == [$die xMin]} {
+      set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set side east
+    } elseif {[$box yMin] == [$die yMin]} {
+      set side south
+    } elseif {[$box yMax] == [$die yMax]} {
+      set side north
+    } else {
+      set side inside
+    }
+    if {[regexp {^s_(act|grad)_} $name]} {
+      set expected west
+    } elseif {[regexp {^m_res_} $name]} {
+      set expected east
+    } else {
+      set expected south
+    }
+    if {$side ne $expected} {
+      puts "check_pin_sides: $name on the $side edge, expected $expected"
+      incr errors
+    }
+    if {[dict exists $sides $side]} {
+      dict incr sides $side
+    }
+  }
+  puts "check_pin_sides: west [dict get $sides west], east [dict get $sides east], south [dict get $sides south],\
+    north [dict get $sides north] ports, $errors errors"
+  return $errors
+}

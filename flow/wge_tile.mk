@@ -90,6 +90,38 @@ export TILE_SDC_SHIFT := constraints/wge_tile.shift.sdc
 TILE_PLACE_SETTINGS := $(TILE_MIN_ROUTING_LAYER) $(TILE_MAX_ROUTING_LAYER) $(TILE_PLACE_DENSITY) \
   $(TILE_PLACE_INIT_DENSITY_PENALTY) $(TILE_SCAN_CHAINS)
 
+# clock tree
+# The root buffer drives the trunk from the clk pin at the middle of the south edge. Clock gates are the
+# tree's first sinks, and each gated net gets a tree of its own, balanced with the free registers afterwards.
+export TILE_CTS_WIRE_LAYER := M5
+export TILE_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export TILE_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export TILE_CTS_CLUSTER_SIZE := 20
+export TILE_CTS_CLUSTER_DIAMETER := 12
+export TILE_CTS_BUFFER_DISTANCE := 50
+export TILE_HOLD_MARGIN := 10
+TILE_CTS_SETTINGS := $(TILE_CTS_WIRE_LAYER) $(TILE_CTS_ROOT_BUFFER) $(TILE_CTS_BUFFERS) $(TILE_CTS_CLUSTER_SIZE) \
+  $(TILE_CTS_CLUSTER_DIAMETER) $(TILE_CTS_BUFFER_DISTANCE)
+
+# routing
+# The clock routes on M4 to M6, as its estimate on M5 assumes. On M2 and M3 a gated branch came out 20 ps later
+# at global route than estimated, and hold repaired on the estimate failed again.
+export TILE_MIN_CLOCK_LAYER := M4
+export TILE_ROUTE_ADJUSTMENT := 0.25
+export TILE_ROUTE_ITERATIONS := 64
+TILE_ROUTE_SETTINGS := $(TILE_MIN_CLOCK_LAYER) $(TILE_ROUTE_ADJUSTMENT) $(TILE_ROUTE_ITERATIONS)
+
+# fill, extraction and stream
+# Each threshold voltage has its own implant, so the fill next to an SLVT cell must be SLVT too.
+export TILE_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export TILE_RCX_RULES := $(TILE_PLATFORM)/rcx_patterns.rules
+export TILE_KLAYOUT_TECH := $(TILE_PLATFORM)/KLayout/asap7.lyt
+export TILE_CELL_GDS := $(foreach vt,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export TILE_CLOCK_JSON := $(TILE_BUILD)/views/wge_tile.clock.json
+export TILE_HANDOFF := build/handoff/wge_tile
+TILE_FINAL_SETTINGS := $(TILE_FILL_CELLS) $(TILE_RCX_RULES) $(TILE_CELL_GDS)
+
 # content keys
 # A stage is redone when the content of its inputs or of an earlier stage changes. Stamps are named by a hash of
 # that content, because every checkout lays its files anew and dates say nothing.
@@ -103,12 +135,25 @@ TILE_KEY_PDN := $(call tile_key,flow/pdn.tcl flow/common.tcl,$(TILE_KEY_FLOORPLA
 TILE_KEY_PLACE := $(call tile_key,flow/place.tcl scripts/scan_stitch.py flow/repair.tcl flow/common.tcl $(TILE_SDC_FUNC),$(TILE_KEY_PDN) $(TILE_PLACE_SETTINGS))
 TILE_KEY_DPLACE := $(call tile_key,flow/dplace.tcl flow/common.tcl,$(TILE_KEY_PLACE))
 TILE_KEY_REPORT := $(call tile_key,flow/report.tcl flow/common.tcl $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT),)
+TILE_KEY_CTS := $(call tile_key,flow/cts.tcl flow/tile_clock.tcl flow/common.tcl $(TILE_SDC_FUNC),$(TILE_KEY_DPLACE) $(TILE_CTS_SETTINGS) $(TILE_MIN_CLOCK_LAYER))
+TILE_KEY_CTS_REPAIR := $(call tile_key,flow/cts_repair.tcl flow/common.tcl $(TILE_SDC_FUNC),$(TILE_KEY_CTS) $(TILE_HOLD_MARGIN))
+TILE_KEY_GRT := $(call tile_key,flow/global_route.tcl flow/common.tcl $(TILE_SDC_FUNC),$(TILE_KEY_CTS_REPAIR) $(TILE_ROUTE_SETTINGS))
+TILE_KEY_ROUTE := $(call tile_key,flow/detail_route.tcl flow/common.tcl,$(TILE_KEY_GRT))
+TILE_KEY_FILL := $(call tile_key,flow/fill.tcl flow/common.tcl,$(TILE_KEY_ROUTE) $(TILE_FILL_CELLS))
+TILE_KEY_FINAL := $(call tile_key,flow/final.tcl flow/gds.py flow/common.tcl,$(TILE_KEY_FILL) $(TILE_FINAL_SETTINGS))
+TILE_KEY_TIMING := $(call tile_key,flow/timing.tcl flow/tile_clock.tcl flow/common.tcl $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT),)
 
 $(call tile_forget,1_synth,$(TILE_BUILD)/1_synth.odb)
 $(call tile_forget,2_1_floorplan,$(TILE_BUILD)/2_1_floorplan.odb)
 $(call tile_forget,2_2_pdn,$(TILE_BUILD)/2_2_pdn.odb)
 $(call tile_forget,3_1_place,$(TILE_BUILD)/3_1_place.odb)
 $(call tile_forget,3_2_dplace,$(TILE_BUILD)/3_2_dplace.odb)
+$(call tile_forget,4_1_cts,$(TILE_BUILD)/4_1_cts.odb)
+$(call tile_forget,4_2_cts_repair,$(TILE_BUILD)/4_2_cts_repair.odb)
+$(call tile_forget,5_1_grt,$(TILE_BUILD)/5_1_grt.odb)
+$(call tile_forget,5_2_route,$(TILE_BUILD)/5_2_route.odb)
+$(call tile_forget,5_3_fill,$(TILE_BUILD)/5_3_fill.odb)
+$(call tile_forget,6_final,$(TILE_BUILD)/6_final.gds)
 
 # stage runner: log and elapsed time
 define tile_run
@@ -190,6 +235,45 @@ $(call tile_stamp,3_2_dplace,$(TILE_KEY_DPLACE)): | $(call tile_stamp,3_1_place,
 	$(call tile_run,3_2_dplace,$(TILE_OPENROAD) flow/dplace.tcl)
 	@touch $@
 
+# clock tree
+$(call tile_stamp,4_1_cts,$(TILE_KEY_CTS)): | $(call tile_stamp,3_2_dplace,$(TILE_KEY_DPLACE))
+	@rm -f $(TILE_BUILD)/stamps/4_1_cts.*
+	$(call tile_run,4_1_cts,$(TILE_OPENROAD) flow/cts.tcl)
+	@touch $@
+
+# timing repair on the propagated clock, setup and hold at both corners
+$(call tile_stamp,4_2_cts_repair,$(TILE_KEY_CTS_REPAIR)): | $(call tile_stamp,4_1_cts,$(TILE_KEY_CTS))
+	@rm -f $(TILE_BUILD)/stamps/4_2_cts_repair.*
+	$(call tile_run,4_2_cts_repair,$(TILE_OPENROAD) flow/cts_repair.tcl)
+	@touch $@
+
+# global route, repair on its parasitics
+$(call tile_stamp,5_1_grt,$(TILE_KEY_GRT)): | $(call tile_stamp,4_2_cts_repair,$(TILE_KEY_CTS_REPAIR))
+	@rm -f $(TILE_BUILD)/stamps/5_1_grt.*
+	$(call tile_run,5_1_grt,$(TILE_OPENROAD) flow/global_route.tcl)
+	@touch $@
+
+# detailed route
+$(call tile_stamp,5_2_route,$(TILE_KEY_ROUTE)): | $(call tile_stamp,5_1_grt,$(TILE_KEY_GRT))
+	@rm -f $(TILE_BUILD)/stamps/5_2_route.*
+	$(call tile_run,5_2_route,$(TILE_OPENROAD) flow/detail_route.tcl)
+	@touch $@
+
+# filler cells
+$(call tile_stamp,5_3_fill,$(TILE_KEY_FILL)): | $(call tile_stamp,5_2_route,$(TILE_KEY_ROUTE))
+	@rm -f $(TILE_BUILD)/stamps/5_3_fill.*
+	$(call tile_run,5_3_fill,$(TILE_OPENROAD) flow/fill.tcl)
+	@touch $@
+
+# final database, netlist, parasitics and GDS
+$(call tile_stamp,6_final,$(TILE_KEY_FINAL)): | $(call tile_stamp,5_3_fill,$(TILE_KEY_FILL))
+	@rm -f $(TILE_BUILD)/stamps/6_final.*
+	$(call tile_run,6_final,$(TILE_OPENROAD) flow/final.tcl)
+	$(call tile_run,6_final_gds,klayout -zz -r flow/gds.py -rd tech=$(TILE_KLAYOUT_TECH) \
+	  -rd lefs='$(TILE_TECH_LEF) $(TILE_CELL_LEFS)' -rd design=$(TILE_BUILD)/6_final.def \
+	  -rd cells='$(TILE_CELL_GDS)' -rd top=$(TILE_TOP) -rd gds=$(TILE_BUILD)/6_final.gds)
+	@touch $@
+
 # reports
 tile_report_stamp = $(call tile_stamp,$(1).report,$(TILE_KEY_REPORT)$(2))
 
@@ -213,6 +297,35 @@ $(call tile_report_stamp,3_2_dplace,$(TILE_KEY_DPLACE)): | $(call tile_stamp,3_2
 	$(call tile_report,3_2_dplace,2,1)
 	@touch $@
 
+# timing after the tree in both modes: setup and hold at SS and FF, insertion delay and skew
+define tile_timing
+	$(call tile_run,$(1)_timing_func,TILE_TIMING_DB=$(TILE_BUILD)/$(1).odb TILE_TIMING_STAGE=$(1) TILE_TIMING_MODE=func \
+	  TILE_TIMING_SDC=$(TILE_SDC_FUNC) TILE_TIMING_PARASITICS=$(2) $(3) $(TILE_OPENROAD) flow/timing.tcl)
+	$(call tile_run,$(1)_timing_shift,TILE_TIMING_DB=$(TILE_BUILD)/$(1).odb TILE_TIMING_STAGE=$(1) TILE_TIMING_MODE=shift \
+	  TILE_TIMING_SDC=$(TILE_SDC_SHIFT) TILE_TIMING_PARASITICS=$(2) $(TILE_OPENROAD) flow/timing.tcl)
+endef
+tile_timing_stamp = $(call tile_stamp,$(1).timing,$(TILE_KEY_TIMING)$(2))
+
+$(call tile_timing_stamp,4_1_cts,$(TILE_KEY_CTS)): | $(call tile_stamp,4_1_cts,$(TILE_KEY_CTS))
+	@rm -f $(TILE_BUILD)/stamps/4_1_cts.timing.*
+	$(call tile_timing,4_1_cts,placement)
+	@touch $@
+
+$(call tile_timing_stamp,4_2_cts_repair,$(TILE_KEY_CTS_REPAIR)): | $(call tile_stamp,4_2_cts_repair,$(TILE_KEY_CTS_REPAIR))
+	@rm -f $(TILE_BUILD)/stamps/4_2_cts_repair.timing.*
+	$(call tile_timing,4_2_cts_repair,placement)
+	@touch $@
+
+$(call tile_timing_stamp,5_1_grt,$(TILE_KEY_GRT)): | $(call tile_stamp,5_1_grt,$(TILE_KEY_GRT))
+	@rm -f $(TILE_BUILD)/stamps/5_1_grt.timing.*
+	$(call tile_timing,5_1_grt,global_routing)
+	@touch $@
+
+$(call tile_timing_stamp,6_final,$(TILE_KEY_FINAL)): | $(call tile_stamp,6_final,$(TILE_KEY_FINAL))
+	@rm -f $(TILE_BUILD)/stamps/6_final.timing.*
+	$(call tile_timing,6_final,$(TILE_BUILD)/6_final.spef,TILE_TIMING_CLOCK_JSON=$(TILE_CLOCK_JSON))
+	@touch $@
+
 # picture of the placed tile: cells coloured by band, flip-flops darker, M5 and M6 straps, pins
 TILE_KEY_PICTURE := $(call tile_key,flow/tile_shapes.py flow/tile_picture.py,$(TILE_KEY_DPLACE))
 $(call tile_forget,3_2_picture,$(TILE_BUILD)/3_2_dplace.png)
@@ -225,11 +338,34 @@ $(call tile_stamp,3_2_picture,$(TILE_KEY_PICTURE)): | $(call tile_stamp,3_2_dpla
 	  -rd image=$(TILE_BUILD)/3_2_dplace.png -rd width=300)
 	@touch $@
 
+# picture of the routed tile: wires of M2 to M6 by layer
+TILE_KEY_ROUTE_PICTURE := $(call tile_key,flow/route_picture.py,$(TILE_KEY_FINAL))
+$(call tile_forget,6_picture,$(TILE_BUILD)/6_final.png)
+
+$(call tile_stamp,6_picture,$(TILE_KEY_ROUTE_PICTURE)): | $(call tile_stamp,6_final,$(TILE_KEY_FINAL))
+	@rm -f $(TILE_BUILD)/stamps/6_picture.*
+	$(call tile_run,6_picture,klayout -zz -r flow/route_picture.py -rd gds=$(TILE_BUILD)/6_final.gds \
+	  -rd image=$(TILE_BUILD)/6_final.png -rd width=300)
+	@touch $@
+
 tile-synth: $(call tile_report_stamp,1_synth,$(TILE_KEY_SYNTH))
 tile-floorplan: $(call tile_report_stamp,2_2_pdn,$(TILE_KEY_PDN))
 tile-place: $(call tile_report_stamp,3_1_place,$(TILE_KEY_PLACE))
 tile-dplace: $(call tile_report_stamp,3_2_dplace,$(TILE_KEY_DPLACE))
 tile-picture: $(call tile_stamp,3_2_picture,$(TILE_KEY_PICTURE))
+tile-cts: $(call tile_timing_stamp,4_1_cts,$(TILE_KEY_CTS)) $(call tile_timing_stamp,4_2_cts_repair,$(TILE_KEY_CTS_REPAIR))
+tile-route: $(call tile_timing_stamp,5_1_grt,$(TILE_KEY_GRT)) $(call tile_stamp,5_2_route,$(TILE_KEY_ROUTE))
+tile-final: $(call tile_timing_stamp,6_final,$(TILE_KEY_FINAL))
+tile-route-picture: $(call tile_stamp,6_picture,$(TILE_KEY_ROUTE_PICTURE))
+
+# hand-off to the top: layout, abstract, timing views, netlist, parasitics and constraints
+# The views are made by a make of their own, which looks for the tile's latest database after the final stage.
+tile-handoff: tile-final
+	$(MAKE) top-tile-views
+	@mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_HANDOFF)/
+	cp $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TILE_CLOCK_JSON) $(TILE_HANDOFF)/
+	cp $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_HANDOFF)/
 
 # floorplan and scan targets on the placed tile; runs every time
 tile-check: tile-place
@@ -241,4 +377,5 @@ tile-check: tile-place
 tile-env:
 	@$(foreach name,$(filter TILE_%,$(.VARIABLES)),$(if $(filter environment% override,$(origin $(name))),,echo "export $(name)='$($(name))'";))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-dplace tile-picture tile-check tile-env
+.PHONY: tile-synth tile-floorplan tile-place tile-dplace tile-picture tile-check tile-env tile-cts tile-route tile-final \
+  tile-route-picture tile-handoff

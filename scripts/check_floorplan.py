@@ -98,7 +98,9 @@ def main():
                  == (core.xMin(), core.yMin(), core.xMax(), core.yMax()), "the core changed after the floorplan")
     start = sum(inst.getMaster().getArea() for inst in start_block.getInsts()
                 if inst.getMaster().getType() == "CORE") / dbu ** 2 / core_area
-    all_area = sum(inst.getMaster().getArea() for inst in block.getInsts()) / dbu ** 2
+    # fill and decap cells of a routed database are left out, so the figure stays that of the placed cells
+    all_area = sum(inst.getMaster().getArea() for inst in block.getInsts()
+                   if inst.getMaster().getType() != "CORE_SPACER") / dbu ** 2
     with open(args.bands) as handle:
         bands = json.load(handle)["bands"]
     named = [band for band in bands if band["prefix"] != "*"]
@@ -266,9 +268,11 @@ def main():
         check.expect(net is not None and net.getId() in enable_nets, f"clock gate {plain(gate.getName())} SE off scan_en")
 
     def reached(net):
-        """Scan inputs and ports that a net reaches, directly or through repair buffers."""
+        """Scan inputs and ports that a net reaches, directly or through repair and hold buffers."""
         inputs, ports, nets = [], [], [net]
-        for _ in range(4):
+        # hold repair after the clock tree puts long buffer strings on the chains, so the search has no depth limit
+        seen = {net.getId()}
+        while nets:
             following = []
             for current in nets:
                 ports.extend(current.getBTerms())
@@ -280,7 +284,8 @@ def main():
                         inputs.append(inst)
                     elif inst.getMaster().getName().startswith(("BUF", "HB")):
                         following.append(inst.getFirstOutput().getNet())
-            nets = [net for net in following if net is not None]
+            nets = [net for net in following if net is not None and net.getId() not in seen]
+            seen.update(net.getId() for net in nets)
         return inputs, ports
 
     chained = set()

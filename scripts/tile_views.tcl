@@ -1,11 +1,11 @@
-# One view of the placed tile a session: TOP_TILE_VIEW is lef, ss, tt or ff. With several corners loaded,
+# One view of the tile a session: TOP_TILE_VIEW is lef, ss, tt or ff. With several corners loaded,
 # write_timing_model gives the fast view the slow corner's clock-to-output, which hides hold misses at the top.
 set_thread_count $::env(TOP_THREADS)
 set view $::env(TOP_TILE_VIEW)
 set out $::env(TOP_TILE_VIEWS)
 file mkdir $out
 
-# the tile's latest placed database, by stage number
+# the tile's latest database, by stage number
 set database ""
 if {[info exists ::env(TOP_TILE_DB)] && $::env(TOP_TILE_DB) ne ""} {
   set database $::env(TOP_TILE_DB)
@@ -18,8 +18,8 @@ if {$database eq ""} {
 }
 puts "tile_views: $view from $database"
 
-# The tile's netlist has its buses split into escaped one-bit ports (psum_in\[0\]); the views name them as bits
-# of the RTL's buses (psum_in[0]), so that the top's netlist links to them.
+# Up to detailed routing the tile's buses are split into escaped one-bit ports (psum_in\[0\]); the views name
+# them as bits of the RTL's buses (psum_in[0]), so that the top's netlist links to them.
 proc unescape {file} {
   set channel [open $file]
   set text [read $channel]
@@ -63,8 +63,27 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 
-# after the clock tree, the budgets and the model follow the propagated clock
+# parasitics: extracted once the tile is routed, estimated before
 set stage [lindex [split [file tail $database] _] 0]
+source $::env(TOP_PLATFORM)/setRC.tcl
+if {$stage >= 5} {
+  define_process_corner -ext_model_index 0 X
+}
+proc parasitics {stage} {
+  if {$stage >= 5} {
+    extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$stage >= 4} {
+  set_wire_rc -clock -layer M5
+}
+
+# after the clock tree, the budgets and the model follow the propagated clock
+# at_mean_arrival picks its reference register by the arrival with wires, so the parasitics come first. The SDC's
+# set_load is timed wrongly until they are annotated again, so they are extracted a second time.
+parasitics $stage
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
@@ -72,13 +91,7 @@ read_sdc $sdc
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
-source $::env(TOP_PLATFORM)/setRC.tcl
-if {$stage >= 5} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+parasitics $stage
 
 # The model writes every bit as a pin of its own; the bits of a bus go under bus() with a bus type, so that the
 # top's netlist links to them by the bus name.

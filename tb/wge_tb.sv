@@ -1304,6 +1304,9 @@ module wge_tb;
   endtask
 
   initial begin
+    // The design's assertions are held off until the first reset has defined its state, because a gate-level
+    // run starts every register at random.
+    $assertoff;
     error_count = 0;
     clk_count = 0;
     checks_on = 1'b0;
@@ -1388,6 +1391,7 @@ module wge_tb;
     watchdog_cycles = 40000;
 
     clocks(8);
+    $asserton;
     axi_before_edge();
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
