@@ -210,6 +210,148 @@ The place stage fails on a constraint name that matches nothing, on a ``check_se
 grid, outside the core or overlapping another, and on a supply pin that is not on a supply net. The detailed
 placement stage repeats these checks and adds ``check_placement`` and ``check_power_grid`` on both supply nets.
 
+Clock tree
+----------
+
+The ``clk`` tree is built by ``flow/top_cts.tcl`` in three parts: a trunk placed by the script, one group root for
+each kind of sink at each leaf of the trunk, and leaf trees below the group roots made by the tree builder
+(``clock_tree_synthesis -clk_nets``). A last step delays each group at its root so that every group reaches its
+target arrival at both corners.
+
+The trunk is a binary tree of ``BUFx16f_ASAP7_75t_L`` on the centre line of the logic band, halfway between the
+top edge of the activation banks and the bottom edge of the tiles. Its root stands at the middle of the tile row,
+above the ``clk`` pin, and its sixteen leaves stand below the sixteen tile clock pins, whose positions the script
+takes from the database. Each node drives its two children at equal distances, so mirrored branches have equal
+wires and loads. An edge longer than 110 um is split by repeaters at equal steps, which gives two segments of
+105.4 um from the root to each half of the row and one segment on every shorter edge.
+
+Every group has a root buffer (``BUFx12f_ASAP7_75t_L``) beside its leaf, so that the leaf drives short stubs
+alone. The SRAM groups are the exception: their buffer stands amid the pins that it drives.
+
+.. list-table:: Clock groups of ``clk``
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Below the root
+   * - tile
+     - the clock pin of the tile above the leaf
+     - one wire
+   * - clock gate
+     - the clock input of one ``ICGx1`` clock gate, hung on the leaf nearest to it
+     - the gate, and a leaf tree below its output
+   * - tap
+     - the free flip-flops nearest to the leaf
+     - a leaf tree
+   * - SRAM
+     - the clock pins of the two banks of a pair, of the two gradient banks, or of one row of partial banks
+     - one wire from a buffer amid the pins
+
+The SRAM clock pins stay off every net while the tree builder runs, so that the builder does not put them into the
+register trees, and are joined to their SRAM buffers afterwards. The ``s_axi_aclk`` registers get a leaf tree from
+their own port, and their pads go between the port and the builder's root buffer.
+
+Each group is then measured from its clock port at SS and FF, as the mean of its sinks' arrivals, and delayed at
+its root by a chain of pads. A long pad is a trunk buffer that drives one 110 um segment of wire, laid back and
+forth along the band, so that its delay scales between the corners as the trunk's does. A short pad is a
+``BUFx2_ASAP7_75t_L``. Each group takes the mix of long and short pads that brings it closest to its target at both
+corners, and the short pads are counted once more on the delays measured with the pads in place. The targets are:
+
+.. list-table:: Balance targets
+   :header-rows: 1
+
+   * - Group
+     - Target
+   * - clock gates and taps
+     - the latest group of registers, the common arrival of the top's registers
+   * - ``s_axi_aclk``
+     - the same arrival, at both corners
+   * - tile
+     - the common arrival less the tile's own insertion delay, the mean from its ``clk`` port to its registers,
+       read at each corner from ``wge_tile.clock.json`` beside the tile views
+   * - SRAM
+     - the common arrival less 40 ps at FF, and whatever that gives at SS
+
+The tile registers and the top's registers therefore share one mean arrival. The SRAM taps are sized at FF, where
+hold binds, because a tap's lead at SS is about twice its lead at FF and costs setup at the SRAM inputs.
+Hold buffers cover the rest of the 50 ps that the SRAMs need on every input.
+
+The tree builder runs with the platform's LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) and sink clustering.
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's clock estimate of 51
+ohm/um is nearly three times the resistance of M5. The stage writes each group's arrivals before and after the
+balance to ``reports/5_1_cts.groups_before.txt`` and ``reports/5_1_cts.groups.txt``, and each tree's insertion and
+skew at both corners to ``reports/5_1_cts.clock.txt``.
+
+.. list-table:: Clock insertion and skew, ``make top-cts`` on the placed tile's views and an estimated tile insertion
+   of 110 ps at SS and 65 ps at FF (placement wire estimates)
+   :header-rows: 1
+
+   * - Tree
+     - SS mean (ps)
+     - SS skew (ps)
+     - FF mean (ps)
+     - FF skew (ps)
+   * - ``clk``, the top's registers
+     - 581.5
+     - 56.4
+     - 363.7
+     - 38.1
+   * - ``clk``, tile registers (pin and tile insertion)
+     - 582.7
+     - 17.9
+     - 373.8
+     - 9.7
+   * - ``clk``, SRAM pins
+     - 521.9
+     - 55.9
+     - 334.8
+     - 15.5
+   * - ``s_axi_aclk``, registers
+     - 559.5
+     - 12.9
+     - 371.8
+     - 13.7
+
+These figures rest on placement estimates. On global-route parasitics the tree is slower and no longer even: the
+clock pin of tile 8 arrives 97 ps after that of tile 7 at SS, and the ``s_axi_aclk`` registers about 100 ps before
+the top's ``clk`` registers (*Clock tree and routing of wge_top* in the run records). A second balance on the
+global-route parasitics is needed and not yet part of the flow.
+
+Repair after the tree
+---------------------
+
+``flow/top_cts_repair.tcl`` reads the constraints again with ``::clock_tree_built`` set, so the port budgets count
+from the register nearest the mean arrival of the built tree, and propagates the clocks. It then runs
+``repair_design``, setup repair with LVT cells only and then with SLVT cells allowed, and hold repair at both corners
+at once, first with ``scan_en`` held low and then with it held high. The kit's scan flip-flop checks its scan input
+whatever ``scan_en`` is, so the first pass already repairs the chain paths; the second times them as the shift mode
+clocks them. OpenSTA passes no clock edge through a gate whose test enable is held at 1, so that pass leaves out the
+registers behind the clock gates. ``scan_en`` itself is never released for the hold repair, because it is static in
+both modes, and a repair with it free delayed its whole buffer tree and then gave up setup as lost. Hold repair adds
+up to 40% of the cells as buffers and keeps a margin of 5 ps. The stage fails above 32% SLVT cells.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/top_grt.tcl``, ``flow/top_route.tcl``), and M8 and
+M9 carry power only. The constraints are read before global routing, so that the router knows the clock nets.
+Global routing takes the platform's layer adjustment of 0.25 and must end with no overflow. Setup is then repaired
+on the global-route parasitics in the same way as after the tree, and the design is routed globally once more from
+the start, because the router's incremental mode stopped inside the repair with an edge usage of 65533
+(GRT-0228). Hold repair at this stage is left out unless ``TOP_GRT_HOLD=1``, because without the incremental mode a
+pass over some 2,000 endpoints took over 25 minutes. Detailed routing must end with no violation. Filler cells
+(``FILLER`` and ``FILLERxp5`` of both threshold voltages) go into every free site after routing, and the kit's
+decap cells are left out, because their metal can break spacing to wires already routed. The fill stage checks that
+the cells cover every site of every row.
+
+The final stage (``flow/top_final.tcl``) writes the database, DEF, netlist and abstract LEF before extraction, which
+drops the router's patches, and extracts parasitics with the platform's rules. The kit has one set of rules, so the
+SS and FF SPEF files are the same extraction. ``flow/top_timing.tcl`` times ``func`` and ``shift`` in a session each,
+with both corners loaded. ``flow/top_gds.py`` streams the DEF with the platform's layer map in KLayout, keeps every
+cell as an instance, fills the standard cells from the kit's LVT and SLVT GDS and the tile from
+``build/wge_tile/6_final.gds``. The SRAMs have no layout and stay empty cells. Until the tile flow has written its
+GDS, the tile is an empty cell too, and any other empty cell fails the stage.
+
 Results
 -------
 

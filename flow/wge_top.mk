@@ -61,17 +61,51 @@ export TOP_TECH_LEF TOP_CELL_LEFS TOP_LIBS_SS TOP_LIBS_FF TOP_SEQ_LIB TOP_ABC_LI
 export TOP_ABC_DELAY_PS TOP_ABC_SCRIPT TOP_ABC_DRIVER TOP_ABC_LOAD_FF TOP_TIEHI TOP_TIELO TOP_PORT_BUFFER TOP_SLVT_MAX_PCT
 export TOP_FLOP_CELL TOP_SCAN_CELL TOP_SCAN_BUFFER TOP_PLACE_DENSITY
 
+# clock tree: trunk and leaves, taps, the builder's cells, and the pads that balance the groups (first estimates of
+# a long and a short pad's delay at SS and FF, corrected on the layout)
+TOP_TILE_CLOCK ?= $(TOP_TILE_VIEWS)/wge_tile.clock.json
+TOP_CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+TOP_CTS_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_PAD_BUFFER := BUFx2_ASAP7_75t_L
+TOP_CTS_SEGMENT_UM := 110
+TOP_CTS_DELAY_SS_PS := 61
+TOP_CTS_DELAY_FF_PS := 43
+TOP_CTS_PAD_SS_PS := 20
+TOP_CTS_PAD_FF_PS := 10
+TOP_SRAM_TAP_EARLY_FF := 40
+
+# repair, routing and finishing
+TOP_HOLD_MARGIN_PS ?= 5
+TOP_HOLD_BUFFER_PCT ?= 40
+TOP_GRT_HOLD ?= 0
+TOP_SETUP_MARGIN_PS ?= 0
+TOP_ROUTING_LAYERS := M2-M7
+# Fill goes in after routing, so the kit's decap cells, whose metal can break spacing to the wires, are left out.
+# Each threshold voltage takes fillers of its own kind beside its cells.
+TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+TOP_TILE_GDS ?= build/wge_tile/6_final.gds
+TOP_HANDOFF ?= build/handoff/wge_top
+
+export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM
+export TOP_CTS_DELAY_SS_PS TOP_CTS_DELAY_FF_PS TOP_CTS_PAD_SS_PS TOP_CTS_PAD_FF_PS TOP_SRAM_TAP_EARLY_FF
+export TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
+
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_OPENROAD := openroad -no_init -exit
 TOP_PYTHON := openroad -no_init -python
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-dplace top-clean top-force
+.PHONY: top-tile-views top-synth top-floorplan top-place top-dplace top-cts top-route top-final top-handoff top-clean \
+  top-force
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-dplace: $(TOP_BUILD)/4_dplace.odb
+top-cts: $(TOP_BUILD)/5_2_cts_repair.odb
+top-route: $(TOP_BUILD)/6_2_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
 
 # A stage is judged by the content of its inputs: its stamp holds a digest of the input files, the settings and the
 # tool version, and is rewritten only when that digest changes, so make's date comparison follows the content.
@@ -142,6 +176,76 @@ $(TOP_STAMPS)/4_dplace: $(TOP_BUILD)/3_place.odb top-force
 $(TOP_BUILD)/4_dplace.odb: $(TOP_STAMPS)/4_dplace
 	$(call top_run,$(TOP_OPENROAD) flow/top_dplace.tcl,4_dplace)
 	@grep -h '^dplace' $(TOP_LOGS)/4_dplace.log
+
+TOP_LATE_SETUP = flow/top_corners.tcl flow/top_checks.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_TILE_LIB_SS) \
+  $(TOP_TILE_LIB_FF)
+TOP_CTS_SETTINGS = "$(TOP_CTS_TRUNK_BUFFER)" "$(TOP_CTS_LEAF_BUFFER)" "$(TOP_CTS_BUFFERS)" "$(TOP_CTS_PAD_BUFFER)" \
+  "$(TOP_CTS_SEGMENT_UM)" "$(TOP_CTS_DELAY_SS_PS)" "$(TOP_CTS_DELAY_FF_PS)" "$(TOP_CTS_PAD_SS_PS)" "$(TOP_CTS_PAD_FF_PS)" \
+  "$(TOP_SRAM_TAP_EARLY_FF)"
+
+TOP_CTS_INPUTS = $(TOP_BUILD)/4_dplace.odb flow/top_cts.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) $(TOP_LATE_SETUP)
+$(TOP_STAMPS)/5_1_cts: $(TOP_BUILD)/4_dplace.odb top-force
+	$(call top_digest,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS),openroad -version)
+
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_STAMPS)/5_1_cts
+	$(call top_run,$(TOP_OPENROAD) flow/top_cts.tcl,5_1_cts)
+	@grep -h '^cts' $(TOP_LOGS)/5_1_cts.log
+
+TOP_REPAIR_INPUTS = $(TOP_BUILD)/5_1_cts.odb flow/top_cts_repair.tcl $(TOP_LATE_SETUP)
+$(TOP_STAMPS)/5_2_cts_repair: $(TOP_BUILD)/5_1_cts.odb top-force
+	$(call top_digest,$(TOP_REPAIR_INPUTS),"$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)",openroad -version)
+
+$(TOP_BUILD)/5_2_cts_repair.odb: $(TOP_STAMPS)/5_2_cts_repair
+	$(call top_run,$(TOP_OPENROAD) flow/top_cts_repair.tcl,5_2_cts_repair)
+	@grep -h '^repair' $(TOP_LOGS)/5_2_cts_repair.log
+
+TOP_GRT_INPUTS = $(TOP_BUILD)/5_2_cts_repair.odb flow/top_grt.tcl $(TOP_LATE_SETUP)
+$(TOP_STAMPS)/6_1_grt: $(TOP_BUILD)/5_2_cts_repair.odb top-force
+	$(call top_digest,$(TOP_GRT_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" \
+	  "$(TOP_GRT_HOLD)",openroad -version)
+
+$(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt
+	$(call top_run,$(TOP_OPENROAD) flow/top_grt.tcl,6_1_grt)
+	@grep -h '^grt' $(TOP_LOGS)/6_1_grt.log
+
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/6_1_grt.odb flow/top_route.tcl $(TOP_LATE_SETUP)
+$(TOP_STAMPS)/6_2_route: $(TOP_BUILD)/6_1_grt.odb top-force
+	$(call top_digest,$(TOP_ROUTE_INPUTS),"$(TOP_ROUTING_LAYERS)",openroad -version)
+
+$(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
+	$(call top_run,$(TOP_OPENROAD) flow/top_route.tcl,6_2_route)
+	@grep -h '^route' $(TOP_LOGS)/6_2_route.log
+
+TOP_FILL_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_fill.tcl $(TOP_LATE_SETUP)
+$(TOP_STAMPS)/6_3_fill: $(TOP_BUILD)/6_2_route.odb top-force
+	$(call top_digest,$(TOP_FILL_INPUTS),"$(TOP_FILL_CELLS)",openroad -version)
+
+$(TOP_BUILD)/6_3_fill.odb: $(TOP_STAMPS)/6_3_fill
+	$(call top_run,$(TOP_OPENROAD) flow/top_fill.tcl,6_3_fill)
+	@grep -h '^fill' $(TOP_LOGS)/6_3_fill.log
+
+# The tile's GDS is merged when the tile flow has written it; until then the tile stays an empty cell.
+TOP_FINAL_INPUTS = $(TOP_BUILD)/6_3_fill.odb flow/top_final.tcl flow/top_timing.tcl flow/top_gds.py $(TOP_LATE_SETUP) \
+  $(wildcard $(TOP_TILE_GDS))
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/6_3_fill.odb top-force
+	$(call top_digest,$(TOP_FINAL_INPUTS),"$(TOP_TILE_GDS)",openroad -version; klayout -v)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_STAMPS)/6_final
+	$(call top_run,$(TOP_OPENROAD) flow/top_final.tcl,6_4_final)
+	$(call top_run,klayout -zz -r flow/top_gds.py,6_5_gds)
+	$(call top_run,env TOP_TIMING_MODE=func $(TOP_OPENROAD) flow/top_timing.tcl,6_6_timing_func)
+	$(call top_run,env TOP_TIMING_MODE=shift $(TOP_OPENROAD) flow/top_timing.tcl,6_7_timing_shift)
+	@grep -h '^final\|^gds' $(TOP_LOGS)/6_4_final.log $(TOP_LOGS)/6_5_gds.log $(TOP_LOGS)/6_6_timing_func.log \
+	  $(TOP_LOGS)/6_7_timing_shift.log
+
+top-handoff: $(TOP_BUILD)/6_final.gds
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/wge_top.gds
+	cp $(TOP_BUILD)/6_final.lef $(TOP_HANDOFF)/wge_top.lef
+	cp $(TOP_BUILD)/6_final.v $(TOP_HANDOFF)/wge_top.v
+	cp $(TOP_BUILD)/6_final.ss.spef $(TOP_HANDOFF)/wge_top.ss.spef
+	cp $(TOP_BUILD)/6_final.ff.spef $(TOP_HANDOFF)/wge_top.ff.spef
+	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF)/
 
 top-clean:
 	rm -rf $(TOP_BUILD)
