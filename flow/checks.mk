@@ -36,10 +36,12 @@ endef
 check_need = @for file in $(1); do test -s "$$file" || { echo "$@: missing $$file"; exit 1; }; done
 
 # A database is never a prerequisite here: make would otherwise run the flow's stages again to bring it up to date.
+# The netlist is written after flow/port_nets.tcl, as the final stages write theirs, so that a tie net that kept a
+# scan port's name is not joined to that port.
 define check_netlist
 	@if [ -z "$(1)" ]; then \
 	  mkdir -p $(CHECK_BUILD); test -s "$(2)" || { echo "$@: missing database $(2)"; exit 1; }; \
-	  printf 'read_db %s\nwrite_verilog %s\n' $(2) $(3).new | $(CHECK_OPENROAD) > $(3).log 2>&1; \
+	  printf 'read_db %s\nsource flow/port_nets.tcl\nwrite_verilog %s\n' $(2) $(3).new | $(CHECK_OPENROAD) > $(3).log 2>&1; \
 	  test -s $(3).new || { echo "$@: no netlist written from $(2), see $(3).log"; exit 1; }; \
 	  mv $(3).new $(3); echo "$@: netlist $(3) written from $(2)"; \
 	fi

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at SS in ``func`` with ideal clocks, 5% derate and 27 ps
-setup uncertainty, wires estimated from placement. Hold, global-route overflow and DRC are not reached yet by any run.
-Figures that rest on the SRAM views are estimates, because those views are typical only. The records give the
-report lines, the cause and the fix.
+Each row is one flow run that decided something. Setup is at SS and hold at FF, in ``func``, with 5% derate and
+27 ps (setup) and 8 ps (hold) uncertainty. Up to detailed placement the clocks are ideal and the wires estimated
+from placement; from the clock tree on the clocks are propagated, and wires come from placement, global routes or
+extraction as the stage allows. Figures that rest on the SRAM views are estimates, because those views are typical
+only. The records give the report lines, the cause and the fix.
 
 .. list-table:: Run table
    :header-rows: 1
@@ -97,3 +98,47 @@ report lines, the cause and the fix.
      - not run
      - 4,323 (27,737 placed cells)
      - *Floorplan of wge_top*
+   * - ``make tile-route``, clock routed on M2 to M6
+     - 3a23545 (settings before the fix)
+     - wge_tile
+     - global route
+     - -6.3
+     - not kept
+     - -20.6 (823 hold buffers, not converged)
+     - 0
+     - not run
+     - not kept
+     - *Clock tree and routing of wge_tile*
+   * - ``make tile-final``, clock routed on M4 to M6
+     - 3a23545
+     - wge_tile
+     - GDS
+     - +8.6
+     - 0
+     - +1.1
+     - 0
+     - 0 router markers
+     - 4,579.0 (33,920 cells)
+     - *Clock tree and routing of wge_tile*
+   * - ``signoff run signoff/wge_tile.toml --record``
+     - 3a23545
+     - wge_tile
+     - sign-off, SIGNOFF OPEN
+     - +8.3
+     - 0
+     - +1.1
+     - 0
+     - 0 beyond the stock set
+     - 4,579.0
+     - *Sign-off of wge_tile, first whole run*
+   * - ``make top-route`` on the placed tile's views (``TOP_BUILD=build/top_dev``)
+     - db4e7e7
+     - wge_top
+     - detailed route, stopped
+     - -35.0 (global route)
+     - -326
+     - -70.9
+     - 0
+     - 8,758 markers at 90% of the first pass
+     - not kept (36,844 top cells)
+     - *Clock tree and routing of wge_top*

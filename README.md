@@ -8,42 +8,52 @@ AXI4-Lite and stream interfaces.
 
 ![wge_top after detailed placement](runs/wge_top_placed.png)
 
-The design is placed at both levels and is not signed off: no clock tree, routing or GDS has been built yet. The
-specification is `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
+The tile is routed to GDS and signed off but for two listed items. The top is placed, its clock trees are built
+and it is routed globally, but its detailed routing has not converged yet, so the top has no GDS and no sign-off run,
+and the design is not signed off. The specification is `doc/specification.rst`, with the ports and registers in
+`doc/interface.rst`.
 
 ## Status
 
-Timing figures are at SS in `func` with ideal clocks, 5% derate and 27 ps setup uncertainty, wires estimated from
-placement. Figures that rest on the SRAM views are estimates, because those views are typical only.
+Figures that rest on the SRAM views are estimates, because those views are typical only. Timing is at SS for setup
+and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and 8 ps (hold) uncertainty.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Sustained rate | 128.0 MACs per column per cycle (512 per cycle) | 128.0 (512.0) | fbab179, `signoff run signoff/wge_top.toml --only bench,mutants` (`FIGURE macs_per_column_cycle`) |
-| Bench | every run passes | 10 of 10 runs pass | same run |
-| Mutants and coverage | 26 of 30, 14 of 20; 90% lines and branches | pass, 4 survivors listed in `doc/verification.rst` | fbab179, `signoff run signoff/wge_top.toml --only bench,mutants`; coverage in `make test` at 543c91d |
-| Tile cells | planned 25,000, ceiling 50,000 | 30,460 after synthesis | fae8141, `make tile-dplace` |
-| Tile placed WNS at SS | 0 at sign-off; about -44 ps at placement | +10.7 ps, TNS 0 (after detailed placement) | fae8141, `make tile-dplace` |
-| Tile outline | about 1:3.5 at 58% | core 45.2 x 158.2 um (1:3.50), die 46.3 x 159.3 um, starting utilization 58.0% | fae8141, `make tile-floorplan` |
-| Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis | fae8141, `make top-synth` |
-| Top placed WNS at SS | 0 at sign-off | +29.8 ps, TNS 0 (after detailed placement) | fae8141, `make top-dplace` |
-| Top outline and channels | long strip, channels at most 12 um | 974.1 x 230.6 um, channels 6.4 um | fae8141, `make top-floorplan` |
-| SLVT share | at most 32% | 3.8% in the tile, 18.3% in the top | fae8141, `make tile-dplace` and `make top-synth` |
-| Clock trees, hold, FF corner | SS and FF, hold 8 ps | not built | |
-| Routing, DRC, LVS, antennas | clean | not run | |
-| Static IR drop | 1% tile, 2% top | not run | |
-| Stage balance after routing | within 130 ps | not run | |
-| Scan shift and four-state reset simulations | pass | not written | |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run beyond `--only` and `--early` | |
+| Sustained rate | 128.0 MACs per column per cycle (512 per cycle) | 128.0 (512.0) | 3a23545, `make signoff-tile` (`signoff run signoff/wge_tile.toml --record`) |
+| Bench | every run passes | 10 of 10 runs pass on the RTL and, at gate level, on the tile's final netlist | same run |
+| Coverage and mutants | 90% lines and branches; mutants killed | 96.8% lines, 97.1% branches, 90% of mutants killed; the top's 4 survivors are listed in `doc/verification.rst` | same run; top: fbab179, `signoff run signoff/wge_top.toml --only bench,mutants` |
+| Tile cells | planned 25,000, ceiling 50,000 | 30,460 after synthesis, 33,920 placed after the tree and repair | same run |
+| Tile timing | 0 at sign-off | setup +8.3 ps, hold +1.1 ps, `shift` setup +1,375 ps | same run |
+| Tile outline | about 1:3.5 at 58% | core 45.2 x 158.2 um (1:3.50), die 46.3 x 159.3 um, 58.0% at the start, 64.6% routed | same run |
+| Tile clock tree | | insertion 263.9 ps at SS and 151.1 ps at FF, skew 39.0 ps, slew 32.6 ps | same run |
+| Tile layout | clean | 0 router markers, 0 DRC markers beyond the stock set, LVS passes, IR drop 0.43% (limit 1%), 16.6 mW | same run |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: port buffers on `psum_in` and the split ports of the synthesized netlist are pending | same run, `runs/tile-signoff.rst` |
+| Stage balance after routing | within 130 ps | 225.4 ps (s5 775.8 ps, s2 550.4 ps): missed | 6d52861, `make stage-balance FLAT_TILE_OUT=build/signoff/wge_tile` |
+| Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,712 placed | fae8141, `make top-dplace` |
+| Top timing | 0 at sign-off | at global route, on the placed tile's views: setup -35.0 ps, hold -70.9 ps | db4e7e7, `make top-route TOP_BUILD=build/top_dev TOP_TILE_VIEWS=build/top_dev_views` (`runs/top-route.rst`) |
+| Top routing | clean | global route without overflow; detailed routing stopped with 8,758 markers at 90% of its first pass | same run |
+| Top outline and channels | long strip, channels at most 12 um | 974.1 x 230.6 um, channels 6.426 um | 6d52861, `make check-floorplan` |
+| SLVT share | at most 32% | 3.4% in the routed tile, 10.9% in the placed top | 6d52861, `make check-vt` |
+| Scan shift simulation | every chain shifts | the tile's 4 chains pass on its final netlist; the top's 9 chains on its placed netlist, see below | 6d52861, `make check-scan` |
+| Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets | 6d52861, `make check-reset` |
+| Flat timing across the levels | met | not run on final results, because the top has no routed layout | |
+| Static IR drop at the top | 2% | not run | |
+| Sign-off of the top | SIGNOFF PASS | not run | |
 
-The rows marked not built, not run or not written are the open work. Once `signoff run` covers a level, each miss
-is listed in `signoff/pending` with its figure.
+Each open item stands in `signoff/pending` with its figure. The project's own checks that miss are listed there under
+keys without a colon.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: model tests, test-case check, `signoff run --only lock,design,bench` at both levels with coverage and mutants at the top, the tile flow through global placement and its floorplan check, the top's synthesis and floorplan, and `signoff run --early` at both levels |
-| `make tile-dplace`, `make top-dplace` | each level through detailed placement, databases in `build/wge_tile/` and `build/wge_top/` |
+| `make tile-final`, `make top-final` | each level to GDS, one database per stage in `build/wge_tile/` and `build/wge_top/` (earlier stages: `tile-dplace`, `tile-cts`, `tile-route`, `top-dplace`, `top-cts`, `top-route`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`signoff-tile`, `signoff-top`), then the project's own checks; hours, outside CI |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff/` |
+| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, floorplan checks (`doc/verification.rst`) |
+| `make flat-timing`, `make stage-balance`, `make clock-report` | flat timing across both levels, stage balance of the routed tile, clock insertion across the levels (`doc/timing_checks.rst`) |
 | `make cases` | writes `tests/cases/` again from the reference model |
 | `make model-test` | the reference model's unit tests |
 
