@@ -36,32 +36,37 @@ valid bit of each stage is a single tile register, ``sN_valid``, shared by the f
      - Flip-flops per column
    * - s1
      - Unpack both operands and normalise subnormal significands. Form the exact product of the normalised
-       significands and the product exponent (exponent sum plus leading-one position). Find the larger exponent of
-       each pair of entries. Collect NaN and infinity flags.
+       significands and the product exponent (exponent sum plus leading-one position). Collect NaN and infinity
+       flags.
      - ``column[k].u_col.s1_*``
-     - 139
+     - 115
    * - s2
-     - Finish the maximum E over the eight product exponents (zero products carry exponent 0).
+     - Find the maximum E over the eight product exponents. A zero product, recognised by its zero significand,
+       counts as exponent 0. The larger exponent of each pair is found first, and the four pair maxima are then
+       compared side by side.
      - ``column[k].u_col.s2_*``
      - 127
    * - s3
      - Subtract each exponent from E, shift each product into a 27-bit frame whose lowest bit has weight
        2^(E-26), so bits below it are dropped. Apply the sign as a ones' complement and add a ninth row holding
-       the count of negative products. Reduce the nine rows to four in two carry-save levels.
+       the count of negative products minus one. Reduce the nine rows to five with the three carry-save adders
+       of the first level and the first adder of the second level.
      - ``column[k].u_col.s3_*``
-     - 124
+     - 151
    * - s4
-     - Reduce four rows to two and add them, together with the same sum minus one.
+     - Reduce five rows to two with the second adder of the second level and levels three and four. Add the two
+       rows with a carry in, which gives the sum, and without, which gives the sum minus one. Detect a zero sum.
      - ``column[k].u_col.s4_*``
-     - 70
+     - 71
    * - s5
-     - Take the magnitude (the sum, or the inverse of the sum minus one when negative), count its leading zeros,
-       normalise it and form the FP32 exponent.
+     - Take the magnitude (the sum, or the inverse of the sum minus one when negative) and count its leading
+       zeros. Shift it left by 16 when the count is 16 or more, and form the FP32 exponent.
      - ``column[k].u_col.s5_*``
-     - 42
+     - 46
    * - s6
-     - Round to nearest even by choosing between the truncated and the incremented value. Select the canonical
-       NaN, an infinity or +0 where they apply.
+     - Shift left by the low four bits of the count to finish the normalisation. Round to nearest even by
+       choosing between the truncated and the incremented value. Select the canonical NaN, an infinity or +0
+       where they apply.
      - ``column[k].u_col.s6_*``
      - 32
 
@@ -210,63 +215,61 @@ flow that names flip-flops after the wire they drive can therefore name them aft
 ``psum_out``) or after another alias of the same net. The flip-flops must carry the RTL register name for these
 patterns to hold.
 
-Trial timing
+Stage timing
 ------------
 
-The figures below come from a trial synthesis of ``wge_tile`` without placement or wire load. Yosys 0.69 read the
-RTL with ``read_slang``, ran ``synth -top wge_tile -flatten -noabc -extra-map +/choices/kogge-stone.v``, mapped the
-flip-flops to ``DFFHQNx1_ASAP7_75t_L`` and the logic with ``abc -constr`` (driver ``BUFx2_ASAP7_75t_L``, load
-3.898 fF) onto the LVT and SLVT cells of the SS libraries, with the xp, x1p, HB and x4-and-larger cells not used,
-and with this ABC script::
+The stages are cut by their timing in the placed tile rather than by logic depth. The flow's ABC script maps each
+stage against a 650 ps target without wires and downsizes gates off the critical path until that target is met, so
+a stage with little logic comes out short, and a stage with a long wire comes out long by the wire. The current
+slice runs from ``s0_word`` in the shared band to the multipliers of all four columns, so s1 ends with the product
+exponents and s2 holds the whole exponent maximum. A copy of the slice register in each column would remove that
+wire and leave s1 far shorter than the other stages, so the slice is held once.
 
-   &get -n; &st; &synch2; &if -g -K 6; &synch2; &nf -D 650; &put; buffer -p; upsize -D 650; dnsize -D 650
-
-OpenSTA 3.1 then timed the netlist at SS with ideal clocks, ``create_clock -period 888.9``,
-``set_clock_uncertainty -setup 27``, ``set_timing_derate -late 1.05 -early 0.95`` and an input delay of 190 ps on
-``psum_in`` and ``psum_in_valid``. Arrival is the derated arrival at the D pin of the worst path of the stage. Data
-path is the arrival minus that of the launching flip-flop's output (for c1, minus the arrival at the pin).
+The figures below come from the placed tile with wires estimated from placement and ideal clocks
+(``make tile-dplace TILE_THREADS=4``, then ``make stage-balance BALANCE_DB=build/wge_tile/3_2_dplace.odb
+BALANCE_SPEF=placement BALANCE_CLOCKS=ideal BALANCE_REPORT=build/stage_balance_placed.txt``). Data path is the
+arrival at the D pin of the worst path of the stage, counted from the launching clock pin. For c1 it counts from
+the clock, so it holds the 190 ps pin arrival of ``psum_in``. In s1 the inverter behind ``s0_word[45]`` and the
+first gate in column 3, which drives 24.8 fF, take 149.7 ps of the 775.7 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Arrival (ps)
      - Data path (ps)
+     - Worst path
    * - s1
-     - 540.6
-     - 491.3
+     - 775.7
+     - ``s0_word[45]`` to ``column[3].u_col.s1_exponent``
    * - s2
-     - 509.0
-     - 443.1
+     - 702.3
+     - ``column[1].u_col.s1_significand`` to ``s2_max_exponent_high``
    * - s3
-     - 589.7
-     - 538.6
+     - 716.8
+     - ``column[2].u_col.s2_max_exponent_low`` to ``s3_row``
    * - s4
-     - 594.5
-     - 531.6
+     - 741.4
+     - ``column[1].u_col.s3_row`` to ``s4_zero``
    * - s5
-     - 581.5
-     - 530.5
+     - 691.1
+     - ``column[0].u_col.s4_total[30]`` to ``s5_exponent``
    * - s6
-     - 593.1
-     - 516.8
+     - 693.8
+     - ``column[1].u_col.s5_fine_shift`` to ``s6_result``
    * - c1
-     - 596.5
-     - 405.0 from the pin
+     - 719.6
+     - ``psum_in[122]`` to ``column[3].u_chain.c1_shift``
    * - c2
-     - 611.7
-     - 560.6
+     - 745.5
+     - ``column[2].u_chain.c1_shift`` to ``c2_total``
    * - c3
-     - 573.1
-     - 522.0
+     - 703.3
+     - ``column[2].u_chain.c2_total`` to ``c3_sum``
 
-Every stage is below the 640 ps of data path that leaves room for wire within the stage budget, and the worst
-arrivals of the nine stages lie within 103 ps of each other. The netlist holds 27,708 cells (26,446 without buffers
-and ties), of which 3,564 are flip-flops and 37 clock gates. SLVT cells make up 7.1 %. The count is above the
-planned 25,000 cells per tile.
+The nine stages lie within 84.7 ps of each other, against the 130 ps allowed after routing. The placed tile holds
+30,118 cells, of which 3,596 are flip-flops and 3.5 % are SLVT, and its setup WNS at SS is +4.9 ps, set by the
+output budget of ``psum_out``. A change anywhere in the column moves single stages by some tens of ps through
+mapping and placement, so the spread must be measured again after routing.
 
-With Yosys's default ABC script for Liberty mapping (``abc -D 700``, same libraries) the carry trees come out as
-ripple chains, and the stages reach up to 801 ps of data path (c2) and 854 ps of arrival (c1, a negative slack), with
-25,986 cells. The stage budget therefore depends on a delay-oriented ABC script such as the one above. The trial used
-``DFFHQNx1_ASAP7_75t_L`` where the placed tile has ``SDFHx1_ASAP7_75t_L``, whose clock-to-output (84 ps) and setup
-(25 ps) are slightly larger, and it includes no wire, so the figures are estimates for the stage cut only.
+The stage figures depend on the delay-oriented ABC script. With Yosys's default ABC script for Liberty mapping the
+carry trees come out as ripple chains, and the adder stages no longer fit the period at SS.

@@ -196,15 +196,19 @@ its clock pin back through the clock gates to a port, so no chain mixes clocks.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.6. During global placement only, the units of the
-two ends are fenced to their end: the AXI4-Lite slave, the register file, the sequencer and both ingress units to
-the 20 um west logic strip, and the read-modify-write adders and the egress to the channel between the partial-bank
-columns. Top-level registers whose names mark them for one end (``reset_east_n``, ``reset_request_west_n``) join
-that end's fence. The ranks that cross the strip (job start, job end, bank release) carry no end in their names, so
-that each rank is placed along its path and not all of them at one end. The fences are removed before
-``repair_design`` and detailed placement, so that repair buffers and legalization are not confined. Without the
-fences, the placer drew the partial-bank counters of ``u_rmw`` to the west end, beside the register file they
-compare against, and a result path crossed the strip twice.
+Global placement is timing driven at a target density of 0.4, below the platform's 0.6. The core outside the macros is
+only about 5% full, but at 0.6 the placer packed the activation ingress registers against the east edge of the west
+fence, and with their hold cells a column of 7 x 100 um there held 86% cell area, and most of the detailed router's
+markers stayed there. With this target, and the delay cells for hold in the same run, setup at global route came out
+116 ps worse than at 0.6, on an egress path at the east end. During global placement only, the units of the two ends
+are fenced to their end: the AXI4-Lite slave, the register file, the sequencer and both ingress units to the 20 um
+west logic strip, and the read-modify-write adders and the egress to the channel between the partial-bank columns.
+Top-level registers whose names mark them for one end (``reset_east_n``, ``reset_request_west_n``) join that end's
+fence. The ranks that cross the strip (job start, job end, bank release) carry no end in their names, so that each
+rank is placed along its path and not all of them at one end. The fences are removed before ``repair_design`` and
+detailed placement, so that repair buffers and legalization are not confined. Without the fences, the placer drew the
+partial-bank counters of ``u_rmw`` to the west end, beside the register file they compare against, and a result path
+crossed the strip twice.
 
 The place stage fails on a constraint name that matches nothing, on a ``check_setup`` finding, on a macro off the
 grid, outside the core or overlapping another, and on a supply pin that is not on a supply net. The detailed
@@ -325,10 +329,15 @@ from the register nearest the mean arrival of the built tree, and propagates the
 ``repair_design``, setup repair with LVT cells only and then with SLVT cells allowed, and hold repair at both corners
 at once, first with ``scan_en`` held low and then with it held high. The kit's scan flip-flop checks its scan input
 whatever ``scan_en`` is, so the first pass already repairs the chain paths; the second times them as the shift mode
-clocks them. OpenSTA passes no clock edge through a gate whose test enable is held at 1, so that pass leaves out the
-registers behind the clock gates. ``scan_en`` itself is never released for the hold repair, because it is static in
-both modes, and a repair with it free delayed its whole buffer tree and then gave up setup as lost. Hold repair adds
-up to 40% of the cells as buffers and keeps a margin of 5 ps. The stage fails above 32% SLVT cells.
+clocks them. OpenSTA passes no clock edge through a gate whose test enable is held at 1, because the condition on the
+clock gate's falling arc also disables its rising arc. The flow therefore reads a copy of the kit's sequential Liberty
+without that condition (made by ``flow/wge_top.mk`` in the build folder's ``lib``, the same edit as the tile's copy),
+so the shift pass also times the registers behind the clock gates. ``scan_en`` itself is never released for the hold
+repair, because it is static in both modes, and a repair with it free delayed its whole buffer tree and then gave up
+setup as lost. Hold repair may use the kit's LVT delay cells (``HB1xp67`` to ``HB4xp67``), which no other step uses,
+adds up to 40% of the cells and keeps a margin of 5 ps. On the routed tile's views, hold repair with ``BUFx2`` alone
+added 7,854 cells, and with the delay cells the stage ended with 3,902 cells fewer (*Clock tree and routing of
+wge_top* in the run records). The stage fails above 32% SLVT cells.
 
 Routing
 -------
@@ -393,3 +402,6 @@ ABC script builds the read-modify-write adders' carry trees as ripple chains. Th
 the reset tree, from ``rst_n`` in the middle of the south edge to the copy at each end of the strip (+29.8 ps at the
 east end, +70.6 ps at the west end). The gradient stream's block counter follows with +71.3 ps and the read-modify-write adders with +78.2 ps. The place stage
 repairs with a slew margin of 5%, and no slew violation is left now that the tile buffers its own ``scan_en``.
+
+At the target density of 0.4, ``make top-dplace`` on the routed tile's views places 27,743 cells, and setup WNS at SS
+is +10.8 ps, the reset request rank still being the worst path.

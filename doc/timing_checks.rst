@@ -168,7 +168,7 @@ fall into exactly one group.
      - Flip-flops per tile
    * - s1 to s6
      - ``column[k].u_col.sN_*`` and ``sN_valid``
-     - 557, 509, 497, 281, 169, 129
+     - 461, 509, 605, 285, 185, 129
    * - c1 to c3
      - ``column[k].u_chain.cN_*`` and ``cN_valid``
      - 273, 169, 129
@@ -183,7 +183,7 @@ The measure is the arrival at the D pin counted from the launch clock's arrival 
 pin. It holds the clock-to-output and the data path and leaves out clock skew. For stage c1 the worst path starts
 at ``psum_in``, and the measure counts from the clock arrival at the reference pin of its input delay (the register
 that ``at_mean_arrival`` chose, read from the sign-off package's ``::clock_arrival::chosen``), so it holds the 190 ps
-pin arrival. With ideal clocks the measure equals the arrival column of the trial table in *Datapath*, whose stages lie within 103 ps.
+pin arrival. With ideal clocks it is the data path of the placed table in *Datapath* (*Stage timing*).
 Slack is not used, because it would add the skew of each capturing flip-flop and its setup time. The report also
 gives the absolute arrival and the slack of each stage's worst path.
 
@@ -304,9 +304,8 @@ clocks. The placed tile gives the same order of stages.
 
 All 3,564 flip-flops fall into one group each (2,713 in the stages, 339 port registers, 512 storage). The spread
 is 225.4 ps on the routed tile, from s2 to s5, against the limit of 130 ps, so the check fails. Stages s2, s4 and s6
-are short, and s1 and s5 are long. The trial table of *Datapath* (103 ps) had neither wires nor the placement
-repair. On the routed tile the c1 path from ``psum_in[123]`` passes two hold buffers (``hold17078``,
-``hold15940``) right after the pin.
+are short, and s1 and s5 are long. On the routed tile the c1 path from ``psum_in[123]`` passes two hold buffers
+(``hold17078``, ``hold15940``) right after the pin.
 
 The clock report of the same inputs passes. With no tree, the arrivals of ``clk`` at its 62,983 sinks (12.7 to
 54.4 ns at SS) show only that the report runs. ``s_axi_aclk`` reaches its 88 registers between 237.2 and 296.7 ps

@@ -297,16 +297,12 @@ proc drop_short_pad {index} {
   if {$kind ne "short"} {
     return 0
   }
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
+  # The resizer takes the pad out, so that the timer and the parasitics estimator see the change. Moving the loads
+  # and destroying the cell in the database left the estimator inconsistent (EST-0104 at the next estimate).
+  remove_buffers [get_cells $name]
+  if {[$block findInst $name] ne "NULL"} {
+    error "clock pad $name was not removed"
   }
-  # The emptied net is kept, because destroying it here leaves the parasitics estimator with a stale net (EST-0104).
-  odb::dbInst_destroy $inst
   dict set ::clock_pads $index [lrange [dict get $::clock_pads $index] 0 end-1]
   return 1
 }

@@ -24,14 +24,17 @@ TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(TOP_PLATFORM)/lef/$(macro).lef
 TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(TOP_LIB_DIR)/$(macro).lib)
 TOP_TECH_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
 TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_PATCHED_LIB_DIR := $(TOP_BUILD)/lib
 top_cell_libs = $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
   $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
   $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
   $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
-  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+  $(TOP_PATCHED_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 # the RVT buffer library only serves the ports' driving cell
 TOP_LIBS_SS := $(call top_cell_libs,LVT,SS) $(call top_cell_libs,SLVT,SS) $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 TOP_LIBS_FF := $(call top_cell_libs,LVT,FF) $(call top_cell_libs,SLVT,FF) $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+TOP_PATCHED_LIBS := $(filter $(TOP_PATCHED_LIB_DIR)/%,$(TOP_LIBS_SS) $(TOP_LIBS_FF))
 
 # synthesis
 TOP_SEQ_LIB := $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
@@ -52,8 +55,10 @@ TOP_FLOP_CELL := DFFHQNx1_ASAP7_75t_L
 TOP_SCAN_CELL := SDFHx1_ASAP7_75t_L
 TOP_SCAN_BUFFER := BUFx2_ASAP7_75t_L
 
-# placement
-TOP_PLACE_DENSITY ?= 0.60
+# Placement. The strip is only 5% full, but at the platform's density of 0.6 the activation ingress registers
+# packed against the east edge of the west fence, and with their hold cells filled 86% of a 7 x 100 um column, where
+# most of the detailed router's markers stayed. A lower target spreads them before the repairs add cells.
+TOP_PLACE_DENSITY ?= 0.40
 
 export TOP_DESIGN TOP_TILE TOP_BUILD TOP_THREADS TOP_PLATFORM TOP_RTL_FILES TOP_SDC_FUNC TOP_SDC_SHIFT
 export TOP_TILE_VIEWS TOP_TILE_DB TOP_TILE_SDC TOP_TILE_LEF TOP_TILE_LIB_SS TOP_TILE_LIB_FF TOP_MACROS TOP_MACRO_LEFS TOP_MACRO_LIBS
@@ -78,6 +83,7 @@ TOP_SRAM_TAP_EARLY_FF := 40
 # repair, routing and finishing
 TOP_HOLD_MARGIN_PS ?= 5
 TOP_HOLD_BUFFER_PCT ?= 40
+TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 TOP_GRT_HOLD ?= 0
 TOP_SETUP_MARGIN_PS ?= 0
 TOP_ROUTING_LAYERS := M2-M7
@@ -89,7 +95,7 @@ TOP_HANDOFF ?= build/handoff/wge_top
 
 export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM
 export TOP_CTS_DELAY_SS_PS TOP_CTS_DELAY_FF_PS TOP_CTS_PAD_SS_PS TOP_CTS_PAD_FF_PS TOP_SRAM_TAP_EARLY_FF
-export TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
+export TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_HOLD_CELLS TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
 
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -134,6 +140,13 @@ $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) &: $(TO
 	$(call top_run,env TOP_TILE_VIEW=tt $(TOP_OPENROAD) scripts/tile_views.tcl,tile_views_tt)
 	$(call top_run,env TOP_TILE_VIEW=ff $(TOP_OPENROAD) scripts/tile_views.tcl,tile_views_ff)
 
+# An ICG whose ENA or SE is held at 1 passes no rising edge in OpenSTA, because the condition on its falling arc
+# also disables the default arc. The copy drops that condition, as the tile's does, so the registers behind the
+# clock gates are timed and repaired in shift mode.
+$(TOP_PATCHED_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+
 # the views are remade before the floorplan only where they are the tile's own
 ifeq ($(TOP_TILE_VIEWS),build/wge_tile/views)
 TOP_TILE_VIEW_FILES := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
@@ -153,7 +166,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_synth.v flow/top_setup.tcl flow/top_link.t
 $(TOP_STAMPS)/2_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_TILE_VIEW_FILES) top-force
 	$(call top_digest,$(TOP_FLOORPLAN_INPUTS),"$(TOP_CELL_LEFS)",openroad -version)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan | $(TOP_PATCHED_LIBS)
 	$(call top_run,$(TOP_OPENROAD) flow/top_link.tcl,2_1_link)
 	$(call top_run,$(TOP_PYTHON) scripts/top_floorplan.py $(TOP_BUILD)/2_1_link.odb $(TOP_BUILD)/2_2_macros.odb,2_2_macros)
 	$(call top_run,$(TOP_OPENROAD) flow/top_pdn.tcl,2_3_pdn)
@@ -164,7 +177,7 @@ TOP_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb flow/top_setup.tcl flow/top_plac
 $(TOP_STAMPS)/3_place: $(TOP_BUILD)/2_floorplan.odb top-force
 	$(call top_digest,$(TOP_PLACE_INPUTS),"$(TOP_PLACE_DENSITY)",openroad -version)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/3_place
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/3_place | $(TOP_PATCHED_LIBS)
 	$(call top_run,$(TOP_OPENROAD) flow/top_place.tcl,3_place)
 	@grep -h '^place\|^scan chain' $(TOP_LOGS)/3_place.log
 
@@ -173,18 +186,18 @@ TOP_DPLACE_INPUTS = $(TOP_BUILD)/3_place.odb flow/top_setup.tcl flow/top_dplace.
 $(TOP_STAMPS)/4_dplace: $(TOP_BUILD)/3_place.odb top-force
 	$(call top_digest,$(TOP_DPLACE_INPUTS),,openroad -version)
 
-$(TOP_BUILD)/4_dplace.odb: $(TOP_STAMPS)/4_dplace
+$(TOP_BUILD)/4_dplace.odb: $(TOP_STAMPS)/4_dplace | $(TOP_PATCHED_LIBS)
 	$(call top_run,$(TOP_OPENROAD) flow/top_dplace.tcl,4_dplace)
 	@grep -h '^dplace' $(TOP_LOGS)/4_dplace.log
 
 TOP_LATE_SETUP = flow/top_corners.tcl flow/top_checks.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_TILE_LIB_SS) \
-  $(TOP_TILE_LIB_FF)
+  $(TOP_TILE_LIB_FF) $(TOP_PATCHED_LIBS)
 TOP_CTS_SETTINGS = "$(TOP_CTS_TRUNK_BUFFER)" "$(TOP_CTS_LEAF_BUFFER)" "$(TOP_CTS_BUFFERS)" "$(TOP_CTS_PAD_BUFFER)" \
   "$(TOP_CTS_SEGMENT_UM)" "$(TOP_CTS_DELAY_SS_PS)" "$(TOP_CTS_DELAY_FF_PS)" "$(TOP_CTS_PAD_SS_PS)" "$(TOP_CTS_PAD_FF_PS)" \
   "$(TOP_SRAM_TAP_EARLY_FF)"
 
 TOP_CTS_INPUTS = $(TOP_BUILD)/4_dplace.odb flow/top_cts.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) $(TOP_LATE_SETUP)
-$(TOP_STAMPS)/5_1_cts: $(TOP_BUILD)/4_dplace.odb top-force
+$(TOP_STAMPS)/5_1_cts: $(TOP_BUILD)/4_dplace.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS),openroad -version)
 
 $(TOP_BUILD)/5_1_cts.odb: $(TOP_STAMPS)/5_1_cts
@@ -192,16 +205,16 @@ $(TOP_BUILD)/5_1_cts.odb: $(TOP_STAMPS)/5_1_cts
 	@grep -h '^cts' $(TOP_LOGS)/5_1_cts.log
 
 TOP_REPAIR_INPUTS = $(TOP_BUILD)/5_1_cts.odb flow/top_cts_repair.tcl $(TOP_LATE_SETUP)
-$(TOP_STAMPS)/5_2_cts_repair: $(TOP_BUILD)/5_1_cts.odb top-force
-	$(call top_digest,$(TOP_REPAIR_INPUTS),"$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)",openroad -version)
+$(TOP_STAMPS)/5_2_cts_repair: $(TOP_BUILD)/5_1_cts.odb $(TOP_PATCHED_LIBS) top-force
+	$(call top_digest,$(TOP_REPAIR_INPUTS),"$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)",openroad -version)
 
 $(TOP_BUILD)/5_2_cts_repair.odb: $(TOP_STAMPS)/5_2_cts_repair
 	$(call top_run,$(TOP_OPENROAD) flow/top_cts_repair.tcl,5_2_cts_repair)
 	@grep -h '^repair' $(TOP_LOGS)/5_2_cts_repair.log
 
 TOP_GRT_INPUTS = $(TOP_BUILD)/5_2_cts_repair.odb flow/top_grt.tcl $(TOP_LATE_SETUP)
-$(TOP_STAMPS)/6_1_grt: $(TOP_BUILD)/5_2_cts_repair.odb top-force
-	$(call top_digest,$(TOP_GRT_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" \
+$(TOP_STAMPS)/6_1_grt: $(TOP_BUILD)/5_2_cts_repair.odb $(TOP_PATCHED_LIBS) top-force
+	$(call top_digest,$(TOP_GRT_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" \
 	  "$(TOP_GRT_HOLD)",openroad -version)
 
 $(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt
@@ -209,7 +222,7 @@ $(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt
 	@grep -h '^grt' $(TOP_LOGS)/6_1_grt.log
 
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/6_1_grt.odb flow/top_route.tcl $(TOP_LATE_SETUP)
-$(TOP_STAMPS)/6_2_route: $(TOP_BUILD)/6_1_grt.odb top-force
+$(TOP_STAMPS)/6_2_route: $(TOP_BUILD)/6_1_grt.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(TOP_ROUTE_INPUTS),"$(TOP_ROUTING_LAYERS)",openroad -version)
 
 $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
@@ -217,7 +230,7 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
 	@grep -h '^route' $(TOP_LOGS)/6_2_route.log
 
 TOP_FILL_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_fill.tcl $(TOP_LATE_SETUP)
-$(TOP_STAMPS)/6_3_fill: $(TOP_BUILD)/6_2_route.odb top-force
+$(TOP_STAMPS)/6_3_fill: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(TOP_FILL_INPUTS),"$(TOP_FILL_CELLS)",openroad -version)
 
 $(TOP_BUILD)/6_3_fill.odb: $(TOP_STAMPS)/6_3_fill
@@ -227,7 +240,7 @@ $(TOP_BUILD)/6_3_fill.odb: $(TOP_STAMPS)/6_3_fill
 # The tile's GDS is merged when the tile flow has written it; until then the tile stays an empty cell.
 TOP_FINAL_INPUTS = $(TOP_BUILD)/6_3_fill.odb flow/top_final.tcl flow/top_timing.tcl flow/top_gds.py $(TOP_LATE_SETUP) \
   $(wildcard $(TOP_TILE_GDS))
-$(TOP_STAMPS)/6_final: $(TOP_BUILD)/6_3_fill.odb top-force
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/6_3_fill.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(TOP_FINAL_INPUTS),"$(TOP_TILE_GDS)",openroad -version; klayout -v)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_STAMPS)/6_final

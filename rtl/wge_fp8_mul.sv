@@ -44,11 +44,10 @@ module wge_fp8_mul (
   assign act_fraction = act_significand[2:0];
   assign high = ((grad_fraction == 2'd1) & (act_fraction >= 3'd5)) | ((grad_fraction == 2'd2) & (act_fraction >= 3'd3)) | ((grad_fraction == 2'd3) & (act_fraction >= 3'd2));
 
-  // product exponent, zero for a zero product (the smallest nonzero one is 2)
-  logic zero;
-
-  assign zero = ~act_significand[3] | ~grad_significand[2];
-  assign exponent = zero ? 6'd0 : {1'b0, act_exponent} + grad_exponent + {5'd0, high};
+  // product exponent
+  // A zero product keeps the exponent sum of its operands, and its significand is zero. The column's exponent
+  // maximum counts it as zero.
+  assign exponent = {1'b0, act_exponent} + grad_exponent + {5'd0, high};
   assign significand = high ? product : {product[5:0], 1'b0};
   assign sign = act[7] ^ grad[7];
 

@@ -142,3 +142,36 @@ only. The records give the report lines, the cause and the fix.
      - 8,758 markers at 90% of the first pass
      - not kept (36,844 top cells)
      - *Clock tree and routing of wge_top*
+   * - ``make tile-dplace``, column stages rebalanced
+     - this commit
+     - wge_tile
+     - detailed placement
+     - +4.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 30,118 cells
+     - *Stage rebalance of the column*
+   * - ``make top-route`` on the routed tile's views, stopped after global route (run A, density 0.6)
+     - this commit (settings before the last change)
+     - wge_top
+     - global route
+     - -71.7
+     - -175
+     - -71.6
+     - 0
+     - not run
+     - 37,509 top cells
+     - *Clock tree and routing of wge_top*
+   * - ``make top-route`` on the routed tile's views, stopped after global route (run B, density 0.4, delay cells)
+     - this commit
+     - wge_top
+     - global route
+     - -187.7
+     - -1,196
+     - -102.5
+     - 0
+     - not run
+     - 33,680 top cells
+     - *Clock tree and routing of wge_top*

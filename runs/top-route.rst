@@ -1,7 +1,7 @@
 Clock tree and routing of wge_top
 =================================
 
-Every figure below comes from ``make top-route TOP_BUILD=build/top_dev TOP_TILE_VIEWS=build/top_dev_views
+The figures of the first sections come from ``make top-route TOP_BUILD=build/top_dev TOP_TILE_VIEWS=build/top_dev_views
 TOP_THREADS=6`` on the views of the placed tile (``3_2_dplace.odb``, abstract 46.278 x 159.300 um). The tile's
 insertion delay in ``build/top_dev_views/wge_tile.clock.json`` is an estimate written by hand for this run (mean
 110 ps at SS and 65 ps at FF, 20 ps spread), not a figure of the tile flow, and the placed tile's Liberty views carry
@@ -127,13 +127,185 @@ placement estimates after the repair and +9.3 ps (west copy) on global-route par
 global route are ``m_res_ready`` into the enables of the egress clock gates (-35.0 ps at SS): a gate's clock input
 arrives over 100 ps at SS before the registers behind it, and the port budget counts from the registers.
 
+Detailed routing markers
+------------------------
+
+The marker count of a first pass is the sum over the windows routed so far, so it rises through every first pass.
+What was wrong was where the markers lay and how slowly the pass went. Pin access was clean. The run's own lines::
+
+   #stdCellPinNoAp        = 0
+   #macroNoAp             = 0
+   [INFO DRT-0166] Complete pin access.
+
+To find the markers, windows of the full strip height were cut from ``build/top_dev/6_1_grt.odb`` (every instance
+outside the window removed, guides rebuilt by ``global_route``) and routed with ``detailed_route -droute_end_iter 1
+-output_drc`` on 3 threads, a query outside the flow. Each marker was then assigned to the instance under it or to a
+macro within 1.5 um.
+
+.. list-table:: Markers by window (development database)
+   :header-rows: 1
+
+   * - Window, x (um)
+     - Contents
+     - After pass 1
+     - After pass 2
+   * - 465.8 to 518.5
+     - channel between tiles 7 and 8, ``clk`` pins, logic band
+     - 96
+     - not read
+   * - 418.0 to 462.0
+     - pin edges of both banks of pair 3, channel between tiles 6 and 7
+     - 274
+     - 61
+   * - 0 to 60.0
+     - west logic strip, west port pins, gradient bank 0
+     - 2,054
+     - 304
+
+The west window alone took 14.7 minutes for its first pass and 7 GB. Its first pass, by rule and layer::
+
+   [INFO DRT-0199]   Number of violations = 2054.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     31      0     87      0      6      0      2      0
+   EOL                  0     65      0      8      0     32      0      1      0      0      0      0
+   Metal Spacing       40     44      0     81      0     32      0     23      0      2      0      0
+   Recheck              2    396      0    277      0     94      0     31      0      0      0      0
+   Short                0    127      1     21      1     30     10     69      0      9      0      2
+
+After the second pass, 210 of its 304 markers lie on ``SDFHx1`` cells of ``u_act_ingress``, in a column at x 15 to
+20 um and y 40 to 140 um, against the east edge of the west fence beside gradient bank 0. That column of 7 x 100 um
+held 2,876 cells with 581 um2 of cell area (83%): 1,306 hold ``BUFx2``, 1,138 ``SDFHx1`` and the repair buffers of
+the registers' loads. The strip as a whole is 5% full. The global placer had packed the activation ingress registers
+toward their loads at its target density of 0.6, and hold repair then put a string of ``BUFx2`` before each stream
+input register in the same rows. In the pair window, 29 of the 61 markers after the second pass are cut spacing of
+V3 on the partial-sum nets at the east edge of tile 6, where the nets drop to the hold buffers in the channel, and
+30 lie on cells beside the bank pins. That window fell from 274 to 61 markers in one pass, the west window from 2,054
+to 304, and there the markers that stay are those of the crowded column.
+
+Two changes address the cause. Global placement now runs at a target density of 0.4, and hold repair may use the kit's
+LVT delay cells (``HB1xp67`` to ``HB4xp67``), which are otherwise excluded with every ``xp`` cell. On the routed
+tile's views (run A below), the same column held 3,045 cells and 86% cell area. Repeating run A's repair stage with
+the delay cells (``flow/top_cts_repair.tcl`` on a copy of its ``5_1_cts.odb`` in ``build/top_dev/hb``) cut its cells
+from 37,374 to 33,472, but they replace the ``BUFx2`` of that column nearly one for one (1,036 ``HB4xp67`` for 1,441
+``BUFx2``), so its area stayed at 85%. The lower density is the change that spreads the column. After detailed
+placement, before any hold cell, the column held 65% cell area (1,138 ``SDFHx1``) at 0.6 on the development database,
+and holds 45% (790 ``SDFHx1``) at 0.4 on the routed tile's views. Setup WNS at SS after detailed placement is +10.8
+ps, on the reset request path that gave +29.8 ps at 0.6 on the development views (the tile views differ as well).
+After the repair of run B, the column holds 2,007 cells and 62% cell area (899 ``HB4xp67``, 790 ``SDFHx1``). The same
+west window cut from run B's ``5_2_cts_repair.odb`` and routed in the same way ended its first pass with 1,678 markers
+against 2,054, a gain of 18% only, with most of the first-pass markers still on M2 and M3 (334 and 223 ``Recheck``,
+279 ``eolKeepOut`` on M2). After the second pass it held 258 markers against 304, and 173 of them still lie on
+``SDFHx1`` cells of the ingress, now spread over x 10 to 25 um. Spreading the column therefore did not remove the
+markers: they follow the scan flip-flops themselves, which suggests that the router cannot reach their pins cleanly
+where several stand side by side. Padding around ``SDFHx1`` in placement is the next change to try. Whether detailed
+routing of the whole top ends clean is not known.
+
+Routed tile's views
+-------------------
+
+These figures come from ``make top-cts TOP_THREADS=6`` and ``make build/wge_top/6_1_grt.odb TOP_THREADS=6`` in
+``build/wge_top``, on ``build/wge_tile/views`` (tile insertion 263.9 ps at SS and 151.1 ps at FF from
+``wge_tile.clock.json``). Run A is the flow before the two changes above, with the patched sequential Liberty. Run B
+is the flow as it stands, with the target density of 0.4 and the delay cells for hold, from ``make top-dplace`` on.
+
+The first run stopped in the tree stage at the pad correction (``[ERROR EST-0104] inconsistent parasitics state``),
+because the short pads were taken out by moving their loads and destroying the cell in the database. The resizer
+now removes them (``remove_buffers``), and the stage passes. Run A's tree on placement estimates
+(``reports/5_1_cts.clock.txt``, target 611.0 ps at SS and 377.1 ps at FF)::
+
+   cts clk registers SS: insertion mean 614.1 ps, min 583.9, max 632.9, skew 49.0 ps, 5899 sinks
+   cts clk registers FF: insertion mean 379.7 ps, min 359.3, max 399.2, skew 39.9 ps, 5899 sinks
+   cts clk tile registers SS: insertion mean 612.6 ps, min 597.4, max 620.8, skew 23.4 ps, 16 sinks
+   cts clk tile registers FF: insertion mean 373.3 ps, min 364.4, max 378.1, skew 13.7 ps, 16 sinks
+   cts clk SRAM pins FF: insertion mean 325.5 ps, min 307.2, max 341.5, skew 34.4 ps, 34 sinks
+   cts s_axi_aclk registers SS: insertion mean 559.9 ps, min 553.4, max 567.3, skew 13.9 ps, 88 sinks
+   cts s_axi_aclk registers FF: insertion mean 350.9 ps, min 344.5, max 358.7, skew 14.2 ps, 88 sinks
+
+With the routed tile's insertion, the tile registers land within 1.5 ps of the top's registers at SS and 6.4 ps before
+them at FF. The ``s_axi_aclk`` registers arrive 54.2 ps early at SS and 28.8 ps early at FF even on placement
+estimates. Their group took 5 long and 12 short pads, and 12 is the most that the count allows, because the
+correction keeps the long pads and recounts only the short ones. The count needs a long pad more there.
+
+.. list-table:: Stage figures, routed tile's views
+   :header-rows: 1
+
+   * - Run, stage
+     - Cells
+     - Setup SS WNS, TNS (ps)
+     - Hold FF WNS, TNS (ps)
+     - Hold SS WNS (ps)
+     - Overflow
+   * - A, ``5_1_cts``, before repair
+     - 29,514
+     - -125.3, -1,154
+     - -112.6, -112,997
+     - -138.8
+     -
+   * - A, ``5_2_cts_repair``
+     - 37,374 (SLVT 8.4%)
+     - -18.0, -33
+     - +1.5, 0
+     - +4.4
+     -
+   * - A, ``6_1_grt``, before repair
+     - 37,374
+     - -88.9, -1,404
+     - -82.0, -18,071
+     - -51.9
+     - 0
+   * - A, ``6_1_grt``
+     - 37,509 (SLVT 8.4%)
+     - -71.7, -175
+     - -71.6, -32,788
+     - -63.0
+     - 0
+   * - B, ``5_1_cts``, before repair
+     - 29,595
+     - -75.8, -533
+     - -110.1, -109,530
+     - -134.5
+     -
+   * - B, ``5_2_cts_repair``
+     - 33,541 (SLVT 9.4%)
+     - -15.5, -39
+     - +3.3, 0
+     - +7.8
+     -
+   * - B, ``6_1_grt``, before repair
+     - 33,541
+     - -109.1, -2,157
+     - -99.2, -29,480
+     - -56.3
+     - 0
+   * - B, ``6_1_grt``
+     - 33,680 (SLVT 9.3%)
+     - -187.7, -1,196
+     - -102.5, -41,364
+     - -52.7
+     - 0
+
+At global route in run A, 76 nets break the slew limit and one the capacitance limit. The worst setup path is
+``scan_in[3]`` into the tile's ``scan_in[3]`` of tile 0 (-71.7 ps at SS in ``func``), and the worst hold paths are the
+egress entries into the ``m_res_data`` registers at the east end (-71.6 ps at FF), which were not examined further.
+Run B is worse at global route: 112 slew and 4 capacitance violations, setup -187.7 ps at SS from
+``u_egress.read_select[2]_reg`` to ``m_res_data[57]_reg``, an egress path at the east end, and hold -102.5 ps at FF
+from ``u_axil.write_address[2]_reg`` to ``u_regs.done_reg``, a path across the early ``s_axi_aclk`` tree. Its two
+global routes needed 44 extra iterations to clear overflow, against 27 in run A. The two changes were not run apart,
+so the setup loss is not yet laid to either, and a density screen on the west column alone would be the narrower fix.
+The second balance on global-route parasitics is still not written, and hold repair at global route stays off.
+
 Not checked
 -----------
 
-Detailed routing did not finish. Its first pass counted 1,167 violations at 10%, 4,901 at 40% and 8,758 at 90%, after
-62 minutes and with 14.6 GB of memory, and the run was stopped there. Where the markers lie was not read,
-because the router writes its report only at the end of a pass. Fill, extraction, final timing at SS and FF in both
-modes, the GDS, the routed picture and the hand-off have not run on a routed database. On a copy of the repaired
-database, the fill stage placed 1,971,980 fillers and covered all 4,340,296 sites, and the GDS stream wrote the top
-with the tile and the SRAMs as empty cells. The tile's GDS (``build/wge_tile/6_final.gds``) did not exist, and the top
-has no hold or gating figure against the tile's real insertion delay.
+Detailed routing has not run to the end on either database. On the development database its first pass counted
+1,167 violations at 10%, 4,901 at 40% and 8,758 at 90%, after 62 minutes and with 14.6 GB of memory, and the run was
+stopped there. The markers were read only in the three windows above, not over the whole strip, and the east end,
+which holds the partial banks, the adders and the egress at up to 29% cell area in 20 um squares, was not routed
+alone. The changes of density and hold cells have not been checked by a detailed route of the whole top. At the
+rate of the first pass, a full route is expected to take well over an hour on 6 threads.
+
+Fill, extraction, final timing at SS and FF in both modes, the GDS with the tile's ``6_final.gds``, the routed
+picture and the hand-off have not run on a routed database. On a copy of the repaired development database, the fill
+stage placed 1,971,980 fillers and covered all 4,340,296 sites, and the GDS stream wrote the top with the tile and the
+SRAMs as empty cells. The second clock balance on global-route parasitics is not written, so hold at global route
+is not closed (-71.6 ps at FF in run A).
