@@ -352,10 +352,11 @@ Results
 ~~~~~~~
 
 The tile has a final database and netlist (``build/wge_tile/6_final.odb`` and ``6_final.v``, routed and filled).
-The top has none yet, so its checks ran on ``4_dplace.odb`` and on a netlist written from it with OpenROAD's
-``write_verilog``. Each figure below names the command that gave it. Run times are on three cores.
+The top has none yet, so its scan check ran on a netlist that ``make check-scan-top`` wrote from its latest database,
+``5_1_cts.odb`` (after the clock tree, on the routed tile's views), and its other checks on ``4_dplace.odb``. Each
+figure below names the command that gave it.
 
-.. list-table:: Scan shift, the tile's ``6_final.v`` and the top's netlist from ``4_dplace.odb``
+.. list-table:: Scan shift, the tile's ``6_final.v`` and the top's netlist from ``5_1_cts.odb``
    :header-rows: 1
 
    * - Chains
@@ -384,24 +385,21 @@ The top has none yet, so its checks ran on ``4_dplace.odb`` and on a netlist wri
      - all bits equal
 
 Every clock gate passed every shift edge, 37 in the tile and 619 in the top with its tiles. The tile's netlist
-carries its clock tree and the hold buffers on its chains. The tile took 168 s (``make check-scan-tile``, 162 s of
-it the Verilator build) and the top 360 s (``make check-scan-top``, with a Verilator build of 321 s and a shift of
-14,768 cycles in 29 s). Netlists written from the tile's ``3_2_dplace.odb`` and ``5_1_grt.odb`` and from an earlier
-``4_dplace.odb`` of the top gave the same chains and passed as well.
+carries its clock tree and the hold buffers on its chains. On two cores the tile took 263 s (``make check-scan-tile``,
+256 s of it the Verilator build) and the top 488 s (``make check-scan-top``).
 
-These results are for netlists in which one net was renamed first. As written, the tile's ``6_final.v`` and the
-netlists written from the databases fail the trace, and ``make check-scan`` fails on them::
+The first netlists failed the trace, because of a fault of the flow rather than of the chains::
 
    scan_sim: net scan_out_net_0 of wge_tile on a chain has 2 drivers: _2585_/L, scan_out_buffer_0/Y
    scan_sim: net _01224_ of wge_top on a chain has 2 drivers: _36051_/L, \m_res_data[77]_reg/QN
 
 The RTL ties the scan outputs low, and the stitch scripts move each ``scan_out`` port to the end of its chain but
-leave the old tie net under the port's name. In the tile it is driven by a ``TIELOx1`` cell and drives nothing else.
-In the top the tie of ``scan_out[4]`` also drives ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and the 128 bits of tile
-0's ``psum_in``. The databases are connected correctly, but ``write_verilog`` names the tie net and the port alike, so
-every netlist written from them joins the port to the tie. In the written top, the chain's last flip-flop and the tie
-cell both drive ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and tile 0's ``psum_in``. The check passes once the tie net
-has a name of its own (the tile's unused tie cell can be removed instead).
+leave the old tie net under the port's name. The databases are connected correctly, but ``write_verilog`` names the
+tie net and the port alike, so every netlist written from them joined the port to the tie. In the tile the tie drives
+nothing else, and the tile's fill stage removes it. In the top the tie of ``scan_out[4]`` also drives
+``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and the 128 bits of tile 0's ``psum_in``, so ``flow/port_nets.tcl`` renames
+such a net after its driver before a netlist is written. The checks write their netlists after it, and the top's
+fill stage sources it before the final database is saved.
 
 .. list-table:: Reset, threshold voltage and floorplan
    :header-rows: 1

@@ -1,6 +1,7 @@
 source flow/top_corners.tcl
 source flow/top_checks.tcl
 read_db $::env(TOP_BUILD)/6_2_route.odb
+source flow/port_nets.tcl
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 

@@ -143,7 +143,7 @@ only. The records give the report lines, the cause and the fix.
      - not kept (36,844 top cells)
      - *Clock tree and routing of wge_top*
    * - ``make tile-dplace``, column stages rebalanced
-     - this commit
+     - 5909037
      - wge_tile
      - detailed placement
      - +4.9
@@ -154,7 +154,7 @@ only. The records give the report lines, the cause and the fix.
      - 30,118 cells
      - *Stage rebalance of the column*
    * - ``make top-route`` on the routed tile's views, stopped after global route (run A, density 0.6)
-     - this commit (settings before the last change)
+     - 5909037 (settings before the last change)
      - wge_top
      - global route
      - -71.7
@@ -165,7 +165,7 @@ only. The records give the report lines, the cause and the fix.
      - 37,509 top cells
      - *Clock tree and routing of wge_top*
    * - ``make top-route`` on the routed tile's views, stopped after global route (run B, density 0.4, delay cells)
-     - this commit
+     - 5909037
      - wge_top
      - global route
      - -187.7

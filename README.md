@@ -30,10 +30,10 @@ and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and
 | Tile clock tree | | insertion 263.9 ps at SS and 151.1 ps at FF, skew 39.0 ps, slew 32.6 ps | same run |
 | Tile layout | clean | 0 router markers, 0 DRC markers beyond the stock set, LVS passes, IR drop 0.43% (limit 1%), 16.6 mW | same run |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: port buffers on `psum_in` and the split ports of the synthesized netlist are pending | same run, `runs/tile-signoff.rst` |
-| Stage balance after routing | within 130 ps | 225.4 ps on the routed tile (s5 775.8 ps, s2 550.4 ps): missed. The column is rebalanced in RTL since, 84.7 ps at placement, not yet routed (`runs/stage-rebalance.rst`) | routed: 6d52861, `make stage-balance`; placed: this commit, `make tile-dplace` and `make stage-balance BALANCE_DB=build/wge_tile/3_2_dplace.odb BALANCE_SPEF=placement BALANCE_CLOCKS=ideal` |
+| Stage balance after routing | within 130 ps | 225.4 ps on the routed tile (s5 775.8 ps, s2 550.4 ps): missed. The column is rebalanced in RTL since, 84.7 ps at placement, not yet routed (`runs/stage-rebalance.rst`) | routed: 6d52861, `make stage-balance`; placed: 5909037, `make tile-dplace` and `make stage-balance BALANCE_DB=build/wge_tile/3_2_dplace.odb BALANCE_SPEF=placement BALANCE_CLOCKS=ideal` |
 | Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,712 placed | fae8141, `make top-dplace` |
-| Top timing | 0 at sign-off | at global route on the routed tile's views: setup -71.7 ps, hold -71.6 ps (placement density 0.6); -187.7 ps and -102.5 ps with density 0.4 and delay cells for hold | this commit, `make top-route` stopped after global route (`runs/top-route.rst`) |
-| Top routing | clean | global route without overflow; detailed routing not converged: in a west window of the placed tile's views 304 markers after two passes, most on the scan flip-flops of the activation ingress, which packs a 7 x 100 um column | db4e7e7 and this commit, `runs/top-route.rst` |
+| Top timing | 0 at sign-off | at global route on the routed tile's views: setup -71.7 ps, hold -71.6 ps (placement density 0.6); -187.7 ps and -102.5 ps with density 0.4 and delay cells for hold | 5909037, `make top-route` stopped after global route (`runs/top-route.rst`) |
+| Top routing | clean | global route without overflow; detailed routing not converged: in a west window of the placed tile's views 304 markers after two passes, most on the scan flip-flops of the activation ingress, which packs a 7 x 100 um column | db4e7e7 and 5909037, `runs/top-route.rst` |
 | Top outline and channels | long strip, channels at most 12 um | 974.1 x 230.6 um, channels 6.426 um | 6d52861, `make check-floorplan` |
 | SLVT share | at most 32% | 3.4% in the routed tile, 10.9% in the placed top | 6d52861, `make check-vt` |
 | Scan shift simulation | every chain shifts | the tile's 4 chains pass on its final netlist; the top's 9 chains on its placed netlist, see below | 6d52861, `make check-scan` |
