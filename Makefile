@@ -29,25 +29,51 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # full build and sign-off
-# Both levels are built to GDS, each is judged by signoff run, and the project's own checks run on the results.
-# It takes hours and runs outside CI. Every step runs, so that one miss does not hide the others, and the target
-# fails when any step failed.
+# Both levels are built to GDS, each is judged by signoff run, and the project's own checks run on the results. The
+# tile's sign-off runs beside the top's flow, and the last checks beside each other, so that the whole fits a working
+# day. Each flow stage keeps a stamp of its inputs' content, and each sign-off run one of what it reads, so that a
+# restart picks up where a stopped run ended. Every phase runs, so that one miss does not hide the others, and the
+# target fails when any step failed.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_STEPS := tile-final top-tile-views top-final signoff-tile signoff-top checks flat-timing stage-balance clock-report
+# the tile's run shares the machine with the top's flow
+SIGNOFF_TILE_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_PHASES := tile-final,top-final+signoff-tile,signoff-top,checks+stage-balance,flat-timing+clock-report
 
 .PHONY: signoff signoff-tile signoff-top handoff
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@failed=""; for phase in $(subst $(comma), ,$(SIGNOFF_PHASES)); do \
+	  steps="$${phase//+/ }"; jobs=$$(( $$(echo $$steps | wc -w) + 1 )); echo "== $$steps"; \
+	  $(MAKE) --no-print-directory -k -j$$jobs $$steps || failed="$$failed $$steps"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
+comma := ,
+
+# files that a level's sign-off reads: its configuration, limits and pending list, the design's sources, benches and
+# cases, and the build results that the configuration names
+signoff_reads = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending designs/$(1).json $(wildcard rtl/*.sv) \
+  $(wildcard tb/*.sv tb/*/*) $(wildcard constraints/*.sdc) $(wildcard tests/cases/*) \
+  $(shell grep -o '"build/[^"]*"' signoff/$(1).toml | tr -d '"')
+
+# A level's sign-off runs again only when something that it reads has changed; otherwise the last run's result stands.
+signoff_run = @mkdir -p $(SIGNOFF_OUT); \
+  digest=$$({ signoff --version; sha256sum $(call signoff_reads,$(1)); } 2>&1 | sha256sum | cut -d' ' -f1); \
+  stamp=$(SIGNOFF_OUT)/$(1).run; \
+  if [ -f $$stamp ] && [ "$$(head -n 1 $$stamp)" = "$$digest" ]; then \
+    status=$$(tail -n 1 $$stamp); echo "[signoff] $(1): inputs unchanged, the last run ended with status $$status"; \
+  else \
+    signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2) --record; status=$$?; \
+    printf '%s\n%s\n' "$$digest" "$$status" > $$stamp; \
+  fi; \
+  exit $$status
+
 signoff-tile:
-	signoff run signoff/wge_tile.toml --out $(SIGNOFF_OUT)/wge_tile
+	$(call signoff_run,wge_tile,$(SIGNOFF_TILE_JOBS))
 
 signoff-top:
-	signoff run signoff/wge_top.toml --out $(SIGNOFF_OUT)/wge_top
+	$(call signoff_run,wge_top,$(SIGNOFF_TOP_JOBS))
 
 # hand-off views of both levels in build/handoff
 handoff: tile-handoff top-handoff

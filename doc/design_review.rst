@@ -73,8 +73,8 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - Stage budget. About 740 ps per stage is out of reach with SDFHx1 at SS (667 ps RVT, 703 ps LVT).
      - medium
      - LVT scan flip-flops and clock buffers, stages cut to about 700 ps.
-     - placed timing of the tile at SS (*Placement timing of wge_tile*), stage-balance report after routing
-       (``make stage-balance``), which misses at 225.4 ps and is pending
+     - stage-balance report after routing (``make stage-balance``) on the tile rebuilt at commit bfd5303: every
+       stage within 68.4 ps of the slowest, against 130 ps; the tile's sign-off setup at SS is +4.5 ps
    * - R10
      - AXI clock skew. The ``clk`` registers arrive about 565 ps after the port at SS while a shallow ``s_axi_aclk``
        tree arrives 100 to 150 ps after its port, so core-to-AXI setup shrinks to about 470 ps and AXI-to-core bits
@@ -82,21 +82,25 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - medium
      - The ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` registers at both corners. The port
        skew is stated in *Integration* and modelled in the constraints.
-     - sign-off timing in ``func`` at SS and FF and flat timing, not run at the top yet because the top has no
-       routed layout
+     - sign-off timing in ``func`` at SS and FF and flat timing on run D: missed. The ``s_axi_aclk`` registers
+       arrived 73 ps before the ``clk`` registers' mean at SS on the extraction, and setup from ``s_axi_aclk`` into
+       ``clk`` was -15.5 ps (pending, *Clock tree and routing of wge_top*)
    * - R11
      - Tile supply pins. With no power on M7, a 40 um tile gets at most one M9 feed column and its current runs
        along 0.288 um M6 pins, a drop that neither level measures.
      - medium-low
      - Vertical M7 straps over every tile at 5.4 to 10.8 um pitch, joined to the tile's M6 pins and to M8. The top's
        2% is taken at the tile pins.
-     - sign-off ``ir``: 0.43% in the tile; not run at the top yet
+     - sign-off ``ir``: 0.47% in the tile (limit 1%); at the top on run D, VDD passed and VSS dropped 3.19%
+       against 2%, because the last VSS rail under the tiles had no via to the straps (pending, *Clock tree and
+       routing of wge_top*)
    * - R12
      - SRAM clock tap. A 40 ps tap at SS is about 23 ps at FF against the macros' 50 ps hold. The reason given
        against ``CHAIN_LATENCY`` 5 or 6 was wrong.
      - low
      - The tap is sized at FF with hold buffers for the rest. At 4 or more the shadow loader overtakes the stagger.
-     - sign-off hold at FF at the top (not run yet), bench with ``CHAIN_LATENCY`` 3
+     - sign-off hold at FF at the top on run D: the worst SRAM pin, ``pair[3].set[1]`` ``addr_in[4]``, missed by
+       0.9 ps (pending with the top's hold); bench with ``CHAIN_LATENCY`` 3
    * - S1
      - A reset of one clock domain alone makes a false toggle edge. After an odd number of writes the request toggle
        and its copy are both 1. An AXI reset alone clears the toggle, the core sees an edge and repeats the last write

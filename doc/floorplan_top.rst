@@ -62,7 +62,7 @@ Macros and tiles are placed so that their pins fall on the top's routing tracks 
 that is a multiple of 0.432 um (sites of 0.054 um, M3 tracks of 0.036 um, M5 tracks of 0.048 um). In y an SRAM
 takes a multiple of 2.16 um (rows of 0.27 um, M4 tracks of 0.048 um) and a tile a multiple of 8.64 um, which also
 puts its M6 supply pins on the M6 tracks of 0.064 um. Every macro and tile carries a halo of 1.08 um, and the rows
-are cut around it.
+are cut around it, one row wider above and below (*Power grid*).
 
 Macros
 ------
@@ -183,6 +183,11 @@ The grid is built by ``flow/top_pdn.tcl``. VDD and VSS alternate in every strap 
 The vias between M6 and M7 and between M8 and M9 are placed at a cut pitch of 0.078 um and 0.114 um, because the
 generator's default arrays break the kit's via spacing there. Signals route on M1 to M7.
 
+The core straps stop at the halo of each macro and tile, and a rail that lies on the halo's edge gets no via from
+them. The rows therefore stop one row short of the halo above and below every macro, so that the last rail lies
+inside the straps' reach. In run D the rows reached the halo under the tiles, and that VSS rail fed some 900 um of
+logic from its ends, which gave 3.19% of static drop on VSS while VDD passed.
+
 Scan
 ----
 
@@ -237,6 +242,12 @@ wires and loads. An edge longer than 110 um is split by repeaters at equal steps
 Every group has a root buffer (``BUFx12f_ASAP7_75t_L``) beside its leaf, so that the leaf drives short stubs
 alone. The SRAM groups are the exception: their buffer stands amid the pins that it drives.
 
+A clock gate whose registers spread more than 60 um along the strip (``TOP_CTS_GATE_SPAN_UM``) is cloned once for
+each trunk leaf that some of its registers are nearest to. The largest set keeps the gate, and each clone takes the
+gate's enable and test inputs, stands amid its registers and forms a group of its own. Without the clones one gated
+tree ran the length of up to 177 um of registers (a write-rank gate of 266 registers), and its registers arrived
+63 ps apart at SS. The gate and its clones share one enable, so the registers load exactly as before.
+
 .. list-table:: Clock groups of ``clk``
    :header-rows: 1
 
@@ -257,7 +268,10 @@ alone. The SRAM groups are the exception: their buffer stands amid the pins that
      - one wire from a buffer amid the pins
 
 The SRAM clock pins stay off every net while the tree builder runs, so that the builder does not put them into the
-register trees, and are joined to their SRAM buffers afterwards. The ``s_axi_aclk`` registers get a leaf tree from
+register trees, and are joined to their SRAM buffers afterwards. The builder can leave a few sinks far from their
+buffer: every sink more than 45 um from it (``TOP_CTS_SINK_REACH_UM``) is moved to a ``BUFx4_ASAP7_75t_L`` amid
+the far sinks of that buffer. Four gradient registers of pair 7 sat 105 um from their buffer in run D, with 79.3 ps of
+clock slew at TT against 60 ps. The ``s_axi_aclk`` registers get a leaf tree from
 their own port, and their pads go between the port and the builder's root buffer.
 
 Each group is then measured from its clock port at SS and FF, as the mean of its sinks' arrivals, and delayed at
@@ -265,7 +279,9 @@ its root by a chain of pads. A long pad is a trunk buffer that drives one 110 um
 forth along the band, so that its delay scales between the corners as the trunk's does. A short pad is a
 ``BUFx2_ASAP7_75t_L``. Each group takes the mix of long and short pads that brings it closest to its target at both
 corners, and the short pads are counted once more on the delays measured with the pads in place. Where twelve short
-pads are not enough, that count adds up to four long pads after them. The targets are:
+pads are not enough, that count adds up to four long pads after them. Two rounds of trims follow, each measured
+anew: a group whose mean is early at both corners gets short pads ahead of its root, and one that is late loses
+the short pads that it has. A tile's arrival is taken at its clock pin. The targets are:
 
 .. list-table:: Balance targets
    :header-rows: 1
@@ -323,9 +339,12 @@ skew at both corners to ``reports/5_1_cts.clock.txt``.
      - 13.7
 
 These figures rest on placement estimates. On global-route parasitics the tree is slower and no longer even: the
-clock pin of tile 8 arrives 97 ps after that of tile 7 at SS, and the ``s_axi_aclk`` registers about 100 ps before
-the top's ``clk`` registers (*Clock tree and routing of wge_top* in the run records). A second balance on the
-global-route parasitics is needed and not yet part of the flow.
+clock pin of tile 8 arrived 97 ps after that of tile 7 at SS in an early run, and the ``s_axi_aclk`` registers
+about 100 ps before the top's ``clk`` registers (*Clock tree and routing of wge_top* in the run records). The
+global-route stage therefore trims the groups again on the routed clock, in two rounds toward the tiles' register
+mean at each corner, and routes the changed clock nets in the router's incremental mode before any repair. The
+groups are found again by the names of their root buffers (``clock_tile_*``, ``clock_gate_*``, ``clock_tap_*``,
+``clock_memory_*``) and the ``s_axi_aclk`` port, and their sinks by tracing the tree below each root.
 
 Repair after the tree
 ---------------------

@@ -170,3 +170,38 @@ proc check_pin_sides {} {
     north [dict get $sides north] ports, $errors errors"
   return $errors
 }
+
+# Every signal port that switches meets exactly one buffer, inverter or delay cell, beside its pin. Hold repair puts a
+# delay cell between an input and its buffer. An unread input meets nothing, a constant output sits on a tie cell's
+# net, and the clock ports are left to the tree.
+proc check_port_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set errors 0
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set tied 0
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    incr count
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] != 1 || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      puts "check_port_buffers: [$bterm getName] meets [llength $iterms] pins, the first on [$master getName]"
+      incr errors
+    }
+  }
+  puts "check_port_buffers: $count ports, $errors without a buffer of their own"
+  return $errors
+}

@@ -119,6 +119,9 @@ proc sta_pin {iterm} {
 # rising clock arrival at a pin, ps at each corner, midway between early and late
 proc pin_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict size $found]} {
+    error "pin_arrival: no clock arrival at [get_full_name $pin]"
+  }
   set clock [lindex [dict keys $found] 0]
   return [dict map {corner seconds} [dict get $found $clock] { expr {$seconds * 1e12} }]
 }
@@ -145,7 +148,7 @@ proc group_arrivals {groups} {
         }
       }
     } else {
-      set members [expr {[dict get $group kind] eq "tile" ? [dict get $group pins] : [dict get $group sinks]}]
+      set members [dict get $group sinks]
       foreach iterm $members {
         dict for {corner time} [pin_arrival [sta_pin $iterm]] {
           dict lappend times $corner $time
@@ -371,7 +374,7 @@ proc report_trees {groups arrivals tile_insertion path} {
   dict for {name group} $groups {
     set kind [dict get $group kind]
     if {$kind ni {tile memory}} continue
-    set members [expr {$kind eq "tile" ? [dict get $group pins] : [dict get $group sinks]}]
+    set members [dict get $group sinks]
     foreach iterm $members {
       dict for {corner time} [pin_arrival [sta_pin $iterm]] {
         tree_add trees "clk [expr {$kind eq {tile} ? {tile pins} : {SRAM pins}}]" $corner $time
@@ -396,4 +399,263 @@ proc report_trees {groups arrivals tile_insertion path} {
   puts $channel [join $lines "\n"]
   close $channel
   puts [join $lines "\n"]
+}
+
+# Groups of the built tree, found by the names of the tree stage's root buffers: the pins that a new pad drives, and
+# the sinks below them, through buffers and clock gates. The s_axi_aclk tree is one group from its port.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set next [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      set next [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$next ne "NULL"} {
+      lappend sinks {*}[tree_sinks $next]
+    }
+  }
+  return $sinks
+}
+
+proc built_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_(tile|gate|tap|memory)_} [$inst getName] -> kind]} continue
+    set kind [dict get {tile tile gate registers tap registers memory memory} $kind]
+    dict set groups [$inst getName] [dict create kind $kind input [list [$inst findITerm A]] \
+      sinks [tree_sinks [[$inst findITerm Y] getNet]]]
+  }
+  set port_net [[$block findBTerm s_axi_aclk] getNet]
+  dict set groups axi [dict create kind registers input [$port_net getITerms] sinks [tree_sinks $port_net]]
+  return $groups
+}
+
+# mean arrival of a group's sinks at each corner, ps; a tile's registers follow its pin by the tile's insertion
+proc sink_means {group tile_insertion} {
+  # the arrivals are read from the timer's paths, so timing is brought up to date first
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm [dict get $group sinks] {
+    dict for {corner time} [pin_arrival [sta_pin $iterm]] {
+      if {[dict get $group kind] eq "tile"} {
+        set time [expr {$time + [dict get $tile_insertion $corner]}]
+      }
+      dict lappend times $corner $time
+    }
+  }
+  return [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# the short pad that drives a group's input pins, or nothing
+proc short_pad {group} {
+  set pins [dict get $group input]
+  if {[llength $pins] != 1} {
+    return ""
+  }
+  set driver [net_driver [[lindex $pins 0] getNet]]
+  if {$driver eq "NULL" || ![regexp {^clock_(pad|trim)_} [$driver getName]] ||
+      [[$driver getMaster] getName] ne $::env(TOP_CTS_PAD_BUFFER)} {
+    return ""
+  }
+  return $driver
+}
+
+# One round of trims toward the tiles' register mean: short pads are added ahead of an early group's input and taken
+# out ahead of a late one, the tiles' own included. SRAM pins are sized at FF alone, the early amount ahead of the target.
+proc trim_groups {groups tile_insertion steps memory_early report} {
+  if {![info exists ::clock_trims]} {
+    set ::clock_trims 0
+  }
+  set means {}
+  set tiles {}
+  dict for {name group} $groups {
+    set mean [sink_means $group $tile_insertion]
+    dict set means $name $mean
+    if {[dict get $group kind] eq "tile"} {
+      foreach corner {ss ff} {
+        dict lappend tiles $corner [dict get $mean $corner]
+      }
+    }
+  }
+  set target [dict map {corner values} $tiles { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set channel [open $report w]
+  puts $channel [format "%-40s %6s %8s %8s %6s" group sinks "SS mean" "FF mean" change]
+  set added 0
+  set removed 0
+  dict for {name group} $groups {
+    set mean [dict get $means $name]
+    set best 0
+    set best_error inf
+    for {set count -12} {$count <= 12} {incr count} {
+      set error 0.0
+      foreach corner {ss ff} {
+        set want [dict get $target $corner]
+        if {[dict get $group kind] eq "memory"} {
+          if {$corner eq "ss"} continue
+          set want [expr {$want - $memory_early}]
+        }
+        set error [expr {max($error, abs([dict get $mean $corner] + $count * [dict get $steps $corner] - $want))}]
+      }
+      set error [expr {$error + 0.1 * abs($count)}]
+      if {$error < $best_error} {
+        set best $count
+        set best_error $error
+      }
+    }
+    set change 0
+    for {} {$change > $best} {incr change -1} {
+      set pad [short_pad $group]
+      if {$pad eq ""} break
+      remove_buffers [get_cells [$pad getName]]
+      incr removed
+    }
+    for {} {$change < $best} {incr change} {
+      set pins [dict get $group input]
+      lassign [[[lindex $pins 0] getInst] getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set pad_name clock_trim_[incr ::clock_trims]
+      while {[[ord::get_db_block] findInst $pad_name] ne "NULL"} {
+        set pad_name clock_trim_[incr ::clock_trims]
+      }
+      insert_buffer -buffer_cell $::env(TOP_CTS_PAD_BUFFER) -load_pins [lmap iterm $pins { sta_pin $iterm }] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $pad_name \
+        -net_name ${pad_name}_net
+      dict set groups $name input [list [[net_driver [[lindex $pins 0] getNet]] findITerm A]]
+      set group [dict get $groups $name]
+      incr added
+    }
+    puts $channel [format "%-40s %6d %8.1f %8.1f %+6d" $name [llength [dict get $group sinks]] [dict get $mean ss] \
+      [dict get $mean ff] $change]
+  }
+  puts $channel [format "target SS %.1f ps, FF %.1f ps" [dict get $target ss] [dict get $target ff]]
+  close $channel
+  puts [format "clock trim: target SS %.1f ps, FF %.1f ps, %d pads added, %d removed" [dict get $target ss] \
+    [dict get $target ff] $added $removed]
+  return $groups
+}
+
+# spread of the group means against the tiles' register mean at each corner
+proc report_balance {groups tile_insertion label} {
+  set values {}
+  dict for {name group} $groups {
+    set mean [sink_means $group $tile_insertion]
+    dict for {corner time} $mean {
+      dict lappend values $corner,[dict get $group kind] $time
+    }
+  }
+  foreach corner {ss ff} {
+    set tiles [dict get $values $corner,tile]
+    set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+    set line [format "%s %s: tile registers %.1f ps" $label [string toupper $corner] $tile_mean]
+    foreach kind {registers memory} {
+      set times [lsort -real [dict get $values $corner,$kind]]
+      append line [format ", %s groups %+.1f to %+.1f" $kind [expr {[lindex $times 0] - $tile_mean}] \
+        [expr {[lindex $times end] - $tile_mean}]]
+    }
+    puts $line
+  }
+}
+
+# Registers and macros far from their tree buffer get a buffer of their own amid them; the tree's own buffers are
+# left where the builder put them. In run D the tree builder left four pair[7] gradient registers 105 um from their
+# leaf buffer, at 79.3 ps of clock slew at TT.
+proc split_far_sinks {reach_um cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set splits 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+        lappend far [list $sink_x $sink_y $iterm]
+      }
+    }
+    # far sinks in runs along x, each no wider than the reach
+    set runs {}
+    set run {}
+    foreach sink [lsort -integer -index 0 $far] {
+      if {[llength $run] && [lindex $sink 0] - [lindex $run 0 0] > $reach} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $sink
+    }
+    if {[llength $run]} {
+      lappend runs $run
+    }
+    foreach run $runs {
+      set run_x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 0 }]] / double([llength $run]) / $dbu}]
+      set run_y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / double([llength $run]) / $dbu}]
+      set name clock_split_$splits
+      insert_buffer -buffer_cell $cell -load_pins [lmap sink $run { sta_pin [lindex $sink 2] }] \
+        -location [list $run_x $run_y] -buffer_name $name -net_name ${name}_net
+      incr splits
+    }
+  }
+  puts "cts far sinks: $splits buffers added"
+  return $splits
+}
+
+# A clock gate whose registers spread wider than the span is cloned once for each trunk leaf that its registers are
+# nearest to. Every clone takes the gate's enable and test inputs, stands amid its registers and hangs on its own
+# leaf, so that no gated tree runs the length of the strip. Returns the clock inputs of the gates and clones.
+proc clone_gates {gates leaf_x span_um} {
+  set block [ord::get_db_block]
+  set span [expr {$span_um * [$block getDbUnitsPerMicron]}]
+  set result {}
+  set clones 0
+  foreach gate $gates {
+    lappend result $gate
+    set inst [$gate getInst]
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set xs [lsort -real [lmap iterm $sinks { center_x $iterm }]]
+    if {[llength $xs] < 2 || [lindex $xs end] - [lindex $xs 0] <= $span} continue
+    set clusters {}
+    foreach iterm $sinks {
+      dict lappend clusters [nearest $leaf_x [center_x $iterm]] $iterm
+    }
+    # the largest cluster keeps the gate
+    set keep [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {leaf members} $clusters { llength $members }]] 0]
+    dict for {leaf members} $clusters {
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $members { center_x $iterm }]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $members { center_y $iterm }]] / [llength $members]}]
+      if {$leaf == $keep} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        continue
+      }
+      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_leaf$leaf"]
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name in {CLK GCLK} || [$iterm getNet] eq "NULL"} continue
+        [$clone findITerm $name] connect [$iterm getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_leaf$leaf"]
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm connect $net
+      }
+      $clone setLocation [expr {int($x)}] [expr {int($y)}]
+      $clone setPlacementStatus PLACED
+      lappend result [$clone findITerm CLK]
+      incr clones
+    }
+  }
+  puts "cts clock gates: $clones clones"
+  return $result
 }

@@ -59,12 +59,15 @@ proc top_report_slack {stage wires} {
 # already takes the chain paths; the second times them as shift clocks them, behind the clock gates too, because the
 # sequential Liberty is the copy without the gate's falling-arc condition. The kit's LVT delay cells are freed for
 # hold repair only: with BUFx2 alone, hold repair added 7,854 cells, some 3,900 more than with the delay cells.
-proc top_repair_hold {stage wires} {
+proc top_repair_hold {stage wires {margin ""}} {
+  if {$margin eq ""} {
+    set margin $::env(TOP_HOLD_MARGIN_PS)
+  }
   unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)
   top_report_slack "$stage hold, capture" $wires
   set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(TOP_HOLD_BUFFER_PCT)
   top_report_slack "$stage hold, shift" $wires
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]

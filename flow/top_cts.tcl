@@ -54,6 +54,7 @@ set band_y [expr {($bank_top + $tile_bottom) / 2.0}]
 set segment [expr {$::env(TOP_CTS_SEGMENT_UM) * [$block getDbUnitsPerMicron]}]
 set leaf_nets [build_trunk $clock_net $leaf_x $band_y $segment]
 puts "cts trunk: [llength $leaf_nets] leaves at y [format %.2f [expr {$band_y / 1000.0}]] um"
+set gates [clone_gates $gates $leaf_x $::env(TOP_CTS_GATE_SPAN_UM)]
 
 # Groups. Every tile pin, clock gate, SRAM cluster and the free flip-flops of each leaf get a buffer of their own
 # beside the leaf, so that the leaf drives short stubs alone, and the balance below delays each group at that
@@ -144,6 +145,10 @@ global_connect
 # target less the tile's insertion for the tile pins, and that target less the early amount at FF for the SRAMs.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+split_far_sinks $::env(TOP_CTS_SINK_REACH_UM) [lindex $::env(TOP_CTS_BUFFERS) 0]
+detailed_placement
+global_connect
+estimate_parasitics -placement
 set arrivals [group_arrivals $groups]
 report_groups $groups $arrivals $reports/5_1_cts.groups_before.txt
 set targets [balance_targets $groups $arrivals $tile_insertion $::env(TOP_SRAM_TAP_EARLY_FF)]
@@ -161,6 +166,18 @@ set pads [correct_pads $groups $arrivals $measured $pads $targets $tile_insertio
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+# Trims: short pads added or taken out ahead of each group toward the tiles' register mean, measured again after
+# each round, because a pad's delay follows its load and place.
+set tree [built_groups]
+set pad_steps [dict create ss $::env(TOP_CTS_PAD_SS_PS) ff $::env(TOP_CTS_PAD_FF_PS)]
+foreach round {1 2} {
+  set tree [trim_groups $tree $tile_insertion $pad_steps $::env(TOP_SRAM_TAP_EARLY_FF) $reports/5_1_cts.trim_$round.txt]
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+report_balance $tree $tile_insertion "cts balance"
 set arrivals [group_arrivals $groups]
 report_groups $groups $arrivals $reports/5_1_cts.groups.txt
 report_trees $groups $arrivals $tile_insertion $reports/5_1_cts.clock.txt

@@ -3,8 +3,27 @@ source flow/top_checks.tcl
 read_db $::env(TOP_BUILD)/2_2_macros.odb
 
 # rows around the macros, taps
+# The rows stop one row short of the halo above and below a macro. The core straps end at the halo, so a rail on its
+# edge got no via: in run D the VSS rail under the tiles fed 900 um of logic from its ends and dropped 3.19%. The row
+# cutter takes each macro's own halo, so the halos are widened in y for the cut and set back for the grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set halo 1.08
-cut_rows -halo_width_x $halo -halo_width_y $halo
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+proc set_halo {inst x y} {
+  if {[$inst getHalo] ne "NULL"} {
+    odb::dbBox_destroy [$inst getHalo]
+  }
+  odb::dbBox_create $inst $x $y $x $y
+}
+foreach inst $macros {
+  set_halo $inst [expr {round($halo * $dbu)}] [expr {round($halo * $dbu) + $row_height}]
+}
+cut_rows
+foreach inst $macros {
+  set_halo $inst [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}]
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # supplies

@@ -62,6 +62,15 @@ stitch 8 [concat {*}[clock_runs [dict get $flops s_axi_aclk] $strip]]
 # are buffered whatever their slew, because a later route may take another path than the one that was repaired.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# port buffers
+# Every signal port, scan_en included, gets a buffer beside its pin, so that the chip sees one known gate at each pin.
+# They are not held with dont_touch, because repair_design then stops on the nets that they load (RSZ-3006); each
+# later stage checks that they are still in place.
+set cells [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell [lindex $::env(TOP_PORT_BUFFER) 0]
+puts "place port buffers: [expr {[llength [$block getInsts]] - $cells}]"
+
 repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)
 set_case_analysis 0 [get_ports scan_en]
 global_connect
@@ -83,6 +92,7 @@ file mkdir $reports
 set errors [check_constraints $reports/3_place.check_setup.rpt]
 incr errors [check_macros]
 incr errors [check_supplies]
+incr errors [check_port_buffers]
 puts "place checks: $errors errors"
 
 # a failed stage leaves its database under another name, so make never takes it for a result

@@ -78,6 +78,10 @@ TOP_CTS_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_PAD_BUFFER := BUFx2_ASAP7_75t_L
 TOP_CTS_SEGMENT_UM := 110
+TOP_CTS_SINK_REACH_UM := 45
+# A clock gate whose registers spread wider than this is cloned per trunk leaf. In run D the 266 registers of one
+# write-rank gate spread over 177 um and arrived 63 ps apart at SS.
+TOP_CTS_GATE_SPAN_UM := 60
 TOP_CTS_DELAY_SS_PS := 61
 TOP_CTS_DELAY_FF_PS := 43
 TOP_CTS_PAD_SS_PS := 20
@@ -86,6 +90,10 @@ TOP_SRAM_TAP_EARLY_FF := 40
 
 # repair, routing and finishing
 TOP_HOLD_MARGIN_PS ?= 5
+# Hold at global route. Extraction took up to 24 ps from it in run D (-10.9 ps at FF after the repair there, -34.8 ps on
+# the extraction), but a margin of 20 ps found 6,010 endpoints and had not finished its first pass after 35 minutes,
+# so the rest is left to the repair on the routed database.
+TOP_GRT_HOLD_MARGIN_PS ?= 5
 TOP_HOLD_BUFFER_PCT ?= 40
 TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 TOP_GRT_HOLD ?= 1
@@ -99,9 +107,10 @@ TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 TOP_TILE_GDS ?= build/wge_tile/6_final.gds
 TOP_HANDOFF ?= build/handoff/wge_top
 
-export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM
+export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM \
+  TOP_CTS_SINK_REACH_UM TOP_CTS_GATE_SPAN_UM
 export TOP_CTS_DELAY_SS_PS TOP_CTS_DELAY_FF_PS TOP_CTS_PAD_SS_PS TOP_CTS_PAD_FF_PS TOP_SRAM_TAP_EARLY_FF
-export TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_HOLD_CELLS TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
+export TOP_HOLD_MARGIN_PS TOP_GRT_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_HOLD_CELLS TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
 
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -200,7 +209,7 @@ TOP_LATE_SETUP = flow/top_corners.tcl flow/top_checks.tcl $(TOP_SDC_FUNC) $(TOP_
   $(TOP_TILE_LIB_FF) $(TOP_PATCHED_LIBS)
 TOP_CTS_SETTINGS = "$(TOP_CTS_TRUNK_BUFFER)" "$(TOP_CTS_LEAF_BUFFER)" "$(TOP_CTS_BUFFERS)" "$(TOP_CTS_PAD_BUFFER)" \
   "$(TOP_CTS_SEGMENT_UM)" "$(TOP_CTS_DELAY_SS_PS)" "$(TOP_CTS_DELAY_FF_PS)" "$(TOP_CTS_PAD_SS_PS)" "$(TOP_CTS_PAD_FF_PS)" \
-  "$(TOP_SRAM_TAP_EARLY_FF)"
+  "$(TOP_SRAM_TAP_EARLY_FF)" "$(TOP_CTS_SINK_REACH_UM)" "$(TOP_CTS_GATE_SPAN_UM)"
 
 TOP_CTS_INPUTS = $(TOP_BUILD)/4_dplace.odb flow/top_cts.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/5_1_cts: $(TOP_BUILD)/4_dplace.odb $(TOP_PATCHED_LIBS) top-force
@@ -218,10 +227,10 @@ $(TOP_BUILD)/5_2_cts_repair.odb: $(TOP_STAMPS)/5_2_cts_repair
 	$(call top_run,$(TOP_OPENROAD) flow/top_cts_repair.tcl,5_2_cts_repair)
 	@grep -h '^repair' $(TOP_LOGS)/5_2_cts_repair.log
 
-TOP_GRT_INPUTS = $(TOP_BUILD)/5_2_cts_repair.odb flow/top_grt.tcl $(TOP_LATE_SETUP)
+TOP_GRT_INPUTS = $(TOP_BUILD)/5_2_cts_repair.odb flow/top_grt.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/6_1_grt: $(TOP_BUILD)/5_2_cts_repair.odb $(TOP_PATCHED_LIBS) top-force
-	$(call top_digest,$(TOP_GRT_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" \
-	  "$(TOP_GRT_HOLD)" "$(TOP_MAX_WIRE_UM)",openroad -version)
+	$(call top_digest,$(TOP_GRT_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_GRT_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" \
+	  "$(TOP_GRT_HOLD)" "$(TOP_MAX_WIRE_UM)" $(TOP_CTS_SETTINGS),openroad -version)
 
 $(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/6_1_grt
 	$(call top_run,$(TOP_OPENROAD) flow/top_grt.tcl,6_1_grt)
@@ -235,8 +244,31 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
 	$(call top_run,env TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top_route.tcl,6_2_route)
 	@grep -h '^route' $(TOP_LOGS)/6_2_route.log
 
+# Repair on the extracted route. Extraction rewrites the wires that it reads and drops the router's patches, so it runs
+# in a session of its own and writes only the SPEF; the repair and the route of the changed nets take one session
+# each. The stage is not yet on the default path (TOP_ECO = 1 puts it there): on run D its route took 1 h 55 min
+# for the first pass on 3 threads and ended that pass at 2,038 violations (runs record of the top's route).
+TOP_ECO ?= 0
+TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tcl $(TOP_LATE_SETUP)
+$(TOP_STAMPS)/6_2_eco: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
+	$(call top_digest,$(TOP_ECO_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_ROUTE_THREADS)" "$(TOP_HOLD_MARGIN_PS)" \
+	  "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)" "$(TOP_MAX_WIRE_UM)",openroad -version)
+
+$(TOP_BUILD)/6_2_eco.odb: $(TOP_STAMPS)/6_2_eco
+	$(call top_run,$(TOP_OPENROAD) flow/top_extract.tcl,6_2_extract)
+	$(call top_run,env TOP_ECO_STEP=repair $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_repair)
+	$(call top_run,env TOP_ECO_STEP=route TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_route)
+	@grep -h '^eco' $(TOP_LOGS)/6_2_eco_repair.log $(TOP_LOGS)/6_2_eco_route.log
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/6_2_eco.odb
+
 # the routed database that fill starts from
+ifeq ($(TOP_ECO),1)
+export TOP_ROUTED := $(TOP_BUILD)/6_2_eco.odb
+else
 export TOP_ROUTED := $(TOP_BUILD)/6_2_route.odb
+endif
 
 TOP_FILL_INPUTS = $(TOP_ROUTED) flow/top_fill.tcl flow/port_nets.tcl $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/6_3_fill: $(TOP_ROUTED) $(TOP_PATCHED_LIBS) top-force
