@@ -252,3 +252,15 @@ only. The records give the report lines, the cause and the fix.
      - 0 beyond the stock set (476 of 2,376 windows)
      - 4,916 (32,154 top cells)
      - *Sign-off of wge_top*
+   * - ``make top-final`` (run E: cloned clock gates, trims at the tree and at global route, port buffers, rows short
+       of the halos)
+     - 2321b98
+     - wge_top
+     - global route (detailed route in progress)
+     - -109.1 at global route (``rst_n`` into the east reset copy)
+     - -387
+     - +3.0
+     - 0
+     - not run
+     - 4,874 (31,964 top cells)
+     - *Closure of wge_top*

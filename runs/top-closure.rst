@@ -1,0 +1,147 @@
+Closure of wge_top
+==================
+
+Run E is the first closure run of the top after run D (*Clock tree and routing of wge_top*, *Sign-off of wge_top*).
+It is ``make top-final TOP_THREADS=8`` (12 threads for detailed routing) with the flow of commit 2321b98 on the
+routed tile's views of commit bfd5303, in the same build folder as run D's synthesis, whose stamp was unchanged.
+
+Causes and fixes
+----------------
+
+Static IR drop on VSS. Run D's worst 2,000 VSS nodes lay, 1,780 of them, on one row edge at y = 68.04 um, the top row
+of the logic band under the tiles' halo. Reading the grid there showed the VSS rail at 68.031 to 68.049 um with M3 via
+stacks at every M5 strap on the rows below and none on that rail: the M5 VSS straps end at 67.617 um, at the last M6
+VSS strap, because the generator stops them at the tiles' halo (68.04 um) and the rail straddles it. The VDD rail one
+row lower was reached (its straps run on to 67.793 um). The rows now stop one row short of every macro halo in y
+(``flow/top_pdn.tcl``). The row cutter takes each macro's own halo, so the halos are widened by one row for the cut
+and set back before the grid is built. On run E's floorplan the last rail under the tiles is VDD at 67.77 um, reached
+by the straps, and the core lost 27,514 of 4,445,494 sites.
+
+Port buffers. ``buffer_ports -inputs -outputs`` now runs after the scan chains are stitched, with ``scan_en`` released
+from case analysis, and inserted 374 input and 180 output buffers. A stage check (``check_port_buffers``) fails a
+stage where a switching signal port meets anything but one buffer, inverter or delay cell. On run D's placed database
+it flagged 387 of 560 ports. Holding the buffers with dont_touch stopped ``repair_design`` (RSZ-3006 on the nets that
+they load), so they are not held, and the check runs at the placement and global-route stages instead. At global
+route it flagged 368 inputs whose hold repair had put a delay cell (``HB4xp67``) between the pin and the buffer; the
+check was widened to delay cells, which are buffers, and the stage's database was taken as written, because the check
+reads the database and does not change it.
+
+Clock tree. Three causes were read off run D's tree:
+
+- Clock gates whose registers spread along the strip. The 266 registers of the ``region_rank[3]`` write gate spread
+  over 177 um and arrived 63 ps apart at SS, those of the ``pair[7]`` gradient gate over 173 um. A gate whose registers
+  spread more than 60 um is now cloned once for each trunk leaf that its registers are nearest to (12 clones in run
+  E), each clone with the gate's enable and test inputs and a group of its own.
+- Registers far from their tree buffer. Four ``pair[7]`` gradient registers sat 105 um from their leaf buffer, at
+  79.3 ps of clock slew at TT. Every register or macro more than 45 um from its tree buffer is now moved to a
+  ``BUFx4`` amid such registers (4 in run E). A first version also moved the tree's own buffers and put a whole leaf
+  of the west tap one level deeper (35 ps late); it was corrected before the run.
+- Balance on placement estimates only. The tile groups were measured at their root buffer's input instead of their
+  clock pin, and the pad counts rested on assumed pad delays. Tiles are now measured at their pin, two trim rounds
+  with measured arrivals follow the pads, and the global-route stage trims again on the routed clock before any
+  repair, routing the changed clock nets in the router's incremental mode.
+
+Slew on nets that the last global route did not finish. The incremental global route opened after a repair only
+reroutes what the legalizer moves, so a net whose pins a repair changed kept a route that missed some of them (run D,
+``job_blocks_rank[58]_reg/D`` at 955.7 ps). Every net whose pins changed is now disconnected and connected again at
+one pin after each repair, which marks it for a full route, and ``repair_design`` runs once more on the final routes.
+
+Hold margin at global route. A margin of 20 ps, taken from run D's 24 ps between the global-route and the extracted
+hold at FF, found 6,010 endpoints, and the repair had not finished its first pass after 35 minutes on global-route
+parasitics. The margin stays at 5 ps, and the rest is left to a repair on the routed database.
+
+Stage figures
+-------------
+
+.. list-table:: Stage figures, run E (setup at SS, hold at FF, ``func``)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS, TNS (ps)
+     - Hold WNS, TNS (ps)
+     - Slew violations
+   * - ``3_place``, placement wires
+     - 27,930 (4,310 um2)
+     - +25.3, 0
+     - not timed
+     - 0
+   * - ``5_2_cts_repair``
+     - 31,566 (SLVT 10.0%)
+     - -16.7, -16.7
+     - +2.9, 0
+     - 0
+   * - ``6_1_grt``, before trims and repair
+     - 31,566
+     - -81.1, -2,060
+     - -95.5, -15,579
+     -
+   * - ``6_1_grt``, after trims
+     - 31,566
+     - -104.0, -763
+     - -31.7, -1,227
+     -
+   * - ``6_1_grt``
+     - 31,964 (4,874 um2, SLVT 9.9%)
+     - -109.1, -387
+     - +3.0, 0
+     - 0
+
+At global route the hold at FF before any repair improved from -104.0 ps (run D) to -95.5 ps, and to -31.7 ps once
+the groups were trimmed. Run D's global-route stage ended at -63.8 ps of setup, +6.1 ps of hold at SS and -12.1 ps at
+FF with 37 slew violations; run E's ends at -109.1 ps, +14.8 ps and +3.0 ps with none.
+
+The worst setup path at global route is ``rst_n`` into ``reset_request_east_n_reg``: the reset enters at the middle of
+the south edge with 400 ps of input budget and runs some 480 um to the east end through four buffers (430 ps at SS),
+so it misses whatever the clock does. The west copy and ``reset_request_n_reg`` (-84.3 ps) have the same cause. A
+register stage near the pin, from which the copies at both ends are taken, is the fix; it changes the RTL and the
+reset latency, so it is left to the next change of the RTL with this report as its reason.
+
+Clock balance
+-------------
+
+.. list-table:: Group means against the tiles' register mean (ps), ``clk`` at SS and FF
+   :header-rows: 1
+
+   * - Where
+     - Tile registers SS
+     - Register groups SS
+     - Tile registers FF
+     - Register groups FF
+   * - ``5_1_cts``, placement wires, after trims
+     - 637.5
+     - -12.0 to +7.5
+     - 388.5
+     - -5.3 to +10.1
+   * - ``6_1_grt``, global routes, before trims
+     - 700.9
+     - -73.7 to +50.9
+     - 445.6
+     - -66.6 to +54.2
+   * - ``6_1_grt``, after trims and repair
+     - 705.2
+     - -20.9 to +18.5
+     - 448.0
+     - -18.2 to +44.0
+
+The routed clock is 63 ps slower at SS than the placement estimate, and its groups spread 125 ps before the trims.
+After two rounds (24 and 23 pads added, 46 and 1 taken out) every register group lies within 21 ps of the tiles'
+mean at SS, and all but one within 19 ps at FF. The group at +44 ps at FF (``clock_gate_27``, four registers) is
+late at FF and not at SS, so no whole number of pads serves both corners. Within the groups the registers still
+spread: at the tree stage the top's ``clk`` registers spanned 594.6 to 679.7 ps at SS (85.1 ps), against 549.6 to
+658.2 ps (108.6 ps) in run D. The SRAM groups stay 40 ps early at FF by design and 65 to 105 ps early at SS.
+
+Repair on the routed database
+-----------------------------
+
+The trial of the last session failed because it extracted in the same session before routing: extraction rewrites
+the wires that it reads and drops the router's patches (on run D's routed database 4,376,683 wire entries and 63,667
+patches before, 1,971,598 and none after), so the router saw every net as broken (371,545 violations). The stage is
+now ``flow/top_extract.tcl``, which extracts in a session of its own and writes only the SPEF, and
+``flow/top_eco.tcl`` in two sessions: the repair (``repair_design``, setup and hold repair on the extraction,
+unchanged cells locked around the legalizer, wires of changed nets taken up, incremental global route) and the
+route. On run D the repair took setup from -15.5 to +1.5 ps and hold at FF from -34.8 to +5.1 ps with 68 new and 25
+resized cells and 228 nets to route (timed with the changed nets unrouted). The router's first pass on 3 threads
+took 1 h 55 min and ended at 2,038 violations; the router checks the whole die in its first passes, as in a full
+route, so the later passes were not run. The stage is reached only with ``TOP_ECO=1`` and has not produced a routed
+database.
