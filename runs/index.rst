@@ -256,11 +256,11 @@ only. The records give the report lines, the cause and the fix.
        of the halos)
      - 2321b98
      - wge_top
-     - global route (detailed route in progress)
-     - -109.1 at global route (``rst_n`` into the east reset copy)
-     - -387
-     - +3.0
+     - GDS
+     - -37.1 (own timing, extracted; ``rst_n`` into the east reset copy); -109.1 at global route
+     - -54
+     - -30.6 (+3.0 at global route)
      - 0
-     - not run
+     - 0 router markers
      - 4,874 (31,964 top cells)
      - *Closure of wge_top*

@@ -3,7 +3,8 @@ Closure of wge_top
 
 Run E is the first closure run of the top after run D (*Clock tree and routing of wge_top*, *Sign-off of wge_top*).
 It is ``make top-final TOP_THREADS=8`` (12 threads for detailed routing) with the flow of commit 2321b98 on the
-routed tile's views of commit bfd5303, in the same build folder as run D's synthesis, whose stamp was unchanged.
+routed tile's views of commit bfd5303, in the same build folder as run D's synthesis, whose stamp was unchanged. It
+is routed clean and streamed to GDS, and its own timing on the extraction misses setup, hold and slew (below).
 
 Causes and fixes
 ----------------
@@ -86,16 +87,37 @@ Stage figures
      - -109.1, -387
      - +3.0, 0
      - 0
+   * - ``6_final``, extracted
+     - 31,964 (4,874 um2)
+     - -37.1, -54
+     - -30.6, -3,213
+     - 128
 
 At global route the hold at FF before any repair improved from -104.0 ps (run D) to -95.5 ps, and to -31.7 ps once
 the groups were trimmed. Run D's global-route stage ended at -63.8 ps of setup, +6.1 ps of hold at SS and -12.1 ps at
 FF with 37 slew violations; run E's ends at -109.1 ps, +14.8 ps and +3.0 ps with none.
 
+Detailed routing converged in seven passes (13,266, 1,659, 809, 25, 3, 3 and 0 violations) in 6,177 s on 12
+threads, with a peak of 16.7 GB, while the CI ran beside it for the first half hour. Fill covered all 4,417,980
+sites with 2,015,919 fillers beside 32,372 taps, and the GDS (247 MB) carries the tile's GDS. From
+``build/wge_top/logs/6_6_timing_func.log``::
+
+   final func ss setup WNS -37.1 ps, TNS -54.3 ps, hold WNS 3.9 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 72.4 ps, TNS 0.0 ps, hold WNS -30.6 ps, TNS -3212.5 ps (extracted)
+   final func electrical: 128 slew, 0 capacitance, 0 fanout violations
+
+Extraction took back what global route had given. Hold at FF fell from +3.0 ps to -30.6 ps, now on SRAM data inputs:
+``act_write_data[239]_reg`` into ``pair[6].set[0]``, an SRAM that needs 50 ps of hold on its inputs and whose clock
+tap received three trim pads at global route. The 128 slew violations (up to 372 ps against 320 ps) are on nets that global
+route estimated within the limit. Both are what the repair on the routed database is for. In run D the same stage
+read -15.5 ps, -34.8 ps (TNS -112) and 104.
+
 The worst setup path at global route is ``rst_n`` into ``reset_request_east_n_reg``: the reset enters at the middle of
 the south edge with 400 ps of input budget and runs some 480 um to the east end through four buffers (430 ps at SS),
 so it misses whatever the clock does. The west copy and ``reset_request_n_reg`` (-84.3 ps) have the same cause. A
 register stage near the pin, from which the copies at both ends are taken, is the fix; it changes the RTL and the
-reset latency, so it is left to the next change of the RTL with this report as its reason.
+reset latency, so it is left to the next change of the RTL with this report as its reason. On the extraction the same
+path is the worst at -37.1 ps.
 
 Clock balance
 -------------
@@ -134,7 +156,7 @@ spread: at the tree stage the top's ``clk`` registers spanned 594.6 to 679.7 ps 
 Repair on the routed database
 -----------------------------
 
-The trial of the last session failed because it extracted in the same session before routing: extraction rewrites
+The earlier trial failed because it extracted in the same session before routing: extraction rewrites
 the wires that it reads and drops the router's patches (on run D's routed database 4,376,683 wire entries and 63,667
 patches before, 1,971,598 and none after), so the router saw every net as broken (371,545 violations). The stage is
 now ``flow/top_extract.tcl``, which extracts in a session of its own and writes only the SPEF, and
