@@ -167,3 +167,27 @@ resized cells and 228 nets to route (timed with the changed nets unrouted). The 
 took 1 h 55 min and ended at 2,038 violations; the router checks the whole die in its first passes, as in a full
 route, so the later passes were not run. The stage is reached only with ``TOP_ECO=1`` and has not produced a routed
 database.
+
+Its repair step was also run on run E's routed database (4 threads, scratch folder): on the extraction of
+``6_2_route.odb`` it found setup at -52.1 ps and hold at FF at -30.6 ps (TNS -3,212.5 ps), and left setup at -36.1 ps
+(the reset path) and hold at FF at +5.0 ps, with 507 cells new or changed and 1,062 nets to route, all timed with the
+changed nets unwired. The route step was not run.
+
+Sign-off checks on run E
+------------------------
+
+``signoff run signoff/wge_top.toml --only slack,clocks,electrical,ir --out build/signoff/wge_top_E -j 8`` on run E's
+final database, which is no sign-off run::
+
+   FAIL  electrical   9 of 14 items passed, 1598 s
+           fail pending/port_buffers: nothing fails under the pending row wge_top:electrical:port_buffers: remove the row
+           fail slew/func/SS: 116 pins over; worst _25369_/Y 0.3721 ns (at most 0.32), _26132_/Y 0.3651 ns (at most 0.32)
+           fail slew/func/FF: 12 pins over; worst _29039_/A1 0.3294 ns (at most 0.32), _29061_/A1 0.3291 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed, 1599 s
+           fail setup/func/SS: -0.036029 ns (at least 0), rst_n to reset_request_east_n_reg/D; 5 of 24256 endpoints miss
+           fail hold/func/TT: -0.011759 ns (at least 0), act_write_data[239]_reg/QN to pair[6].set[0].u_bank.u_ram/wd_in[239]
+           fail hold/func/FF: -0.030559 ns (at least 0), act_write_data[239]_reg/QN to pair[6].set[0].u_bank.u_ram/wd_in[239]; 454 of 24256 endpoints miss
+
+Every switching port now has its buffer, so the port-buffer row left the pending list. Sign-off's setup and hold
+agree with the flow's own timing within 1.1 ps. The ``clocks`` and ``ir`` checks had not ended when these records were
+written, so run E's clock slew, port skew and VSS drop are not measured here.

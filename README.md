@@ -33,7 +33,7 @@ and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and
 | Stage balance after routing | within 130 ps | 68.4 ps (c2 773.7 ps, s5 705.3 ps) | bfd5303 and 82aee7b, `make stage-balance BALANCE_DB=build/wge_tile/6_final.odb BALANCE_SPEF=build/wge_tile/6_final.spef` |
 | Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,777 placed, 32,154 routed | 0f89a86, run D, `make top-final` (`runs/top-route.rst`) |
 | Top timing | 0 at sign-off | setup -15.5 ps at SS (6 endpoints, `s_axi_aclk` register into `job_blocks`), hold -34.8 ps at FF (17 endpoints) and -11.4 ps at TT, the same in `shift`; 104 slew violations at SS, one at 955.7 ps | 0f89a86, `signoff run signoff/wge_top.toml --record -j 8 --out build/signoff/wge_top` on run D |
-| Top, run E | clock groups balanced on the routed clock; 0 at sign-off | at global route the register groups lie within -20.9 to +18.5 ps of the tiles' register mean at SS (-73.7 to +50.9 before the trims), hold +3.0 ps at FF, no slew violation; routed clean in seven passes; own timing on the extraction: setup -37.1 ps (`rst_n` to the east reset copy over 480 um), hold -30.6 ps at FF (SRAM inputs), 128 slew violations; not yet judged by `signoff run` | 2321b98, run E, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
+| Top, run E | clock groups balanced on the routed clock; 0 at sign-off | at global route the register groups lie within -20.9 to +18.5 ps of the tiles' register mean at SS (-73.7 to +50.9 before the trims), hold +3.0 ps at FF, no slew violation; routed clean in seven passes; own timing on the extraction: setup -37.1 ps (`rst_n` to the east reset copy over 480 um), hold -30.6 ps at FF (SRAM inputs), 128 slew violations; `signoff run --only slack,clocks,electrical,ir` agrees (setup -36.0 ps, hold -30.6 ps at FF on 454 endpoints, 116 slew pins over at SS) and finds every port buffered; its clock and IR checks did not end before this commit | 2321b98, run E, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
 | Top routing | clean | no overflow at global route; detailed route 12,255, 1,484, 878, 5 and 0 violations in five passes (12 threads, 90 minutes) | 0f89a86, run D |
 | Top outline and channels | long strip, channels at most 12 um | die 981.018 x 231.120 um (226,733 um2), channels 6.804 um | 0f89a86, `make check-floorplan` on run D |
 | SLVT share | at most 32% | 3.1% in the routed tile, 9.8% in the routed top | 0f89a86, `make check-vt` |
