@@ -84,7 +84,8 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
        skew is stated in *Integration* and modelled in the constraints.
      - sign-off timing in ``func`` at SS and FF and flat timing on run D: missed. The ``s_axi_aclk`` registers
        arrived 73 ps before the ``clk`` registers' mean at SS on the extraction, and setup from ``s_axi_aclk`` into
-       ``clk`` was -15.5 ps (pending, *Clock tree and routing of wge_top*)
+       ``clk`` was -15.5 ps. In run E, trimmed on the routed clock, they arrive 31.9 ps after that mean at SS and
+       with it at FF (pending, *Closure of wge_top*)
    * - R11
      - Tile supply pins. With no power on M7, a 40 um tile gets at most one M9 feed column and its current runs
        along 0.288 um M6 pins, a drop that neither level measures.
@@ -92,8 +93,8 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - Vertical M7 straps over every tile at 5.4 to 10.8 um pitch, joined to the tile's M6 pins and to M8. The top's
        2% is taken at the tile pins.
      - sign-off ``ir``: 0.47% in the tile (limit 1%); at the top on run D, VDD passed and VSS dropped 3.19%
-       against 2%, because the last VSS rail under the tiles had no via to the straps (pending, *Clock tree and
-       routing of wge_top*)
+       against 2%, because the last VSS rail under the tiles had no via to the straps. With the rows stopped one
+       row short of the halos, run E drops 1.63% on VSS and 1.43% on VDD (*Closure of wge_top*)
    * - R12
      - SRAM clock tap. A 40 ps tap at SS is about 23 ps at FF against the macros' 50 ps hold. The reason given
        against ``CHAIN_LATENCY`` 5 or 6 was wrong.

@@ -188,6 +188,48 @@ final database, which is no sign-off run::
            fail hold/func/TT: -0.011759 ns (at least 0), act_write_data[239]_reg/QN to pair[6].set[0].u_bank.u_ram/wd_in[239]
            fail hold/func/FF: -0.030559 ns (at least 0), act_write_data[239]_reg/QN to pair[6].set[0].u_bank.u_ram/wd_in[239]; 454 of 24256 endpoints miss
 
-Every switching port now has its buffer, so the port-buffer row left the pending list. Sign-off's setup and hold
-agree with the flow's own timing within 1.1 ps. The ``clocks`` and ``ir`` checks had not ended when these records were
-written, so run E's clock slew, port skew and VSS drop are not measured here.
+   OPEN  clocks       13 of 16 items passed, 2989 s
+           fail port_skew/func/SS/clk: 0.044638 ns (at most 0.044445), psum_bank[0].u_bank.write_data[1]_reg/CLK at 0.6517, mean 0.6071; 1 of 1821 port registers over
+           fail slew/func/TT: 68.834 ps (at most 60), act_write_data[93]_reg/CLK; 2 of 5987 pins over
+   FAIL  ir           2 of 3 items passed, 3532 s
+           fail pending/drop/VSS: nothing fails under the pending row wge_top:ir:drop/VSS: remove the row
+
+Every switching port now has its buffer, and VSS drops 1.63% (11.4 mV, at ``psum_bank[5]``) and VDD 1.43% against
+2%, so the port-buffer and VSS rows left the pending list. Sign-off's setup and hold agree with the flow's own timing
+within 1.1 ps.
+
+.. list-table:: Sign-off figures, run D and run E
+   :header-rows: 1
+
+   * - Item
+     - Run D
+     - Run E
+   * - VSS static drop
+     - 3.19%
+     - 1.63%
+   * - ports without a buffer
+     - 13
+     - 0
+   * - port skew, ``clk`` at SS (limit 44.4 ps)
+     - 46.4 ps, 106 of 1,821 registers over
+     - 44.6 ps, 1 register over; TT and FF pass
+   * - clock slew at TT (limit 60 ps)
+     - 79.3 ps, 10 pins
+     - 68.8 ps, 2 pins
+   * - mean ``s_axi_aclk`` register arrival less ``clk`` at SS, FF
+     - -73 ps at SS (flat clock report)
+     - +31.9 ps, -0.4 ps
+   * - setup at SS
+     - -15.5 ps
+     - -36.0 ps (reset input)
+   * - hold at FF
+     - -34.8 ps, 17 endpoints
+     - -30.6 ps, 454 endpoints
+   * - slew pins over 320 ps at SS
+     - 104
+     - 116
+
+The clock figures come from the register groups' trims on the routed clock. The ``s_axi_aclk`` tree now arrives 31.9
+ps after the ``clk`` registers' mean at SS and with it at FF, because it was trimmed toward the tiles' register mean,
+which lies above the top's own mean at SS. Setup, hold and slew are worse than in run D and are left to the repair on
+the routed database and to the reset input's register stage.

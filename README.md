@@ -11,7 +11,9 @@ AXI4-Lite and stream interfaces.
 The tile is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS`), and its pipeline stages lie within
 68.4 ps of each other after routing. The top is routed to GDS on the tile's views (run D) and has had its whole
 sign-off run, which fails on setup by 15.5 ps, hold by 34.8 ps at FF, slew, port buffers, port skew, clock slew, the clock
-crossings and static IR drop, so the design is not signed off. The RTL is frozen at commit 5909037 (see below). The specification
+crossings and static IR drop, so the design is not signed off. Run E (flow of 2321b98) trims the clock groups on the
+routed clock and brings the VSS drop to 1.63% and every port buffer in place, but misses setup on the reset input,
+hold on SRAM inputs and slew, which wait for a working repair on the routed database (`runs/top-closure.rst`). The RTL is frozen at commit 5909037 (see below). The specification
 is `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
@@ -33,14 +35,14 @@ and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and
 | Stage balance after routing | within 130 ps | 68.4 ps (c2 773.7 ps, s5 705.3 ps) | bfd5303 and 82aee7b, `make stage-balance BALANCE_DB=build/wge_tile/6_final.odb BALANCE_SPEF=build/wge_tile/6_final.spef` |
 | Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,777 placed, 32,154 routed | 0f89a86, run D, `make top-final` (`runs/top-route.rst`) |
 | Top timing | 0 at sign-off | setup -15.5 ps at SS (6 endpoints, `s_axi_aclk` register into `job_blocks`), hold -34.8 ps at FF (17 endpoints) and -11.4 ps at TT, the same in `shift`; 104 slew violations at SS, one at 955.7 ps | 0f89a86, `signoff run signoff/wge_top.toml --record -j 8 --out build/signoff/wge_top` on run D |
-| Top, run E | clock groups balanced on the routed clock; 0 at sign-off | at global route the register groups lie within -20.9 to +18.5 ps of the tiles' register mean at SS (-73.7 to +50.9 before the trims), hold +3.0 ps at FF, no slew violation; routed clean in seven passes; own timing on the extraction: setup -37.1 ps (`rst_n` to the east reset copy over 480 um), hold -30.6 ps at FF (SRAM inputs), 128 slew violations; `signoff run --only slack,clocks,electrical,ir` agrees (setup -36.0 ps, hold -30.6 ps at FF on 454 endpoints, 116 slew pins over at SS) and finds every port buffered; its clock and IR checks did not end before this commit | 2321b98, run E, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
+| Top, run E | clock groups balanced on the routed clock; 0 at sign-off | at global route the register groups lie within -20.9 to +18.5 ps of the tiles' register mean at SS (-73.7 to +50.9 before the trims), hold +3.0 ps at FF, no slew violation; routed clean in seven passes; own timing on the extraction: setup -37.1 ps (`rst_n` to the east reset copy over 480 um), hold -30.6 ps at FF (SRAM inputs), 128 slew violations; `signoff run --only slack,clocks,electrical,ir` agrees (setup -36.0 ps, hold -30.6 ps at FF on 454 endpoints, 116 slew pins over at SS) and finds every port buffered, VSS drop 1.63% and VDD 1.43% (limit 2%), port skew 44.6 ps at SS against 44.4 ps (1 of 1,821 registers), clock slew 68.8 ps at TT against 60 ps (2 pins) | 2321b98, run E, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
 | Top routing | clean | no overflow at global route; detailed route 12,255, 1,484, 878, 5 and 0 violations in five passes (12 threads, 90 minutes) | 0f89a86, run D |
 | Top outline and channels | long strip, channels at most 12 um | die 981.018 x 231.120 um (226,733 um2), channels 6.804 um | 0f89a86, `make check-floorplan` on run D |
 | SLVT share | at most 32% | 3.1% in the routed tile, 9.8% in the routed top | 0f89a86, `make check-vt` |
 | Scan shift simulation | every chain shifts | the tile's 4 chains of 899 pass on its final netlist; the top's 9 chains pass on run D's final netlist (chains 0 to 3 of 14,384 flip-flops through all 16 tiles) | bfd5303, `make check-scan-tile`; 0f89a86, `make check-scan-top` |
 | Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets | bfd5303, `make check-reset` |
 | Flat timing across the levels | met | `func` SS setup -16.8 ps (tile 15 into `u_rmw.next_block`), hold +7.0 ps; `func` FF hold -34.8 ps inside the top; `shift` passes at SS and misses hold at FF by the same 34.8 ps; every tile-to-tile path meets (setup +74.5 ps at SS, hold +19.0 ps at FF) | d169ceb, `make flat-timing FLAT_THREADS=3` on both sign-off runs' netlists and SPEF (`runs/timing`) |
-| Static IR drop at the top | 2% | VSS 3.19% (22.3 mV at 102.2, 68.0 um), VDD within the limit | top sign-off run above; the top draws 463.6 mW with its tiles |
+| Static IR drop at the top | 2% | run D: VSS 3.19% (22.3 mV at 102.2, 68.0 um); run E, with the rows stopped short of the halos: VSS 1.63%, VDD 1.43% | run D: top sign-off run above, 463.6 mW with its tiles; run E: 2321b98, `signoff run signoff/wge_top.toml --only slack,clocks,electrical,ir -j 8 --out build/signoff/wge_top_E` |
 | Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC and LVS among them), crossings, IR drop, slack, clocks and electrical fail (`runs/top-signoff.rst`) | top sign-off run above |
 
 Each open item stands in `signoff/pending` with its figure. The project's own checks that miss are listed there under
