@@ -104,9 +104,11 @@ takes effect only in a cycle in which ``adv`` is also high at the pins.
 which the data of an SRAM read issued in cycle C is valid. The word carries four slices. Slice j is presented to the
 column pipeline in the (j + 1)-th advancing cycle after the capture, and the next word can be captured at the end of
 the fourth. ``act_valid`` low marks all four slices of a word as bubbles, and bubbles also enter when no word has been
-captured after the fourth slice. ``act_first`` with ``act_load`` copies the shadow gradient block into the active
-registers at the same capture, so the first slice of the word already uses the new block. ``grad_we`` writes
-``grad_data`` into shadow entries 2 ``grad_addr`` and 2 ``grad_addr`` + 1.
+captured after the fourth slice. The top ties ``act_valid`` high and sends no ``act_load`` in the slots of a group
+that is not admitted, so the low path of ``act_valid`` is not used at the top and is not tested by the benches
+(*Verification*, section Limits of the bench). ``act_first`` with ``act_load`` copies the shadow gradient block into
+the active registers at the same capture, so the first slice of the word already uses the new block. ``grad_we``
+writes ``grad_data`` into shadow entries 2 ``grad_addr`` and 2 ``grad_addr`` + 1.
 
 Each column is a pipeline of ``COLUMN_LATENCY`` stages (unpack and multiply, exponent maximum, align and truncate,
 carry-save tree and carry-propagate add, normalise, round), followed by the chain adder. The west input
@@ -174,8 +176,8 @@ with ``adv``. It reaches all of them through the same number of register ranks, 
 SRAM read is issued only when the cycle that consumes its data advances, and read data is captured in the cycle
 after the read; no SRAM output is relied upon to hold. ``adv`` falls only when the result FIFO could overflow within
 the loop delay, which happens only in the last block of a job with ``m_res_ready`` low. A block whose data has not
-arrived enters as bubbles (``act_valid`` low), not as a stall. The ingress paths and the output side of the result
-FIFO run free.
+arrived enters as bubbles (its group slots send no ``act_load``), not as a stall. The ingress paths and the output
+side of the result FIFO run free.
 
 Clocks
 ------

@@ -205,6 +205,14 @@ after ``s_axi_aresetn`` rises. The AXI ready signals are not checked during the 
 shorter than that allowance. A ``STATUS.DONE`` write in the very cycle in which a job ends, and the saturation of
 ``CYCLES``, are not reached at the ports in a short run and are not tested. Scan is not exercised by this bench.
 
+The top ties the tile's ``act_valid`` high and makes its bubbles by sending no ``act_load``, so the low path of
+``act_valid`` is not used at the top and no committed bench tests it. The tile's sign-off runs this bench on tile 0
+and does not reach it either. The path was simulated once in Verilator with a scratch bench that is not kept. One
+tile took 128 words with ``act_valid`` low on 37 of them, beside a second tile with ``act_valid`` high and the same
+other inputs, with ``adv`` held high. The 148 slices of those words left with ``psum_out_valid`` low, and the other
+364 slices were valid and equal to the second tile's. With ``act_valid`` forced high in a copy of the tile, the same
+bench reported all 148 slices as wrongly valid.
+
 Mutants and coverage
 --------------------
 
@@ -214,9 +222,12 @@ survivors. Two of them (an E4M3 subnormal exponent constant and the E5M2 NaN tes
 ``specials`` case reached some entries and lanes only by chance, and the case was extended so that every entry meets
 every subnormal code and every lane sees an infinity. After the stream handshakes of the top were registered,
 the draw changed, and two survivors on the job ranks led to the last part of ``core_reset`` (a core reset one cycle
-after ``m_res_last`` and right after a ``START``), which they also survive. The latest draw
-(``signoff run signoff/wge_top.toml --only bench,mutants``) leaves four survivors, and no test at the ports can catch
-them. The tile's own draw, which mutates tile 0 only, left three survivors on the rebuilt tile (``signoff run
+after ``m_res_last`` and right after a ``START``), which they also survive. The draw of the top's sign-off run on
+run D (commit 0f89a86, *Sign-off of wge_top*), which mutates the frozen RTL, leaves four survivors: numbers 9, 12
+and 25 of the 30 and number 103 of the control draw. Each was built by hand and simulated beside the unchanged RTL
+(see below). None of them changed a port, so no test was added for them, and the table gives the reason for each.
+
+The tile's own draw, which mutates tile 0 only, left three survivors on the rebuilt tile (``signoff run
 signoff/wge_tile.toml``, runs record *Rebuild of wge_tile*). Two of them, an infinity's sign in one column's sum and
 the E5M2 infinity test of one multiplier, showed that the ``specials`` case had infinities of one sign in no column,
 and in block 2 the same four channels infinite at every entry, so a single wrong multiplier was hidden. The case
@@ -224,31 +235,109 @@ gained columns 114 to 117, whose activations are negative so that four channels 
 infinite product, and columns 118 to 125, where each multiplier of tile 0 alone turns its column into NaN through
 infinity times zero. Built by hand into copies of the RTL, each of the two mutants then fails ``specials`` (-inf
 expected, NaN read; NaN expected, +inf read), and the unchanged RTL passes, and the tile's next whole sign-off run
-caught both. The third survivor is in the table:
+caught both. The third survivor is in the table with the top's four.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Mutant
      - Reason it survives
-   * - The clear of an activation bank's free flag stuck at 0 (``wge_act_ingress``)
-     - The flag keeps a write of block b + 2 from overtaking a read of block b. The next block is accepted only
-       after the current block's start is decided, and the first word written into a bank is its address 0, which
-       both tiles read long before. The interlock therefore never acts in a reachable schedule.
-   * - The reset of the sequencer's group and shadow-load state lost (``wge_seq``)
-     - The same registers are set again by the next job's start, and without a job nothing that they drive reaches
-       a port: the stream ready signals are low and the shadow words that a stale load writes are replaced before the
-       first group of the next job is admitted.
+   * - 9: the reset condition of ``job_done_rank[1]`` stuck at 0 (``wge_top``, line 266)
+     - Yosys reads the job ranks, which are unpacked arrays, as memories whose reset and load are two writes of one
+       word, and the load takes priority when both are enabled. The mutant enables the reset write in every cycle.
+       Out of reset the load overrides it, and in reset both versions write 0, so the mutant is equal to the RTL in
+       every cycle and no test can catch it. In the lockstep runs the rank never differed. The sign-off's proof left it
+       undecided.
+   * - 12: the clear of free flag 3 (bank 1 of activation set 1) stuck at 0 (``wge_act_ingress``, line 155)
+     - Without the clear, bank 1 of set 1 never waits for its release before block b + 2 is written into it. The
+       wait is never needed. The beats of bank 1 follow the 64 beats of bank 0 of the same set, whose flag still
+       works, so the first write into bank 1 comes at least 64 cycles after the release of bank 0. Pair 1 releases
+       bank 1 six advancing cycles after pair 0 releases bank 0, and ``adv`` falls only in the last block of a job,
+       which no block b + 2 follows. In the lockstep runs flag 3 differed in 89,945 cycles and the FIFO pop in none.
+       Simulated from the RTL with assertions enabled (Verilator ``--assert``), the mutant trips the ingress's
+       assertion (a release of a free bank) in every job of two blocks or more, in 6 of the 10 bench runs. The
+       sign-off reads its mutants without assertions.
+   * - 25: the reset of ``loading`` in the sequencer lost (``wge_seq``, line 54)
+     - A reset during a shadow load leaves ``loading`` set, so after the release the sequencer reads the 64 words of
+       group 0 from gradient bank 0 into the tiles' shadow registers and then sets ``loaded``. No group is issued
+       from them, because issue also needs a block of accepted activations, which needs a job, and the next job's
+       start clears ``loading`` and ``loaded``. That start also ends the stale reads before the job's first gradient
+       beat is written, and the job's own first load, which waits for a full gradient bank, replaces every shadow
+       word before the first group swaps them in. In the lockstep runs ``loading`` differed in 416 cycles and 286
+       stale shadow words were sent, and the gradient banks' assertion against a read and a write in one cycle
+       never fired.
+   * - 103: the reset condition of ``job_start_rank[2]`` stuck at 1 (``wge_top``, line 264, control draw)
+     - The mutant disables the reset write, so during a core reset the rank keeps its value (it does not take its
+       neighbour's, because the load write is off in reset too). A reset that falls within a few cycles of a
+       ``START`` holds the start in rank 2 and passes it to rank 3 and to ``u_rmw`` after the release. There it
+       clears the column, group and block counters, which the reset has already cleared and which only a partial
+       sum of a new job can advance, hundreds of cycles later. In the lockstep runs the stale start reached
+       ``u_rmw`` 8 times, and the ports stayed equal.
    * - The reset value of ``s4_valid`` inverted in tile 0 (``wge_tile``, from the tile's own draw)
      - After a reset the stale valid passes through tile 0's later valid stages and leaves it as one cycle of
        ``psum_out_valid``, six cycles after the release. Tile 1 passes a partial sum on only when its own
        ``s6_valid`` is set as well, which needs a slice of a new job that cannot arrive that soon, so the valid is
        dropped there. Nothing else reads it. The same mutation in tile 15 would reach the read-modify-write adders
        directly; that case was not simulated.
-   * - The reset of one rank of the job-start or job-end chain lost (``wge_top``)
-     - During a reset of 4 cycles or more the rank without its reset takes the value of its neighbour, which is in
-       reset, and hands it to the next rank, which is in reset too. A stale start or end therefore never leaves the
-       chain.
+
+Lockstep simulation of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four survivors of the top were built by hand into one copy of the RTL, selected by a plusarg, in the form in
+which the sign-off mutates them. Mutants 9 and 103 act on the reset write of the rank alone, as described in the
+table. The copy drove the ports of a copy of ``wge_tb``, and the unchanged RTL ran beside it on the same inputs in
+the same Verilator 5.046 simulation (``--binary --timing --assert``). All 14 output ports (182 bits) of the two were
+compared at every rising and falling ``clk`` edge. The copies of the RTL and of the bench were scratch files and are
+not kept in the repository.
+
+Each mutant ran the ten runs of the bench and two directed runs that were added to the copy of the bench. In the
+random-data jobs of the second run the bench checks everything but the result data, which only the comparison
+judges.
+
+.. list-table:: Directed runs of the lockstep simulation
+   :header-rows: 1
+
+   * - Run
+     - Drives
+   * - Reset sweep
+     - Core resets of 4, 5, 6, 7, 8, 11, 16 and 37 cycles that start 0 to 14 cycles after the ``START`` write was
+       taken, and 0 to 14 cycles after ``m_res_last`` was taken, each followed at once by a ``one_block`` job run to
+       its end (240 resets). Resets of 4 to 16 cycles after every seventh count from 240 to 520 activation and result
+       beats of ``one_block``, which covers the shadow loads of all four groups, after 1 to 482 result beats, in
+       ``mixed`` with one gradient beat every 4 cycles after 300 to 971 activation beats, and in a last block
+       stalled by ``m_res_ready`` (71 resets). Then a ``one_block`` and a ``workload_b`` job.
+   * - Ingress sweep
+     - Jobs of 4 and 6 blocks of random data with activations always valid and one gradient beat every 2, 4, 6 or
+       8 cycles, so that the activations run up to two blocks ahead of the loads. Six jobs of 4 to 6 blocks with
+       random flows on all three streams, a 5-block job with ``m_res_ready`` held low for 400 cycles in its last
+       block, a 6-block job with every stream always valid, and a 4-block job with one activation beat every 2
+       cycles.
+
+.. list-table:: Lockstep results, 317,168 ``clk`` cycles for each mutant over the 12 runs
+   :header-rows: 1
+
+   * - Mutant
+     - Edges with the ports different
+     - Bench
+   * - None (plusarg 0)
+     - 0
+     - every run passes
+   * - 9
+     - 0
+     - every run passes
+   * - 12
+     - 0
+     - every run ends with ``BENCH PASS``, and the ingress's assertion fails in 8 of them
+   * - 25
+     - 0
+     - every run passes
+   * - 103
+     - 0
+     - every run passes
+
+The comparison was checked on mutant 9 read as it is written, with if and else, which holds rank 1 of the job-end
+chain in reset. Every one of the 12 runs failed on it and showed the ports different. The same reading of mutant
+103, in which rank 2 of the job-start chain loads its neighbour during reset, changed no port in any run.
 
 Scan, reset and floorplan checks
 --------------------------------

@@ -77,7 +77,7 @@ all ones. The rows were removed and the whole run repeated, and the second run p
    SIGNOFF PASS wge_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The second run started five minutes before the ``specials`` case was extended for two of the first run's three
-surviving mutants (*Verification of Scup-WGE*), and its mutants check read the extended case: those two are caught,
+surviving mutants (*Verification*), and its mutants check read the extended case: those two are caught,
 and the third, which no port of the top can show, survives. Its bench runs of ``specials`` may have read either
 version of the case, and both versions pass on the RTL. ``runs/signoff.csv`` is the second run's.
 

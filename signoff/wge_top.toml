@@ -45,7 +45,7 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
   "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "address bits [1:0] are ignored and no register field lies above bit 15, so the upper two byte lanes of a write carry nothing that is kept (Interface, section Registers)"
+reason = "address bits [1:0] are ignored and no register field lies above bit 15, so the upper two byte lanes of a write carry nothing that is kept (Interface, section Register map)"
 
 [[allow]]
 what = "constant_output"
