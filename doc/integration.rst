@@ -1,83 +1,380 @@
 Integration
 ===========
 
-This note is for the team that places ``wge_top`` in the chip. It gives what the block expects of its
-surroundings: where its ports are, how its two clocks must arrive, how it is fed with power, and which views
-describe it.
+``wge_top`` is one Scup-WGE engine, hardened on ASAP7 as a block that the chip places 384 times. It is a strip of
+981.018 x 231.120 um. Sixteen instances of the hardened tile ``wge_tile`` stand in a row along its north edge, the
+sixteen activation banks lie below them along the south edge, the gradient banks and the AXI4-Lite slave sit at
+the west end, and the partial banks and the result egress at the east end. The activation and gradient streams
+enter on the west edge and the result stream leaves on the east edge. The clocks, the resets, AXI4-Lite and scan
+use the south edge, and the north edge has no pin. The block has one supply pair, fed from M9.
 
-Block and views
----------------
+The block has two clocks (``clk`` and ``s_axi_aclk``), and the chip derives ``s_axi_aclk`` from ``clk``. The
+top is not yet signed off, and the open items are listed under *Sign-off status* below.
 
-``wge_top`` is a hard block, a long strip with sixteen instances of the hardened tile ``wge_tile`` along its north
-edge and 26 SRAM macros along its south edge. Its size follows the tile and is given in *Floorplan of wge_top*. Signals use
-M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9 straps.
+Sources of figures
+------------------
 
-The top is implemented and timed with the tile's abstract. The tile flow's placed or routed database gives the
-abstract LEF and one Liberty view for each corner (SS, TT and FF), written by ``scripts/tile_views.tcl`` into
-``build/wge_tile/views``. Each Liberty view is written in an OpenROAD session of its own with only that corner
-loaded, because a session with several corners gives every view the slow corner's clock-to-output and so hides hold
-misses at the top. The views are written from the tile's functional constraints without ``set_driving_cell``,
-because the timing model would otherwise count the driver of the clock port into every arc, about 25 ps. The top
-reads the tile through these views only, so its timing leaves out the paths inside the tiles, and a flat timing run
-of both levels is needed for the final figures.
+Each figure in this note names the run that measured it. Limits and budgets come from the constraints and the
+sign-off limits, and need no run.
 
-Ports
------
-
-.. list-table:: Port edges
+.. list-table:: Runs cited
    :header-rows: 1
 
-   * - Edge
+   * - Run
+     - Commit
+     - What ran
+     - Record
+   * - tile
+     - bfd5303
+     - ``make tile-final`` and the tile's whole sign-off run, ``SIGNOFF PASS``
+     - *Rebuild of wge_tile with the rebalanced column*
+   * - run D
+     - 0f89a86
+     - ``make top-final`` and the top's last whole sign-off run, ``SIGNOFF FAIL``, with flat timing of both
+       levels on its netlists at d169ceb
+     - *Sign-off of wge_top*, and *Timing checks across levels*, section "Results on the final levels"
+   * - run E
+     - flow of 2321b98
+     - ``make top-final``, then sign-off's slack, clocks, electrical and ir checks alone on its final database
+     - *Closure of wge_top*
+
+Run E is the latest top run. It is built on the tile of commit bfd5303 and has the same outline and pins as run D.
+
+Outline and keep-outs
+---------------------
+
+.. list-table:: Outline, run E
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 981.018 x 231.120 um (226,733 um2), the same as in run D
+   * - core
+     - 976.698 x 226.800 um, 2.16 um inside the outline on all four sides
+   * - obstruction in the abstract
+     - M1 to M9 and the threshold-voltage layers, over the whole width from y = 0 to 228.983 um
+   * - halo inside the block
+     - 1.08 um around each tile and SRAM
+
+The margin between the outline and the core holds no cell, only the pins and the wires that reach them. Because
+the abstract obstructs all metal layers over the block, the chip routes no wire across it and connects to it
+only at its pins. The obstruction stops 2.137 um short of the north edge, in the margin above the core. The
+project sets no halo outside the outline. The block's figures assume nothing of its surroundings beyond the
+drivers and loads of *Port budgets* and the supply at the M9 pins.
+
+Pins
+----
+
+Signal pins are rectangles of 0.024 x 0.216 um at the outline. They lie on M4 at a pitch of 0.288 um on the west
+and east edges, and on M5 at a pitch of 0.192 um on the south edge. Bit 0 of a bus is its southmost or westmost
+pin. The positions below are pin centres in the abstract of run E, measured from the lower-left corner of the
+block. They are set by the floorplan script from the tile and SRAM sizes (*Floorplan of wge_top*, section "Ports").
+
+.. list-table:: Signal pins, run E
+   :header-rows: 1
+
+   * - Edge, layer
      - Ports, in order from south or from west
-     - Layer, pitch
-   * - west
+     - First and last centre (um)
+   * - west, M4
      - ``s_grad_valid``, ``s_grad_ready``, ``s_grad_data[0]`` to ``[63]``, ``s_act_valid``, ``s_act_ready``,
-       ``s_act_data[0]`` to ``[255]``
-     - M4, 0.288 um
-   * - east
-     - ``m_res_valid``, ``m_res_ready``, ``m_res_last``, ``m_res_data[0]`` to ``[127]``
-     - M4, 0.288 um
-   * - south, west end
-     - ``s_axi_aclk``, ``s_axi_aresetn``, AW, W, B, AR and R channels, ``scan_in[8]``, ``scan_out[8]``, then
-       ``scan_in[0]`` to ``[7]``
-     - M5, 0.192 um
-   * - south, middle
-     - ``clk``, ``scan_en``, ``rst_n``
-     - M5, 0.192 um
-   * - south, east end
+       ``s_act_data[0]`` to ``[255]`` (324 pins)
+     - y = 48.156 to 141.180
+   * - east, M4
+     - ``m_res_valid``, ``m_res_ready``, ``m_res_last``, ``m_res_data[0]`` to ``[127]`` (131 pins)
+     - y = 54.828 to 92.268
+   * - south, west end, M5
+     - ``s_axi_aclk``, ``s_axi_aresetn``, then the AW, W, B, AR and R channels, each as valid, ready and its
+       buses in the order of *Interface*, then ``scan_in[8]``, ``scan_out[8]`` (110 pins)
+     - x = 3.180 to 24.108
+   * - south, west end, M5
+     - ``scan_in[0]`` to ``[7]``
+     - x = 26.316 to 27.660
+   * - south, middle, M5
+     - ``clk``, ``scan_en``, ``rst_n``, between tile pairs 3 and 4
+     - x = 495.372 to 495.756
+   * - south, east end, M5
      - ``scan_out[0]`` to ``[7]``
-     - M5, 0.192 um
+     - x = 946.428 to 947.772
    * - north
      - none
      -
 
-The exact pin positions are those of the block's LEF. Every input is budgeted for a driver no weaker than
-``BUFx2_ASAP7_75t_R`` and every output for a load of 4 fF. The port budgets are listed in *Constraints of wge_top*: 400 ps on
-the west streams, 356 ps on the east stream, 890 ps on AXI4-Lite and 400 ps on the other ports, each counted from the
-mean clock arrival at the registers of its clock.
+Each switching signal port meets one buffer beside its pin, and the electrical check of sign-off on run E finds no
+port without one. The abstract marks ``clk`` and ``s_axi_aclk`` as signal pins like the others, so the chip tools
+must take the clocks from the constraints or from the Liberty views. The AXI4-Lite inputs ``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]``, ``s_axi_wstrb[3:2]`` and ``s_axi_wdata[31:16]`` are not read, and ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]`` are always 0, because the slave answers OKAY or SLVERR only (*Interface*, section "Register
+map").
 
 Clocks
 ------
 
-``clk`` (888.9 ps) and ``s_axi_aclk`` (1777.8 ps) are both inputs on the south edge. The chip derives
-``s_axi_aclk`` from ``clk`` by a divider by two, so that each rising edge of ``s_axi_aclk`` coincides with every other
-rising edge of ``clk``. The block times the two clocks together, and every path between them is a single-cycle path
-of 888.9 ps, so the phase relation is part of the timing and not merely of the function.
+.. list-table:: Clocks
+   :header-rows: 1
 
-The chip must deliver the ``s_axi_aclk`` port edge within 30 ps of the ``clk`` port edge, early or late, at the slow
-and at the fast corner. The block's constraints model this skew as a source latency of -30 ps to +30 ps on
-``s_axi_aclk``. Inside the block the ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` registers
-that it exchanges data with, at both corners, so the skew at the registers is that of the ports plus the block's
-own tree skew.
+   * - Clock
+     - Pin centre, south edge (um)
+     - ``func`` period, waveform (ps)
+     - ``shift`` period (ps)
+   * - ``clk``
+     - x = 495.372
+     - 888.9, rising at 0 and falling at 444.45
+     - 4000
+   * - ``s_axi_aclk``
+     - x = 3.180
+     - 1777.8, rising at 0 and falling at 888.9
+     - 4000
 
-In scan shift both clocks run at 250 MHz from their own ports, in phase, with the same 30 ps port-to-port skew.
+``s_axi_aclk`` is ``clk`` divided by two outside the block, and each of its rising edges must coincide with every
+other rising edge of ``clk``. The block has no synchroniser between the two clocks. The AXI side passes each
+request to ``clk`` as a toggle with its fields held, and every path between the clocks is timed as a single-cycle
+path of 888.9 ps (*Scup-WGE specification*, section "Clocks"). The phase of the two clocks is therefore part of the
+timing. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty in both modes.
 
-Resets and scan
----------------
+Port skew
+~~~~~~~~~
 
-``rst_n`` resets the core and ``s_axi_aresetn`` the AXI4-Lite side. Both are active low and synchronous to their own
-clocks, so the chip must release them synchronously to ``clk`` and to ``s_axi_aclk`` respectively. The shortest
-``rst_n`` pulse is given in the specification.
+The constraints assume that the ``s_axi_aclk`` port edge lies within 30 ps of the ``clk`` port edge, early or
+late, at all corners and in both modes. They model it as a source latency of -30 ps to +30 ps on ``s_axi_aclk``.
+The chip must hold its divider and both clock trees to this at the pins of the block, which lie about 492 um apart.
+
+Inside the block the ``s_axi_aclk`` tree is built to the mean arrival of the ``clk`` registers. In run E the
+``s_axi_aclk`` registers arrive 31.9 ps after that mean at SS, 13.0 ps after it at TT and 0.4 ps before it at FF,
+because the last trims aim at the register mean of the tiles, which lies above that of the top-level registers at
+SS (*Closure of wge_top*, section "Sign-off checks on run E"). The timing below includes this offset.
+
+.. list-table:: Paths between the clocks, sign-off's slack check on run E, ``func``
+   :header-rows: 1
+
+   * - Paths
+     - Check, corner
+     - Worst slack (ps)
+     - Worst path
+     - Reduced when ``s_axi_aclk`` arrives
+   * - ``clk`` to ``s_axi_aclk``
+     - hold, FF
+     - +1.9
+     - ``u_regs.settle[2]_reg`` to ``u_axil.open_reg``
+     - late
+   * - ``s_axi_aclk`` to ``clk``
+     - setup, SS
+     - +8.2
+     - ``read_address[9]_reg`` to ``read_data[22]_reg``
+     - late
+   * - ``s_axi_aclk`` to ``clk``
+     - hold, FF
+     - +35.5
+     - ``u_axil.write_address[2]_reg`` to ``u_regs.cycles[13]_reg``
+     - early
+   * - ``clk`` to ``s_axi_aclk``
+     - setup, SS
+     - +101.7
+     - ``read_response_reg`` to ``s_axi_rdata[13]_reg``
+     - early
+
+These slacks already contain the 30 ps, so the margin beyond it is small on the late side. An ``s_axi_aclk`` port
+edge more than about 32 ps after ``clk`` breaks hold from the register file into the AXI4-Lite slave at FF, and a
+hold miss cannot be recovered by a slower clock. More than about 38 ps late breaks setup from the AXI4-Lite slave
+into the core at SS. These paths carry the register accesses and the job start, so a miss loses or corrupts an
+AXI4-Lite access. On the early side 35.5 ps remain beyond the 30 ps.
+
+Reference arrival
+~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers of the port's clock, not from the clock pin.
+The chip must therefore clock its registers that exchange data with the block at these arrivals, or take the
+difference out of its budget.
+
+.. list-table:: Mean register arrival after the clock pin, sign-off on run E (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 607.1
+     - 463.7
+     - 382.5
+   * - ``s_axi_aclk``
+     - 639.0
+     - 476.7
+     - 382.1
+
+The registers behind the ports spread around that mean. In run E the 1,821 ``clk`` port registers lie within
+44.6 ps of it at SS, 39.7 ps at TT and 37.2 ps at FF, and the 85 ``s_axi_aclk`` port registers within 6.4 ps at
+all three corners. Sign-off holds them within 5% of the period (44.4 ps for ``clk``). One register
+(``psum_bank[0].u_bank.write_data[1]_reg``) is 0.2 ps over at SS, which is one of the open items.
+
+Port budgets
+------------
+
+The budgets are those of *Constraints of wge_top*, section "Port budgets". An input budget is the latest time after
+the reference arrival at which the chip may present new data at the pin. An output budget is the time that the
+chip keeps for itself between the pin and the next edge. Inputs may change from the reference edge on, and outputs
+hold their value until the reference edge (a ``-min`` delay of 0 on both).
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input
+     - Output
+   * - activation and gradient streams, west
+     - ``s_act_*``, ``s_grad_*``
+     - ``clk``
+     - 400
+     - 400
+   * - result stream, east
+     - ``m_res_*``
+     - ``clk``
+     - 356
+     - 356
+   * - AXI4-Lite, south
+     - ``s_axi_*`` except ``s_axi_aclk``, ``s_axi_aresetn`` included
+     - ``s_axi_aclk``
+     - 890
+     - 890
+   * - core reset and chains 0 to 7, south
+     - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 400
+     - 400
+   * - chain 8, south
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``s_axi_aclk``
+     - 400
+     - 400
+   * - all ports in ``shift``
+     - all but the clocks
+     - ``s_axi_aclk`` for AXI4-Lite and chain 8, ``clk`` for the rest
+     - 1600
+     - 1600
+
+Each input is timed with a ``BUFx2_ASAP7_75t_R`` driving it, the clock inputs included, and each output with a
+load of 4 fF. A weaker driver or a larger load takes its delay out of the share of the chip.
+
+Resets
+------
+
+``rst_n`` resets the core and ``s_axi_aresetn`` the AXI4-Lite side. Both are active low and synchronous, sampled by
+registers of their clock, so the chip must assert and release each one in step with that clock and within the
+budgets above. ``rst_n`` enters a first rank of three registers, one near the pin in the middle of the south edge
+and one at each end of the strip. A second rank, copied per end and region, then resets the control registers,
+the tiles included. Datapath registers
+have no reset.
+
+At power-up both resets are held low with both clocks running. ``rst_n`` must stay low for at least 4 ``clk``
+cycles (*Scup-WGE specification*, section "Resets"). The four-state reset simulation of the RTL (``make
+check-reset`` at bfd5303) holds both low together for 4 and for 16 ``clk`` cycles and finds all stream, result
+and AXI4-Lite control outputs known from the release on. The block needs no order between the two resets. While
+either is low, each toggle receiver between the clocks copies its incoming toggle without acting on it, so either
+reset may be released first and either may be applied alone.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The job is aborted and the pipelines are emptied, also while the stream is stalled. ``s_act_ready``,
+       ``s_grad_ready`` and ``m_res_valid`` are low from the second ``clk`` edge of the reset until a new job
+       starts. The registers return to their reset values. The AXI4-Lite ready signals are low while the core is in
+       reset, and a transaction that was already accepted completes with SLVERR. The first access after the
+       release is held off until the reset tree has left reset.
+   * - ``s_axi_aresetn``
+     - The AXI4-Lite channel state is cleared, and a transaction in progress is dropped without a response. The
+       ready and response valid signals are low from the second ``s_axi_aclk`` edge of the reset. The job runs on
+       and no register changes. The first access is accepted in the first cycle after the reset ends.
+
+The edge counts are those that the testbench checks (*Verification*, section "Checks"), and the other effects
+are those of the specification.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are 39 M9 straps for each net, 1.6 um wide,
+running from y = 2.151 to 228.969 um. In each step of 25 um along the strip a VSS strap has its left edge at
+x = 7.36 + 25 k um and a VDD strap at x = 9.76 + 25 k um, for k = 0 to 38, so the two straps of a step are 0.8 um
+apart. The grid below M9 is described in *Floorplan of wge_top*, section "Power grid".
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% of static drop per rail from the bumps to the cells and divides it between the levels,
+because their drops add. The tile is allowed 1% from its M6 supply pins, and the top 2% from the bumps to the tiles'
+M6 pins and to the top-level cells.
+
+.. list-table:: Static IR drop at TT on the workload
+   :header-rows: 1
+
+   * - Level, run
+     - Limit
+     - Fed at
+     - VDD
+     - VSS
+   * - tile, bfd5303
+     - 1%
+     - its 30 M6 pin shapes per net
+     - 0.37% (2.6 mV)
+     - 0.47% (3.3 mV)
+   * - top, run D
+     - 2%
+     - its 39 M9 pin shapes per net
+     - 1.43%
+     - 3.19% (22.3 mV), fails
+   * - top, run E
+     - 2%
+     - its 39 M9 pin shapes per net
+     - 1.43% (10.0 mV)
+     - 1.63% (11.4 mV)
+
+Sign-off holds each M9 pin shape at the supply voltage along its whole length. The figures of the top therefore
+assume no bump pitch and contain no drop between the bumps and the M9 straps. That drop belongs to the 2% of the
+top, so the bumps and the chip grid above the block must keep the M9 straps within what run E leaves of it, which
+is 0.57% (4.0 mV) on VDD and 0.37% (2.6 mV) on VSS. The worst points of both nets lie at the east end, at
+``psum_bank[5]`` (966.7, 92.2 um).
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is measured on the testbench run that gives the sustained rate (``+test=workload``), a one-block and a
+three-block job with both input streams always valid and the result stream always ready, which reach 512 MACs per
+cycle in steady state. The power check of sign-off on run D gives 463.6 mW at TT in ``func``, averaged over the
+2,943.5 ns of the run, which is about 0.66 A per rail.
+
+.. list-table:: Power of the block, run D, TT
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Basis
+   * - top-level cells
+     - 27.9
+     - final netlist and extraction of run D, activity of the workload run
+   * - 16 tiles
+     - 265.9
+     - 16.62 mW each, from the tile's sign-off run on the same workload (bfd5303)
+   * - 26 SRAMs
+     - 169.8
+     - the power of their Liberty views (106.8 mW), plus the specification's 3 mW for each ``fakeram7_64x256``
+       and 1.5 mW for each ``fakeram_256x64`` and ``fakeregfile_128x64`` (63.0 mW)
+   * - total
+     - 463.6
+     -
+
+Run E's IR analysis drew 464.7 mW on the same basis. The power check itself was not run on run E. Glitch power is
+left out, because the activity comes from a simulation without cell delays.
+
+Scan
+----
+
+The block has nine scan chains, from ``scan_in[c]`` to ``scan_out[c]``. No chain mixes clocks, so the chains need
+no lockup latch.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -85,31 +382,126 @@ clocks, so the chip must release them synchronously to ``clk`` and to ``s_axi_ac
    * - Chain
      - Clock
      - Content
+     - Flip-flops, run E
    * - 0 to 3
      - ``clk``
-     - through tiles 0 to 15 in order, the tiles' chain c as chain c
+     - chain c of tiles 0 to 15 in order, from the west end to the east end
+     - 14,384 each (16 x 899)
    * - 4 to 7
      - ``clk``
-     - the top's own ``clk`` flip-flops, west to east
+     - the top-level ``clk`` flip-flops, west to east, stitched by clock branch
+     - 1,420, 1,524, 1,497, 1,458
    * - 8
      - ``s_axi_aclk``
-     - the top's own ``s_axi_aclk`` flip-flops
+     - the ``s_axi_aclk`` flip-flops
+     - 88
 
-``scan_en`` is held high during shift and low during capture. It reaches every scan flip-flop and clock gate of the
-block through buffers only. No chain mixes clocks, so the chains need no lockup latch. The scan flip-flops (``SDFHx1``) have only an
-inverted output, so every stage inverts the shifted data.
+The counts of chains 4 to 8 are those that run E's placement stage stitched. The scan shift simulation passed on all
+nine chains of run D's final netlist, where chains 4 to 7 held 1,524, 1,494, 1,454 and 1,427 flip-flops, and has not
+yet been run on run E. The longest chains set a load at 14,384 shift cycles. The scan flip-flops (``SDFHx1``) have
+an inverted output only, so each flip-flop inverts the shifted bit. Whether a chain inverts as a whole depends on
+its length and on any inverter that repair placed in it, and the simulation reports it for each chain (in run D
+only chain 7 inverts).
 
-Power
+In shift, ``scan_en`` is held high, and both clocks run at 250 MHz from their pins, in phase, with the same 30 ps
+port skew as in ``func``. ``scan_en`` is the test enable of all clock gates, so all gates are open. Capture runs
+with ``scan_en`` low and is timed in ``func``. ``scan_en`` reaches the scan flip-flops and clock gates through
+buffers only, and its transitions are not timed by the constraints. In run E, sign-off reads +1,649.5 ps of setup
+at SS in ``shift`` and the same hold misses at FF as in ``func``.
+
+Views
 -----
 
-The block has one supply pair, VDD and VSS, at the kit's nominal voltage. Its supply pins are the M9 straps, 1.6 um
-wide, with VDD and VSS each repeating every 25 um along the strip. The grid below them is described in *Floorplan of wge_top*.
+``make handoff`` writes the views of the block into ``build/handoff/``. They are taken from the last finished run of
+each level, so views taken from run E describe a top that is not signed off.
 
-The block's IR-drop figures assume bumps at 50 um per rail over the whole strip, that is a VDD bump and a VSS bump
-every 50 um in both directions, each joined to the M9 straps below it. A chip that feeds the strip more sparsely
-must take the difference out of its own share.
+- GDS of the top, with the tile's GDS in place. The SRAMs are empty cells, because the kit's SRAM macros have no
+  layout.
+- The abstract LEF of the top, with the outline, pins and obstructions given above.
+- Liberty timing models of the top and of the tile, at SS and at FF.
+- Netlists of both levels.
+- SPEF of both levels. The kit has one set of extraction rules, so the SS and FF files are the same extraction.
+- SDC of both levels for ``func`` and ``shift``.
+- The stage-balance report of the routed tile (68.4 ps between its slowest and fastest stage, limit 130 ps, tile
+  of bfd5303).
 
-The static drop limit of 3% per rail is divided between the levels, because their drops add. The tile is allowed 1%,
-measured from its M6 supply pins, and the top 2%, measured from the bumps to the tiles' M6 pins and to the top's own
-cells. The SRAMs are counted at 3 mW for each ``fakeram7_64x256`` and 1.5 mW for each ``fakeram_256x64`` and
-``fakeregfile_128x64``.
+Each Liberty view is written in a session with only its corner loaded. With several corners loaded, the timing
+model gives all views the clock-to-output of the slow corner and hides hold misses. The views are written from the
+functional constraints without ``set_driving_cell``, because the model would otherwise count the driver of the
+clock pin into each arc, about 25 ps. The top reads the tile through its views only, so the timing of the top leaves
+out the paths inside the tiles, and the final figures across both levels come from flat timing.
+
+Sign-off status
+---------------
+
+The tile is signed off. The whole sign-off run on the tile of bfd5303 ends ``SIGNOFF PASS`` with 26 checks passed,
+among them setup (+4.5 ps at SS), hold (+4.9 ps at FF), DRC, LVS and IR drop.
+
+The top is not signed off. The last whole sign-off run of the top, on run D, ended ``SIGNOFF FAIL`` with 24
+checks passed, DRC and LVS among them, and failed crossings, ir, slack, clocks and electrical. Crossings passed
+when run again alone at d169ceb, once the configuration declared the two clocks related. Run E was checked for
+slack, clocks, electrical and ir only.
+
+.. list-table:: Sign-off items of the top that failed in run D
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Run D
+     - Run E
+   * - setup at SS
+     - 0
+     - -15.5 ps, ``s_axi_aclk`` into ``clk`` (6 endpoints)
+     - -36.0 ps, ``rst_n`` into ``reset_request_east_n_reg`` (5 endpoints)
+   * - hold at FF
+     - 0
+     - -34.8 ps (17 endpoints)
+     - -30.6 ps on SRAM data inputs (454 endpoints)
+   * - hold at TT
+     - 0
+     - -11.4 ps
+     - -11.8 ps
+   * - data slew at SS
+     - 320 ps
+     - 104 pins over, worst 955.7 ps
+     - 116 pins over, worst 372.1 ps
+   * - port-register skew, ``clk`` at SS
+     - 44.4 ps
+     - 46.4 ps (106 of 1,821 registers)
+     - 44.6 ps (1 register)
+   * - clock slew at TT
+     - 60 ps
+     - 79.3 ps (10 pins)
+     - 68.8 ps (2 pins)
+   * - static IR drop, VSS
+     - 2%
+     - 3.19%
+     - 1.63%, passes
+   * - ports without a buffer
+     - none
+     - 13
+     - none, passes
+
+The setup miss of run E lies inside the block, from the ``rst_n`` pin some 480 um to the reset copy at the east end,
+with the chip's 400 ps already taken. A register stage near the pin would fix it but changes the RTL and the reset
+latency (*Closure of wge_top*, section "Stage figures"). Flat timing of both levels on run D reads -16.8 ps of
+setup at SS (tile 15 into ``u_rmw.next_block``) and -34.8 ps of hold at FF inside the top, and every path between
+neighbouring tiles meets. A repair stage on the routed database is being run now, and its figures are not yet
+recorded.
+
+Estimates
+---------
+
+These figures rest on estimates and will move when the models do:
+
+- The SRAM views are typical only. Their arcs carry a derate of 10% instead of 5%, so each path into or out of an
+  SRAM is an estimate, and the SRAMs need 50 ps of hold on all inputs at all corners.
+- SRAM power is that of the typical Liberty views plus the specification's figures, so the power and the IR drop of
+  the top are estimates.
+- The tiles count in the power of the top with the 16.62 mW of their sign-off run, and glitch power is left out
+  at both levels.
+- The SRAMs have no layout. Sign-off's LVS traces the metal of the top to the pins of its cells and takes the SRAMs
+  and the tiles as their LEF pins, because the kit has no LVS deck. DRC ran on 476 of the 2,376 windows of the die
+  in run D.
+- The SS and FF parasitics are one extraction, because the kit has one set of rules.
+- Flat timing across both levels exists for run D only.
