@@ -7,6 +7,7 @@ include flow/wge_tile.mk
 include flow/wge_top.mk
 include flow/checks.mk
 include flow/timing.mk
+include flow/handoff.mk
 
 .PHONY: help test model-test cases cases-check bench-top bench-tile early-tile early-top floorplan-check
 
@@ -76,4 +77,4 @@ signoff-top:
 	$(call signoff_run,wge_top,$(SIGNOFF_TOP_JOBS))
 
 # hand-off views of both levels in build/handoff
-handoff: tile-handoff top-handoff
+handoff: handoff-read-back

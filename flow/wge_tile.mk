@@ -358,15 +358,6 @@ tile-route: $(call tile_timing_stamp,5_1_grt,$(TILE_KEY_GRT)) $(call tile_stamp,
 tile-final: $(call tile_timing_stamp,6_final,$(TILE_KEY_FINAL))
 tile-route-picture: $(call tile_stamp,6_picture,$(TILE_KEY_ROUTE_PICTURE))
 
-# hand-off to the top: layout, abstract, timing views, netlist, parasitics and constraints
-# The views are made by a make of their own, which looks for the tile's latest database after the final stage.
-tile-handoff: tile-final
-	$(MAKE) top-tile-views
-	@mkdir -p $(TILE_HANDOFF)
-	cp $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_HANDOFF)/
-	cp $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TILE_CLOCK_JSON) $(TILE_HANDOFF)/
-	cp $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_HANDOFF)/
-
 # floorplan and scan targets on the legalized tile; runs every time
 # The input buffers stand on their pins, outside the core, until detailed placement legalizes them.
 tile-check: tile-dplace
@@ -379,4 +370,4 @@ tile-env:
 	@$(foreach name,$(filter TILE_%,$(.VARIABLES)),$(if $(filter environment% override,$(origin $(name))),,echo "export $(name)='$($(name))'";))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-dplace tile-picture tile-check tile-env tile-cts tile-route tile-final \
-  tile-route-picture tile-handoff
+  tile-route-picture
