@@ -381,6 +381,36 @@ Detailed routing runs on 12 threads of its own
 decap cells are left out, because their metal can break spacing to wires already routed. The fill stage checks that
 the cells cover every site of every row.
 
+Repair on the routed database
+-----------------------------
+
+Global route's parasitics and the extraction differ by clock group, because each group reaches its registers
+through its own mix of cells and wire. In run E the register groups lay within -20.9 to +18.5 ps of the tiles'
+register mean at SS on global route and within -42.5 to +11.3 ps on the extraction, and the SRAM taps came up to
+29.5 ps later at FF than their lead allows, which was the hold miss on the SRAM data inputs. The last balance and
+repair are therefore made on the routed database (``flow/top_extract.tcl`` and ``flow/top_eco.tcl``, stage
+``6_2_eco``, which ``TOP_ECO = 0`` leaves out).
+
+Extraction runs in a session of its own and writes only the SPEF, because it rewrites the wires that it measures and
+drops the router's patches. The repair session estimates every net from placement, reads the extraction over it,
+reads the constraints and then the extraction again, so that a net that the repair changes is estimated from its new
+pins while every other net keeps its extracted parasitics. It then makes these changes in order:
+
+* one round of clock trims toward the tiles' register mean, with the pad steps measured on run E's extraction
+  (``TOP_ECO_PAD_SS_PS`` and ``TOP_ECO_PAD_FF_PS``), the SRAM taps sized at FF alone and 40 ps ahead;
+* a buffer amid the register clock pins of each clock net whose slew passes 55 ps at SS (``TOP_ECO_CLOCK_SLEW_PS``),
+  against the limit of 60 ps at TT, where the slew is the wire's and the corners lie close;
+* the reset input's lines: every buffer after the port buffer of ``rst_n`` is taken out, and each request register
+  farther than 80 um (``TOP_ECO_RESET_STEP_UM``) gets ``BUFx12f`` repeaters at equal spacing on the straight line
+  from the port buffer;
+* ``repair_design``, setup repair and hold repair in capture and in shift, as at global route.
+
+New and resized cells are legalized with every other cell locked, and the wires of every net whose pins changed or
+moved are taken up. Global route's incremental mode is opened only then, and each such net is disconnected and
+connected again at one pin, which marks it for a full route. The route session runs the detailed router on the
+database, which keeps the nets that still have wires through its first passes and routes the rest, and the stage
+fails on any router violation. Fill, the final stage and timing then start from the repaired route.
+
 The final stage (``flow/top_final.tcl``) writes the database, DEF, netlist and abstract LEF before extraction, which
 drops the router's patches, and extracts parasitics with the platform's rules. The kit has one set of rules, so the
 SS and FF SPEF files are the same extraction. ``flow/top_timing.tcl`` times ``func`` and ``shift`` in a session each,

@@ -4,22 +4,137 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
 
+# The reset input reaches its request registers through a line of equal repeaters each: rst_n enters in the middle
+# of the south edge, and two of the three request registers stand at the ends of the strip, about 480 um away. In
+# run E the repairs had left four buffers on that line, the two last driving some 150 um each, and the east copy
+# missed setup by 37.1 ps at SS on the extraction. The port's own buffer stays; every buffer after it is taken out,
+# and each register farther than one step from the port buffer gets repeaters at equal spacing, no more than a step
+# apart, on the straight line between the two.
+proc reset_lines {port cell step_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {$step_um * $dbu}]
+  set loads {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "reset_lines: $port meets [llength $loads] pins, not its port buffer alone"
+  }
+  set head [[lindex $loads 0] getInst]
+  set buffers {}
+  set ends {}
+  set queue [list [[$head findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  # remove_buffers takes its instances as separate arguments; given none, or one list of them, it takes out every
+  # buffer of the design
+  if {[llength $buffers]} {
+    set cells [get_cells $buffers]
+    if {[llength $cells] != [llength $buffers]} {
+      error "reset_lines: [llength $buffers] buffers found by name as [llength $cells] cells"
+    }
+    remove_buffers {*}$cells
+  }
+  lassign [$head getLocation] head_x head_y
+  set added 0
+  foreach end $ends {
+    lassign $end name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne [[$head findITerm Y] getNet]} {
+      error "reset_lines: $name/$pin is not on the port buffer's net after the buffers were taken out"
+    }
+    set end_x [center_x $iterm]
+    set end_y [center_y $iterm]
+    set count [expr {int(ceil((abs($end_x - $head_x) + abs($end_y - $head_y)) / $step)) - 1}]
+    # the resizer appends a number to the names that it is given, so each new repeater is found as its load's driver
+    set load $iterm
+    for {set k 1} {$k <= $count} {incr k} {
+      set share [expr {double($k) / ($count + 1)}]
+      set x [expr {($end_x + ($head_x - $end_x) * $share) / $dbu}]
+      set y [expr {($end_y + ($head_y - $end_y) * $share) / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $load]] -location [list $x $y] \
+        -buffer_name reset_line_$added -net_name reset_line_net_$added
+      set load [[net_driver [$load getNet]] findITerm A]
+      incr added
+    }
+  }
+  puts "eco reset lines: [llength $buffers] buffers taken out, $added repeaters for [llength $ends] registers"
+}
+
+# Register clock pins whose slew passes the limit at SS get a buffer of their own, one for each net, amid them. The
+# limit is 60 ps at TT and holds for registers; the tiles and SRAMs are left out, since their clock pins see far
+# more load. On run E's extraction the worst pin, act_write_data[93]_reg/CLK at the end of 42 um of wire from its
+# leaf buffer, had 72.3 ps at SS and 68.8 ps at TT, so the slew there is the wire's and the two corners lie close.
+proc split_slow_clock_pins {limit_ps cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set over [dict create]
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] <= $limit_ps} continue
+    dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    incr count
+  }
+  set added 0
+  dict for {net pins} $over {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name clock_slew_$added \
+      -net_name clock_slew_net_$added
+    puts "eco clock slew: [llength $pins] pins of $net, buffer at $x $y"
+    incr added
+  }
+  puts "eco clock slew: $count register clock pins over $limit_ps ps, $added buffers"
+}
+
 # The repair and the route run in sessions of their own: the router's first pass adds some 10 GB to what the session
 # holds, and with the parasitics, the timer and the global routes still loaded the session went past 15 GB.
 if {$::env(TOP_ECO_STEP) eq "repair"} {
+  source flow/top_clock.tcl
   read_db $build/6_2_route.odb
   top_parasitics_setup
   set block [ord::get_db_block]
 
   # Timing on the routed wires. The SPEF comes from flow/top_extract.tcl in a session of its own: extraction in this
   # session would rewrite every wire and drop the router's patches, and the router then takes the wires it should keep
-  # for violations.
+  # for violations. Every net is first estimated from placement, so that a net that a repair or a trim changes is
+  # estimated again from its new pins, not timed without wire; the extraction then replaces the estimate on every
+  # routed net. The constraints pick their reference register by the arrival with wires, so the extraction comes
+  # first, and it is read again after them because the constraints' loads are timed wrongly until it is.
+  estimate_parasitics -placement
+  proc read_extraction {} {
+    foreach corner {ss ff} {
+      read_spef -corner $corner $::build/6_2_route.spef
+    }
+  }
+  read_extraction
   set ::clock_tree_built 1
   set errors [read_constraints $::env(TOP_SDC_FUNC)]
   set_propagated_clock [all_clocks]
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_2_route.spef
-  }
+  read_extraction
   top_report_cells "eco before"
   top_report_slack "eco before" "extracted"
   report_check_types -max_slew -max_capacitance -violators > $reports/6_2_eco.before.electrical.rpt
@@ -42,14 +157,37 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
-  # Repair. The nets that it changes lose their extracted parasitics and are timed without wires until they are
-  # routed (EST-0027), which the hold margin covers.
-  global_route -start_incremental
+  # The legalizer is run once before the first new cell: the resizer places each through it, and in a session where
+  # it has not run yet that crashed (SIGFPE in dpl::Opendp::pointOffMacro). Every cell is legal, so nothing moves; a
+  # cell that did move would count as changed below and have its nets routed again.
+  detailed_placement
+
+  # Clock trims on the extraction, in one round. Global route's estimate and the extraction differ by group: in run
+  # E the register groups lay within -20.9 to +18.5 ps of the tiles' register mean at SS on global route and within
+  # -42.5 to +11.3 ps on the extraction, and the SRAM taps up to 29.5 ps later at FF than their lead allows, which
+  # was the hold miss on the SRAM inputs. A pad's own wire is a few microns, so the count taken from the extraction
+  # holds once it is routed. The step of one pad is the one measured on run E's extraction.
+  set tile_insertion [read_tile_insertion $::env(TOP_TILE_CLOCK)]
+  set tree [built_groups]
+  set pad_steps [dict create ss $::env(TOP_ECO_PAD_SS_PS) ff $::env(TOP_ECO_PAD_FF_PS)]
+  report_balance $tree $tile_insertion "eco balance before trims"
+  set tree [trim_groups $tree $tile_insertion $pad_steps $::env(TOP_SRAM_TAP_EARLY_FF) $reports/6_2_eco.trim.txt]
+  report_balance $tree $tile_insertion "eco balance after trims"
+  top_report_slack "eco trims" "extracted, changed nets estimated"
+
+  split_slow_clock_pins $::env(TOP_ECO_CLOCK_SLEW_PS) $::env(TOP_ECO_CLOCK_SLEW_CELL)
+  top_report_slack "eco clock slew" "extracted, changed nets estimated"
+
+  # The reset input's lines to its request registers, see reset_lines
+  reset_lines rst_n $::env(TOP_ECO_RESET_CELL) $::env(TOP_ECO_RESET_STEP_UM)
+  top_report_slack "eco reset lines" "extracted, changed nets estimated"
+
+  # Repair, on the extraction and on placement estimates for the nets that it changes
   repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)
-  top_report_slack "eco design" "extracted, changed nets unwired"
+  top_report_slack "eco design" "extracted, changed nets estimated"
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
-  top_report_slack "eco setup" "extracted, changed nets unwired"
-  top_repair_hold "eco" "extracted, changed nets unwired"
+  top_report_slack "eco setup" "extracted, changed nets estimated"
+  top_repair_hold "eco" "extracted, changed nets estimated"
 
   # Hold repair can leave a few endpoints (RSZ-0064). Each of them gets a delay cell of its own in front of its pin,
   # up to three deep.
@@ -72,7 +210,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
     }
   }
   puts "eco hold: $mended delay cells in front of endpoints"
-  top_report_slack "eco repaired" "extracted, changed nets unwired"
+  top_report_slack "eco repaired" "extracted, changed nets estimated"
 
   # Only new and resized cells are legalized; every other cell is locked where it stands. The L and SL flavours of a
   # cell share outline and pins, so a swap between them keeps the cell's place and wires.
@@ -105,7 +243,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   }
 
   # wires of every net whose pins changed or moved are taken up
-  set rerouted 0
+  set rerouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -121,11 +259,21 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend rerouted $net
   }
-  puts [format "eco cells %d new or changed, %d nets to route" [dict size $changed_cells] $rerouted]
+  puts [format "eco cells %d new or changed, %d nets to route" [dict size $changed_cells] [llength $rerouted]]
   top_report_cells "eco"
 
+  # The global router's incremental mode opens only now: opened before the trims and repairs, it kept the routes of
+  # nets that they changed, and the resizer's next estimate stopped on a pin with no route (GRT-0703). It sees what
+  # changed from the nets that are disconnected and connected again at one pin, which marks each for a full route.
+  global_route -start_incremental
+  foreach net $rerouted {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
   global_connect
   if {[catch {global_route -end_incremental -congestion_report_file $reports/6_2_eco.congestion.rpt} message]} {
     puts "grt: $message"

@@ -104,12 +104,22 @@ TOP_ROUTE_THREADS ?= 12
 # Fill goes in after routing, so the kit's decap cells, whose metal can break spacing to the wires, are left out.
 # Each threshold voltage takes fillers of its own kind beside its cells.
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# Repair on the routed database: one short pad's delay as measured on run E's extraction (BUFx2 pads, 16.3 to 16.7 ps
+# at SS and 9.1 to 9.5 ps at FF), and the reset input's repeaters.
+TOP_ECO_PAD_SS_PS := 16.5
+TOP_ECO_PAD_FF_PS := 9.3
+TOP_ECO_RESET_CELL := BUFx12f_ASAP7_75t_L
+TOP_ECO_RESET_STEP_UM := 80
+# Clock pins over this slew at SS get a buffer amid them (limit 60 ps at TT).
+TOP_ECO_CLOCK_SLEW_PS := 55
+TOP_ECO_CLOCK_SLEW_CELL := BUFx4_ASAP7_75t_L
 TOP_TILE_GDS ?= build/wge_tile/6_final.gds
 TOP_HANDOFF ?= build/handoff/wge_top
 
 export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM \
   TOP_CTS_SINK_REACH_UM TOP_CTS_GATE_SPAN_UM
 export TOP_CTS_DELAY_SS_PS TOP_CTS_DELAY_FF_PS TOP_CTS_PAD_SS_PS TOP_CTS_PAD_FF_PS TOP_SRAM_TAP_EARLY_FF
+export TOP_ECO_PAD_SS_PS TOP_ECO_PAD_FF_PS TOP_ECO_RESET_CELL TOP_ECO_RESET_STEP_UM TOP_ECO_CLOCK_SLEW_PS TOP_ECO_CLOCK_SLEW_CELL
 export TOP_HOLD_MARGIN_PS TOP_GRT_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_HOLD_CELLS TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
 
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -117,7 +127,7 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_OPENROAD := openroad -no_init -exit
 TOP_PYTHON := openroad -no_init -python
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-dplace top-cts top-route top-final top-handoff top-clean \
+.PHONY: top-tile-views top-synth top-floorplan top-place top-dplace top-cts top-route top-final top-clean \
   top-force
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -246,13 +256,16 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
 
 # Repair on the extracted route. Extraction rewrites the wires that it reads and drops the router's patches, so it runs
 # in a session of its own and writes only the SPEF; the repair and the route of the changed nets take one session
-# each. The stage is not yet on the default path (TOP_ECO = 1 puts it there): on run D its route took 1 h 55 min
-# for the first pass on 3 threads and ended that pass at 2,038 violations (runs record of the top's route).
-TOP_ECO ?= 0
-TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tcl $(TOP_LATE_SETUP)
+# each. The repair trims the clock groups, lays the reset input's lines, splits clock pins over the slew limit, and
+# repairs slew, setup and hold on the extraction. The stage is on the default path; TOP_ECO = 0 leaves it out.
+TOP_ECO ?= 1
+TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) \
+  $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/6_2_eco: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(TOP_ECO_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_ROUTE_THREADS)" "$(TOP_HOLD_MARGIN_PS)" \
-	  "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)" "$(TOP_MAX_WIRE_UM)",openroad -version)
+	  "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)" "$(TOP_MAX_WIRE_UM)" "$(TOP_ECO_PAD_SS_PS)" "$(TOP_ECO_PAD_FF_PS)" \
+	  "$(TOP_ECO_RESET_CELL)" "$(TOP_ECO_RESET_STEP_UM)" "$(TOP_SRAM_TAP_EARLY_FF)" "$(TOP_ECO_CLOCK_SLEW_PS)" \
+	  "$(TOP_ECO_CLOCK_SLEW_CELL)",openroad -version)
 
 $(TOP_BUILD)/6_2_eco.odb: $(TOP_STAMPS)/6_2_eco
 	$(call top_run,$(TOP_OPENROAD) flow/top_extract.tcl,6_2_extract)
@@ -291,15 +304,6 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds &: $(TOP_STAMPS)/6_final
 	$(call top_run,env TOP_TIMING_MODE=shift $(TOP_OPENROAD) flow/top_timing.tcl,6_7_timing_shift)
 	@grep -h '^final\|^gds' $(TOP_LOGS)/6_4_final.log $(TOP_LOGS)/6_5_gds.log $(TOP_LOGS)/6_6_timing_func.log \
 	  $(TOP_LOGS)/6_7_timing_shift.log
-
-top-handoff: $(TOP_BUILD)/6_final.gds
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/wge_top.gds
-	cp $(TOP_BUILD)/6_final.lef $(TOP_HANDOFF)/wge_top.lef
-	cp $(TOP_BUILD)/6_final.v $(TOP_HANDOFF)/wge_top.v
-	cp $(TOP_BUILD)/6_final.ss.spef $(TOP_HANDOFF)/wge_top.ss.spef
-	cp $(TOP_BUILD)/6_final.ff.spef $(TOP_HANDOFF)/wge_top.ff.spef
-	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_HANDOFF)/
 
 top-clean:
 	rm -rf $(TOP_BUILD)

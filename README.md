@@ -63,7 +63,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | `make test` | the CI checks: model tests, test-case check, `signoff run --only lock,design,bench` at both levels with coverage and mutants at the top, the tile flow through detailed placement and its floorplan check, the top's synthesis and floorplan, and `signoff run --early` at both levels |
 | `make tile-final`, `make top-final` | each level to GDS, one database per stage in `build/wge_tile/` and `build/wge_top/` (earlier stages: `tile-dplace`, `tile-cts`, `tile-route`, `top-dplace`, `top-cts`, `top-route`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`signoff-tile` beside the top's flow, then `signoff-top`), then the project's own checks side by side; a stage or sign-off run whose inputs are unchanged is not repeated, so a stopped run picks up where it ended; hours, outside CI |
-| `make top-eco TOP_ECO=1` | repair on the routed top (extraction in a session of its own, repair, route of the changed nets); not yet on the default path, see `runs/top-closure.rst` |
+| `make top-eco` | repair on the routed top: extraction in a session of its own, clock trims, clock slew, the reset input's lines and repairs on the extraction, then the route of the changed nets (part of `make top-final`; `TOP_ECO=0` leaves it out) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff/` |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, floorplan checks (`doc/verification.rst`) |
 | `make flat-timing`, `make stage-balance`, `make clock-report` | flat timing across both levels, stage balance of the routed tile, clock insertion across the levels (`doc/timing_checks.rst`) |
