@@ -403,7 +403,10 @@ pins while every other net keeps its extracted parasitics. It then makes these c
 * the reset input's lines: every buffer after the port buffer of ``rst_n`` is taken out, and each request register
   farther than 80 um (``TOP_ECO_RESET_STEP_UM``) gets ``BUFx12f`` repeaters at equal spacing on the straight line
   from the port buffer;
-* ``repair_design``, setup repair and hold repair in capture and in shift, as at global route.
+* ``repair_design``, and then every driver whose slew passes 300 ps at SS on the extraction (``TOP_ECO_SLEW_PS``,
+  limit 320 ps) swapped for the next larger cell of its function and threshold voltage, up to three sizes, because
+  ``repair_design`` sizes against its own wire estimate and left 69 pins over the limit in run F;
+* setup repair and hold repair in capture and in shift, as at global route.
 
 New and resized cells are legalized with every other cell locked, and the wires of every net whose pins changed or
 moved are taken up. Global route's incremental mode is opened only then, and each such net is disconnected and

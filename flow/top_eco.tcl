@@ -110,6 +110,56 @@ proc split_slow_clock_pins {limit_ps cell} {
   puts "eco clock slew: $count register clock pins over $limit_ps ps, $added buffers"
 }
 
+# Drivers whose slew on the extraction passes the threshold at SS are swapped for the next larger cell of the same
+# function and threshold voltage, up to three sizes. repair_design sizes a driver against its own wire estimate: on
+# run F's extraction it found 202 nets over its margin, resized 2 drivers and left 67 pins over the limit (an
+# AO22x1 driving 53 um of wire to two tiles at 342.6 ps). A swap keeps the net and its extracted parasitics, so each
+# round is timed on the extraction.
+proc upsize_slow_drivers {threshold_ps} {
+  set block [ord::get_db_block]
+  set dont_use [lmap cell [get_lib_cells $::env(TOP_DONT_USE)] { get_name $cell }]
+  set swapped 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set slow {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch]} continue
+      if {![regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(S?L)$} [$master getName] -> function drive vt]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [get_property $pin slew_max] > $threshold_ps} {
+          lappend slow [list $inst $function $vt]
+          break
+        }
+      }
+    }
+    if {![llength $slow]} break
+    foreach entry $slow {
+      lassign $entry inst function vt
+      set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+      set next ""
+      set next_area 0
+      foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        if {$name in $dont_use || ![regexp "^${function}x(p?\[0-9\]+f?)_ASAP7_75t_$vt\$" $name]} continue
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} continue
+        set cell_area [expr {[$master getWidth] * [$master getHeight]}]
+        if {$cell_area > $area && ($next eq "" || $cell_area < $next_area)} {
+          set next $name
+          set next_area $cell_area
+        }
+      }
+      if {$next eq ""} continue
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
+      incr swapped
+    }
+  }
+  puts "eco slew: $swapped drivers upsized, [sta::max_slew_violation_count] slew violations left"
+}
+
 # The repair and the route run in sessions of their own: the router's first pass adds some 10 GB to what the session
 # holds, and with the parasitics, the timer and the global routes still loaded the session went past 15 GB.
 if {$::env(TOP_ECO_STEP) eq "repair"} {
@@ -184,6 +234,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
 
   # Repair, on the extraction and on placement estimates for the nets that it changes
   repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)
+  upsize_slow_drivers $::env(TOP_ECO_SLEW_PS)
   top_report_slack "eco design" "extracted, changed nets estimated"
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
   top_report_slack "eco setup" "extracted, changed nets estimated"
