@@ -315,9 +315,11 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   puts [format "eco cells %d new or changed, %d nets to route" [dict size $changed_cells] [llength $rerouted]]
   top_report_cells "eco"
 
-  # The global router's incremental mode opens only now: opened before the trims and repairs, it kept the routes of
-  # nets that they changed, and the resizer's next estimate stopped on a pin with no route (GRT-0703). It sees what
+  # The global router's incremental mode opens only now: opened before the trims, the first trim pad stopped it on a
+  # pin with no route (GRT-0703), and opened between the trims and the repairs, repair_timing did. It sees what
   # changed from the nets that are disconnected and connected again at one pin, which marks each for a full route.
+  # On a database with detailed routes it gives no guides to the nets that the edits created: in run F the 126 new
+  # nets were left unrouted and sign-off found them open, so the check below fails the stage on them.
   global_route -start_incremental
   foreach net $rerouted {
     set iterm [lindex [$net getITerms] 0]
@@ -331,6 +333,20 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
     write_db $build/6_2_eco.failed.odb
     exit 1
   }
+  # every net that the router must route has its guides
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+      if {$unguided < 10} {
+        puts "eco: [$net getName] has neither wires nor route guides"
+      }
+      incr unguided
+    }
+  }
+  puts "eco nets without wires or guides: $unguided"
+  incr errors $unguided
   lassign [top_cell_count] cells slvt area
   if {100.0 * $slvt / $cells > $::env(TOP_SLVT_MAX_PCT)} {
     puts [format "eco: SLVT %.1f%% over %s%%" [expr {100.0 * $slvt / $cells}] $::env(TOP_SLVT_MAX_PCT)]
@@ -383,6 +399,19 @@ if {[file exists $reports/6_2_eco.drc.rpt]} {
   close $channel
 }
 puts "eco route violations: $violations"
+
+# every signal net of two pins or more has wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {$unrouted < 10} {
+    puts "eco: [$net getName] has no wires"
+  }
+  incr unrouted
+}
+puts "eco unrouted nets: $unrouted"
+incr violations $unrouted
 if {$violations} {
   file rename -force $build/6_2_eco.unchecked.odb $build/6_2_eco.failed.odb
   exit 1

@@ -260,8 +260,10 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
 # Repair on the extracted route. Extraction rewrites the wires that it reads and drops the router's patches, so it runs
 # in a session of its own and writes only the SPEF; the repair and the route of the changed nets take one session
 # each. The repair trims the clock groups, lays the reset input's lines, splits clock pins over the slew limit, and
-# repairs slew, setup and hold on the extraction. The stage is on the default path; TOP_ECO = 0 leaves it out.
-TOP_ECO ?= 1
+# repairs slew, setup and hold on the extraction. The global router gives the nets that the repair creates no guides
+# on a routed database, so the stage fails its own check on them and stays off the default path (TOP_ECO = 1 puts it
+# there): in run F the 126 new nets were left unrouted and sign-off's LVS found them open.
+TOP_ECO ?= 0
 TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) \
   $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/6_2_eco: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
