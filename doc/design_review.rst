@@ -85,7 +85,9 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - sign-off timing in ``func`` at SS and FF and flat timing on run D: missed. The ``s_axi_aclk`` registers
        arrived 73 ps before the ``clk`` registers' mean at SS on the extraction, and setup from ``s_axi_aclk`` into
        ``clk`` was -15.5 ps. In run E, trimmed on the routed clock, they arrive 31.9 ps after that mean at SS and
-       with it at FF (pending, *Closure of wge_top*)
+       with it at FF. In run F, trimmed again on the extraction, the ``s_axi_aclk`` port registers lie within
+       6.0 ps of their mean and every path between the clocks meets at SS, TT and FF, with 126 new nets of the
+       repair still unrouted (*Closure of wge_top*, section "Sign-off of run F")
    * - R11
      - Tile supply pins. With no power on M7, a 40 um tile gets at most one M9 feed column and its current runs
        along 0.288 um M6 pins, a drop that neither level measures.
@@ -100,8 +102,10 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
        against ``CHAIN_LATENCY`` 5 or 6 was wrong.
      - low
      - The tap is sized at FF with hold buffers for the rest. At 4 or more the shadow loader overtakes the stagger.
-     - sign-off hold at FF at the top on run D: the worst SRAM pin, ``pair[3].set[1]`` ``addr_in[4]``, missed by
-       0.9 ps (pending with the top's hold); bench with ``CHAIN_LATENCY`` 3
+     - sign-off hold at FF at the top: on run D the worst SRAM pin, ``pair[3].set[1]`` ``addr_in[4]``, missed by
+       0.9 ps, and on run E the SRAM data inputs by 30.6 ps; on run F, with the SRAM taps trimmed on the
+       extraction, the worst SRAM pin (``pair[4].set[1]`` ``addr_in[3]``) meets by 1.4 ps, with 126 new nets of
+       the repair still unrouted (*Closure of wge_top*); bench with ``CHAIN_LATENCY`` 3
    * - S1
      - A reset of one clock domain alone makes a false toggle edge. After an odd number of writes the request toggle
        and its copy are both 1. An AXI reset alone clears the toggle, the core sees an edge and repeats the last write

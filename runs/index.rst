@@ -264,3 +264,15 @@ only. The records give the report lines, the cause and the fix.
      - 0 router markers
      - 4,874 (31,964 top cells)
      - *Closure of wge_top*
+   * - ``make top-final`` (run F: repair on run E's routed database, with clock trims, clock-pin splits and the
+       reset input's lines on the extraction)
+     - 1917792
+     - wge_top
+     - GDS
+     - +6.0 (own timing, extracted)
+     - 0
+     - +1.4
+     - 0
+     - 0 router markers
+     - 4,889 (32,071 top cells)
+     - *Closure of wge_top*, section "Run F: repair on the routed database"

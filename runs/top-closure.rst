@@ -156,22 +156,13 @@ spread: at the tree stage the top's ``clk`` registers spanned 594.6 to 679.7 ps 
 Repair on the routed database
 -----------------------------
 
-The earlier trial failed because it extracted in the same session before routing: extraction rewrites
+The first trial failed because it extracted in the same session before routing: extraction rewrites
 the wires that it reads and drops the router's patches (on run D's routed database 4,376,683 wire entries and 63,667
 patches before, 1,971,598 and none after), so the router saw every net as broken (371,545 violations). The stage is
 now ``flow/top_extract.tcl``, which extracts in a session of its own and writes only the SPEF, and
-``flow/top_eco.tcl`` in two sessions: the repair (``repair_design``, setup and hold repair on the extraction,
-unchanged cells locked around the legalizer, wires of changed nets taken up, incremental global route) and the
-route. On run D the repair took setup from -15.5 to +1.5 ps and hold at FF from -34.8 to +5.1 ps with 68 new and 25
-resized cells and 228 nets to route (timed with the changed nets unrouted). The router's first pass on 3 threads
-took 1 h 55 min and ended at 2,038 violations; the router checks the whole die in its first passes, as in a full
-route, so the later passes were not run. The stage is reached only with ``TOP_ECO=1`` and has not produced a routed
-database.
-
-Its repair step was also run on run E's routed database (4 threads, scratch folder): on the extraction of
-``6_2_route.odb`` it found setup at -52.1 ps and hold at FF at -30.6 ps (TNS -3,212.5 ps), and left setup at -36.1 ps
-(the reset path) and hold at FF at +5.0 ps, with 507 cells new or changed and 1,062 nets to route, all timed with the
-changed nets unwired. The route step was not run.
+``flow/top_eco.tcl`` in two sessions, the repair and the route. On run D the repair took setup from -15.5 to +1.5 ps
+and hold at FF from -34.8 to +5.1 ps with 228 nets to route, but the router's first pass on 3 threads took 1 h 55 min
+and ended at 2,038 violations, and the later passes were not run. Run F below is the first routed result of the stage.
 
 Sign-off checks on run E
 ------------------------
@@ -233,3 +224,183 @@ The clock figures come from the register groups' trims on the routed clock. The 
 ps after the ``clk`` registers' mean at SS and with it at FF, because it was trimmed toward the tiles' register mean,
 which lies above the top's own mean at SS. Setup, hold and slew are worse than in run D and are left to the repair on
 the routed database and to the reset input's register stage.
+
+Run F: repair on the routed database
+------------------------------------
+
+Run F is ``make top-final TOP_THREADS=8`` with the flow of commit 1917792 (records at 95c4606), in run E's build
+folder. Every stage up to ``6_2_route`` had unchanged inputs and was kept, so run F is run E's routed database
+repaired by the new stage ``6_2_eco`` (extraction 49 s, repair 321 s, route 5,177 s on 12 threads), then fill,
+final and timing.
+
+Three causes were read off run E's extraction before the stage was written:
+
+- The clock groups moved between global route and extraction, each by its own mix of cells and wire. The long pads
+  of a group run out and back on neighbouring tracks (``clock_pad_71_1`` and ``clock_pad_71_0`` drive 105 um and
+  108 um of M6 side by side, with 12.2 fF of coupling between them), and the SRAM tap of ``pair[6]`` came 44.7 ps
+  after its launching register at FF on the extraction against 17.3 ps on global route. A fit of the extracted
+  capacitance to the routed lengths of all 38,672 nets gave 2% more capacitance in total than the platform's layer
+  values (M6 +15%, M7 +28%, M2 -10%), so the layer values alone do not explain the shift. The trims therefore moved
+  to the extraction.
+- ``repair_design`` and the later repairs did not see the reset input's path as a wire problem: after the port
+  buffer, four buffers drove some 150 um each, with 137.4 ps and 105.9 ps stages and 179.9 ps of slew at the east
+  copy's D pin, while its clock arrived 90.9 ps before that of the input budget's reference register (early against
+  late arrival, with the 5% derate).
+- The two clock pins over 60 ps of slew at TT (``act_write_data[93]_reg/CLK``, 72.3 ps at SS) sit at the end of 42 um
+  of wire from their leaf buffer, so their slew is the wire's.
+
+What the stage does is described in *Floorplan of wge_top*, section "Repair on the routed database". From
+``build/wge_top/logs/6_2_eco_repair.log``::
+
+   eco before ss setup WNS -37.1 ps, TNS -54.3 ps, hold WNS 3.9 ps, TNS 0.0 ps (extracted)
+   eco before ff setup WNS 72.4 ps, TNS 0.0 ps, hold WNS -30.6 ps, TNS -3212.5 ps (extracted)
+   eco balance before trims SS: tile registers 627.6 ps, registers groups -42.5 to +11.3, memory groups -104.8 to -44.2
+   eco balance before trims FF: tile registers 388.2 ps, registers groups -15.7 to +11.0, memory groups -53.0 to -10.5
+   clock trim: target SS 627.6 ps, FF 388.2 ps, 45 pads added, 12 removed
+   eco balance after trims SS: tile registers 629.6 ps, registers groups -16.0 to +9.3, memory groups -130.4 to -68.2
+   eco balance after trims FF: tile registers 389.2 ps, registers groups -8.2 to +14.4, memory groups -58.4 to -17.7
+   eco clock slew: 22 register clock pins over 55 ps, 3 buffers
+   eco reset lines: 7 buffers taken out, 17 repeaters for 3 registers
+   eco repaired ss setup WNS 1.4 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco repaired ff setup WNS 139.2 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco cells 159 new or changed, 358 nets to route
+
+.. list-table:: Run F by step (setup at SS, hold at FF, ``func``)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Hold WNS, TNS (ps)
+   * - run E on the extraction
+     - -37.1
+     - -30.6, -3,212.5
+   * - after the clock trims
+     - -39.6
+     - -5.0, -22.3
+   * - after the reset input's lines
+     - -9.4
+     - -5.0, -22.3
+   * - after setup and hold repair
+     - +1.4
+     - +5.0, 0
+   * - ``6_final``, extracted again
+     - +6.0
+     - +1.4, 0
+
+Two first attempts were stopped in the repair session and are not in the table. Splitting slow clock pins with the
+tiles and SRAMs counted as registers put a ``BUFx4`` in front of macro clock pins (46 pins, hold at FF -112.9 ps), and
+the macros are now left out. Opening global route's incremental mode before the trims made ``repair_timing`` stop on
+a pin with no route (GRT-0703), and the mode now opens after every edit.
+
+The router kept the design's wires. It ended in seven passes (1,686, 329, 291, 2, 1, 1 and 0 violations) in 83 min
+on 12 threads, with a peak of 17.3 GB, and so took most of a full route's time, because its passes visit the whole
+die. Of run E's 38,695 nets, 38,295 have exactly the same wire shapes after the route, 381 differ (the 358 nets that
+the repair released and 23 neighbours), 19 were removed and 126 are new (compared shape by shape on ``6_2_route.odb``
+and ``6_2_eco.odb`` in an OpenDB script of the session, not kept). Fill covered every site, and the GDS was streamed
+with the tile's layout. From ``6_6_timing_func.log`` and ``6_7_timing_shift.log``::
+
+   final func ss setup WNS 6.0 ps, TNS 0.0 ps, hold WNS 3.5 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 193.0 ps, TNS 0.0 ps, hold WNS 1.4 ps, TNS 0.0 ps (extracted)
+   final func electrical: 69 slew, 0 capacitance, 0 fanout violations
+   final shift ss setup WNS 1566.4 ps, TNS 0.0 ps, hold WNS 3.5 ps, TNS 0.0 ps (extracted)
+   final shift ff setup WNS 1909.7 ps, TNS 0.0 ps, hold WNS 1.4 ps, TNS 0.0 ps (extracted)
+
+On the final extraction the worst register clock pin has 51.8 ps of slew at SS, the clock mean of the top's
+registers is 625.8 ps at SS, and ``psum_bank[0].u_bank.write_data[1]_reg``, run E's worst port register, lies 43.1 ps
+after it (measured with the constraints' own arrival procedure in a session of the flow, not by sign-off).
+
+The figures above time 126 nets without wires, see the sign-off run below.
+
+Slew is left. The 69 pins over 320 ps at SS (worst 342.6 ps, ``_26241_``, an ``AO22x1`` driving
+``pair[1].act_word[8]`` over 53 um to two tiles) were already over in run E. ``repair_design`` on the same
+extraction found 202 nets over its margin, resized 2 drivers and inserted no buffer, because it sizes against its
+own wire estimate and not the extraction. A step that swaps each driver over 300 ps at SS for the next larger cell of
+its function, and times each round on the extraction, left no pin over the limit on run F's final database (251
+swaps in three rounds, setup and hold unchanged). It is in the flow from commit 835c8e1, and its route (run G) is
+not finished in this record.
+
+Sign-off of run F
+~~~~~~~~~~~~~~~~~
+
+``make signoff-top`` at commit 95c4606 (``signoff run signoff/wge_top.toml --out build/signoff/wge_top -j 8
+--record``, 8,000 s) on run F, beside ``make signoff-tile`` on the tile of bfd5303 (``SIGNOFF PASS``, 27 checks)::
+
+   FAIL  lvs          6 of 7 items passed, 4068 s
+           fail opens: 126 of 38804 nets open: net20281 (hold20285/Y on M1 at 645.311 61.326 um does not reach _18471_/A), ...
+   FAIL  parasitics   0 of 3 items passed, 5189 s
+           fail SS: 126 of 38779 loaded nets have no or partial parasitics (unrouted or open?): reset_line_net_020225, ...
+   OPEN  electrical   11 of 13 items passed, 5189 s
+           fail slew/func/SS: 69 pins over; worst _26241_/Y 0.3426 ns (at most 0.32), _25290_/Y 0.3416 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 5190 s
+   PASS  clocks       16 of 16 items passed, 6412 s
+   PASS  ir           2 of 2 items passed, 6776 s
+   FAIL  routing      5 of 6 items passed, 7872 s
+           fail opens: 126 of 38802 signal nets open: net20281 (hold20285/Y on M1 at 645.311 61.524 um does not reach _18471_/A), ...
+   PASS  drc          3 of 3 items passed, 7999 s
+   SIGNOFF FAIL wge_top (not signed off): 25 passed; failed: routing, lvs, parasitics; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 126 open nets are exactly the nets that the repair created. The incremental global route, opened on a database
+with detailed routes, routed the existing nets whose pins had changed but wrote no guide for a new net, and the
+detailed router does not route a net without guides and does not count it as a violation. The flow's own timing and
+sign-off's slack and clocks therefore time those nets without wires: the reset input's 17 repeaters, 45 trim pads,
+3 clock-pin buffers and the hold and slew buffers. Opening the incremental mode before the first edit, so that it
+learns of the new nets as they are made, stopped the repair on the first trim pad (GRT-0703), and a fresh session
+that disconnected and connected the 126 nets again left them without guides too. The stage now fails on any net of
+two pins or more with neither wires nor guides after the global route, and on any such net without wires after the
+detailed route; both checks were run on run F's routed database and find the 126 nets. The stage is off the default
+path until new nets get guides (for example from a global route of a copy of the repaired database with its wires
+taken up).
+
+Everything else passes. Hold at FF is +1.4 ps (``region_rank[2].write_rank.set_reg`` into ``pair[4].set[1]``),
+setup at SS +5.7 ps (``s_act_valid`` into ``u_act_ingress.count[3]_reg``), and every mode and corner meets. The
+clock checks pass for the first time.
+
+.. list-table:: Sign-off figures, runs D, E and F
+   :header-rows: 1
+
+   * - Item
+     - Run D
+     - Run E
+     - Run F
+   * - port skew, ``clk`` at SS (limit 44.4 ps)
+     - 46.4 ps, 106 registers over
+     - 44.6 ps, 1 register over
+     - 43.1 ps, none over (mean 625.8 ps)
+   * - clock slew at TT (limit 60 ps)
+     - 79.3 ps, 10 pins
+     - 68.8 ps, 2 pins
+     - 47.3 ps
+   * - ``s_axi_aclk`` port skew at SS (limit 88.9 ps)
+     - not recorded
+     - 6.0 ps
+     - 6.0 ps
+   * - setup at SS
+     - -15.5 ps
+     - -36.0 ps
+     - +5.7 ps, with 126 nets unwired
+   * - hold at FF
+     - -34.8 ps
+     - -30.6 ps
+     - +1.4 ps, with 126 nets unwired
+   * - slew pins over 320 ps at SS
+     - 104
+     - 116
+     - 69
+   * - VSS and VDD static drop (limit 2%)
+     - 3.19%, 1.43%
+     - 1.63%, 1.43%
+     - 1.63%, 1.43%
+   * - open nets
+     - 0
+     - 0
+     - 126
+   * - power at TT on the workload
+     - 463.6 mW
+     - not run
+     - 464.8 mW
+
+The project's own checks were run on run F's final netlist and databases (``make checks`` at 95c4606): the scan
+shift simulation of both levels (the top's nine chains through all sixteen tiles), the four-state reset simulation,
+the SLVT share (9.8% at the top) and the floorplan checks all pass. Flat timing was not run on run F, because the
+sign-off run writes no parasitics when its ``parasitics`` check fails, and the record of flat timing stays that of
+run D.

@@ -6,15 +6,17 @@ It is built on ASAP7 for 1.125 GHz (888.9 ps) at SS, as sixteen instances of one
 under a top level (`wge_top`) that holds the sequencer, 26 SRAM macros, the read-modify-write adders and the
 AXI4-Lite and stream interfaces.
 
-![wge_top after detailed routing, run D](runs/wge_top_routed.png)
+![wge_top after detailed routing, run F](runs/wge_top_routed.png)
 
 The tile is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS`), and its pipeline stages lie within
-68.4 ps of each other after routing. The top is routed to GDS on the tile's views (run D) and has had its whole
-sign-off run, which fails on setup by 15.5 ps, hold by 34.8 ps at FF, slew, port buffers, port skew, clock slew, the clock
-crossings and static IR drop, so the design is not signed off. Run E (flow of 2321b98) trims the clock groups on the
-routed clock and brings the VSS drop to 1.63% and every port buffer in place, but misses setup on the reset input,
-hold on SRAM inputs and slew, which wait for a working repair on the routed database (`runs/top-closure.rst`). The RTL is frozen at commit 5909037 (see below). The specification
-is `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
+68.4 ps of each other after routing. The top is routed to GDS on the tile's views and is not signed off. Its latest
+run, run F (flow of 1917792), repairs run E's routed database on its extraction: the clock groups are trimmed there,
+the reset input gets repeater lines, and setup, hold and slew are repaired before the changed nets are routed. Its
+whole sign-off run passes slack, clocks, IR drop and DRC for the first time, but the 126 nets that the repair created
+got no route guides and were left unrouted, so routing, LVS and parasitics fail and the timing leaves those wires
+out, and 69 slew violations remain (`runs/top-closure.rst`). The repair is therefore off the default path until its
+new nets are routed; the driver upsizing for slew is in the flow from 835c8e1 and not yet routed. The RTL is frozen at commit 5909037 (see below). The specification is
+`doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
 
@@ -31,19 +33,20 @@ and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and
 | Tile outline | about 1:3.5 at 58% | core 45.252 x 158.760 um (1:3.51), die 46.332 x 159.840 um (7,405.7 um2), 57.8% at the start, 64.0% routed | same run |
 | Tile clock tree | | insertion 256.9 ps at SS and 147.2 ps at FF, skew 37.0 ps, slew 53.1 ps at TT (limit 60 ps) | same run, and `make tile-final` |
 | Tile layout | clean | 0 router markers, 0 DRC markers beyond the stock set, LVS passes, IR drop 0.47% (limit 1%), 16.6 mW | same run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | same run |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (die-area goal included) | bfd5303 layout; `make signoff-tile` at 95c4606 |
 | Stage balance after routing | within 130 ps | 68.4 ps (c2 773.7 ps, s5 705.3 ps) | bfd5303 and 82aee7b, `make stage-balance BALANCE_DB=build/wge_tile/6_final.odb BALANCE_SPEF=build/wge_tile/6_final.spef` |
-| Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,777 placed, 32,154 routed | 0f89a86, run D, `make top-final` (`runs/top-route.rst`) |
-| Top timing | 0 at sign-off | setup -15.5 ps at SS (6 endpoints, `s_axi_aclk` register into `job_blocks`), hold -34.8 ps at FF (17 endpoints) and -11.4 ps at TT, the same in `shift`; 104 slew violations at SS, one at 955.7 ps | 0f89a86, `signoff run signoff/wge_top.toml --record -j 8 --out build/signoff/wge_top` on run D |
+| Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,930 placed, 32,071 routed (run F) | 1917792, run F (`runs/top-closure.rst`) |
+| Top timing | 0 at sign-off | run F: every mode and corner meets (setup +5.7 ps at SS, hold +1.4 ps at FF), but with 126 nets unwired; 69 slew pins over 320 ps at SS (worst 342.6 ps); run D: setup -15.5 ps, hold -34.8 ps at FF | 95c4606, `make signoff-top` on run F (`runs/top-closure.rst`); 0f89a86, run D |
 | Top, run E | clock groups balanced on the routed clock; 0 at sign-off | at global route the register groups lie within -20.9 to +18.5 ps of the tiles' register mean at SS (-73.7 to +50.9 before the trims), hold +3.0 ps at FF, no slew violation; routed clean in seven passes; own timing on the extraction: setup -37.1 ps (`rst_n` to the east reset copy over 480 um), hold -30.6 ps at FF (SRAM inputs), 128 slew violations; `signoff run --only slack,clocks,electrical,ir` agrees (setup -36.0 ps, hold -30.6 ps at FF on 454 endpoints, 116 slew pins over at SS) and finds every port buffered, VSS drop 1.63% and VDD 1.43% (limit 2%), port skew 44.6 ps at SS against 44.4 ps (1 of 1,821 registers), clock slew 68.8 ps at TT against 60 ps (2 pins) | 2321b98, run E, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
+| Top, run F | 0 at sign-off | repair on run E's routed database: clock trims on the extraction (register groups -16.0 to +9.3 ps of the tiles' mean at SS), reset input lines, clock-pin buffers, slew, setup and hold repair; 159 cells changed, 358 nets released, detailed route 0 violations in 83 min with 38,295 of 38,695 nets unchanged; the 126 new nets got no route guides and were left unrouted | 1917792, run F, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
 | Top routing | clean | no overflow at global route; detailed route 12,255, 1,484, 878, 5 and 0 violations in five passes (12 threads, 90 minutes) | 0f89a86, run D |
-| Top outline and channels | long strip, channels at most 12 um | die 981.018 x 231.120 um (226,733 um2), channels 6.804 um | 0f89a86, `make check-floorplan` on run D |
-| SLVT share | at most 32% | 3.1% in the routed tile, 9.8% in the routed top | 0f89a86, `make check-vt` |
-| Scan shift simulation | every chain shifts | the tile's 4 chains of 899 pass on its final netlist; the top's 9 chains pass on run D's final netlist (chains 0 to 3 of 14,384 flip-flops through all 16 tiles) | bfd5303, `make check-scan-tile`; 0f89a86, `make check-scan-top` |
-| Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets | bfd5303, `make check-reset` |
+| Top outline and channels | long strip, channels at most 12 um | die 981.018 x 231.120 um (226,733 um2, goal at most 226,800 um2), channels 6.804 um | 95c4606, `make checks` on run F |
+| SLVT share | at most 32% | 3.1% in the routed tile, 9.8% in the routed top (run F) | 95c4606, `make checks` |
+| Scan shift simulation | every chain shifts | the tile's 4 chains of 899 pass on its final netlist; the top's 9 chains pass on run F's final netlist (chains 0 to 3 of 14,384 flip-flops through all 16 tiles) | 95c4606, `make checks` |
+| Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets | 95c4606, `make checks` |
 | Flat timing across the levels | met | `func` SS setup -16.8 ps (tile 15 into `u_rmw.next_block`), hold +7.0 ps; `func` FF hold -34.8 ps inside the top; `shift` passes at SS and misses hold at FF by the same 34.8 ps; every tile-to-tile path meets (setup +74.5 ps at SS, hold +19.0 ps at FF) | d169ceb, `make flat-timing FLAT_THREADS=3` on both sign-off runs' netlists and SPEF (`runs/timing`) |
-| Static IR drop at the top | 2% | run D: VSS 3.19% (22.3 mV at 102.2, 68.0 um); run E, with the rows stopped short of the halos: VSS 1.63%, VDD 1.43% | run D: top sign-off run above, 463.6 mW with its tiles; run E: 2321b98, `signoff run signoff/wge_top.toml --only slack,clocks,electrical,ir -j 8 --out build/signoff/wge_top_E` |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC and LVS among them), crossings, IR drop, slack, clocks and electrical fail (`runs/top-signoff.rst`) | top sign-off run above |
+| Static IR drop at the top | 2% | run F: VSS 1.63%, VDD 1.43% (11.4 and 10.0 mV at `psum_bank[5]`), 464.8 mW with its tiles at TT; run D: VSS 3.19% | 95c4606, `make signoff-top` on run F; run D: top sign-off run of 0f89a86 |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on run F: 25 checks pass (slack, clocks, IR drop, DRC and crossings among them); routing, LVS and parasitics fail on the 126 unrouted nets, and electrical is open on slew | 95c4606, `make signoff-top` on run F (`runs/top-closure.rst`) |
 
 Each open item stands in `signoff/pending` with its figure. The project's own checks that miss are listed there under
 keys without a colon.
@@ -63,7 +66,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | `make test` | the CI checks: model tests, test-case check, `signoff run --only lock,design,bench` at both levels with coverage and mutants at the top, the tile flow through detailed placement and its floorplan check, the top's synthesis and floorplan, and `signoff run --early` at both levels |
 | `make tile-final`, `make top-final` | each level to GDS, one database per stage in `build/wge_tile/` and `build/wge_top/` (earlier stages: `tile-dplace`, `tile-cts`, `tile-route`, `top-dplace`, `top-cts`, `top-route`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`signoff-tile` beside the top's flow, then `signoff-top`), then the project's own checks side by side; a stage or sign-off run whose inputs are unchanged is not repeated, so a stopped run picks up where it ended; hours, outside CI |
-| `make top-eco` | repair on the routed top: extraction in a session of its own, clock trims, clock slew, the reset input's lines and repairs on the extraction, then the route of the changed nets (part of `make top-final`; `TOP_ECO=0` leaves it out) |
+| `make top-eco TOP_ECO=1` | repair on the routed top: extraction in a session of its own, clock trims, clock slew, the reset input's lines and repairs on the extraction, then the route of the changed nets; off the default path while the nets that it creates get no route guides (`runs/top-closure.rst`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff/` |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, floorplan checks (`doc/verification.rst`) |
 | `make flat-timing`, `make stage-balance`, `make clock-report` | flat timing across both levels, stage balance of the routed tile, clock insertion across the levels (`doc/timing_checks.rst`) |
