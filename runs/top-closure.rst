@@ -316,8 +316,9 @@ Slew is left. The 69 pins over 320 ps at SS (worst 342.6 ps, ``_26241_``, an ``A
 extraction found 202 nets over its margin, resized 2 drivers and inserted no buffer, because it sizes against its
 own wire estimate and not the extraction. A step that swaps each driver over 300 ps at SS for the next larger cell of
 its function, and times each round on the extraction, left no pin over the limit on run F's final database (251
-swaps in three rounds, setup and hold unchanged). It is in the flow from commit 835c8e1, and its route (run G) is
-not finished in this record.
+swaps in three rounds, setup and hold unchanged). It is in the flow from commit 835c8e1. Its run (run G, on a copy
+of the build) upsized 248 drivers and released 1,119 nets, and was stopped during the route once the open nets below
+were found, because it has the same fault.
 
 Sign-off of run F
 ~~~~~~~~~~~~~~~~~
@@ -401,6 +402,12 @@ clock checks pass for the first time.
 
 The project's own checks were run on run F's final netlist and databases (``make checks`` at 95c4606): the scan
 shift simulation of both levels (the top's nine chains through all sixteen tiles), the four-state reset simulation,
-the SLVT share (9.8% at the top) and the floorplan checks all pass. Flat timing was not run on run F, because the
-sign-off run writes no parasitics when its ``parasitics`` check fails, and the record of flat timing stays that of
-run D.
+the SLVT share (9.8% at the top) and the floorplan checks all pass.
+
+Flat timing (``make -j4 flat-timing FLAT_THREADS=3`` on the sign-off run's netlists and SPEF, ``runs/timing``)
+fails in every session, first because 126 loaded drivers have no parasitics. Beside that it finds setup at SS of
+-28.1 ps on five top-to-tile paths (``pair[0].u_ctl.read_select[0]_reg`` into tile 0's ``s0_word[103]_reg``), which
+the top timed as met through the tile's views; hold at SS of -34.3 ps from ``scan_in[5]`` into
+``u_act_ingress.entry[1529]_reg/SI``, where sign-off reads +3.3 ps; and hold at FF of -8.6 ps in ``shift``. The
+tile-to-top paths that missed by 16.8 ps in run D now meet by 95.5 ps. The difference on the port path and on the
+top-to-tile paths has not been traced.

@@ -44,7 +44,7 @@ and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and
 | SLVT share | at most 32% | 3.1% in the routed tile, 9.8% in the routed top (run F) | 95c4606, `make checks` |
 | Scan shift simulation | every chain shifts | the tile's 4 chains of 899 pass on its final netlist; the top's 9 chains pass on run F's final netlist (chains 0 to 3 of 14,384 flip-flops through all 16 tiles) | 95c4606, `make checks` |
 | Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets | 95c4606, `make checks` |
-| Flat timing across the levels | met | `func` SS setup -16.8 ps (tile 15 into `u_rmw.next_block`), hold +7.0 ps; `func` FF hold -34.8 ps inside the top; `shift` passes at SS and misses hold at FF by the same 34.8 ps; every tile-to-tile path meets (setup +74.5 ps at SS, hold +19.0 ps at FF) | d169ceb, `make flat-timing FLAT_THREADS=3` on both sign-off runs' netlists and SPEF (`runs/timing`) |
+| Flat timing across the levels | met | run F, with 126 drivers unannotated: `func` SS setup -28.1 ps on top-to-tile paths into tile 0, hold -34.3 ps at SS on `scan_in[5]`, hold -8.6 ps at FF; tile-to-top setup +95.5 ps (run D -16.8 ps) | 95c4606, `make -j4 flat-timing FLAT_THREADS=3` on run F's sign-off outputs (`runs/timing`, `runs/top-closure.rst`) |
 | Static IR drop at the top | 2% | run F: VSS 1.63%, VDD 1.43% (11.4 and 10.0 mV at `psum_bank[5]`), 464.8 mW with its tiles at TT; run D: VSS 3.19% | 95c4606, `make signoff-top` on run F; run D: top sign-off run of 0f89a86 |
 | Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on run F: 25 checks pass (slack, clocks, IR drop, DRC and crossings among them); routing, LVS and parasitics fail on the 126 unrouted nets, and electrical is open on slew | 95c4606, `make signoff-top` on run F (`runs/top-closure.rst`) |
 
