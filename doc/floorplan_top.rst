@@ -390,7 +390,8 @@ register mean at SS on global route and within -42.5 to +11.3 ps on the extracti
 29.5 ps later at FF than their lead allows, which was the hold miss on the SRAM data inputs. The last balance and
 repair are therefore made on the routed database (``flow/top_extract.tcl`` and ``flow/top_eco.tcl``, stage
 ``6_2_eco``, which ``TOP_ECO = 1`` puts on the path). The stage is off by default, because the global router gives
-no route guides to the nets that the repair creates, so that the detailed router leaves them unrouted (see below).
+no route guides to the nets that the repair creates, and the step that gives them guides (below) has not yet been
+through a detailed route.
 
 Extraction runs in a session of its own and writes only the SPEF, because it rewrites the wires that it measures and
 drops the router's patches. The repair session estimates every net from placement, reads the extraction over it,
@@ -413,10 +414,13 @@ New and resized cells are legalized with every other cell locked, and the wires 
 moved are taken up. Global route's incremental mode is opened only then, and each such net is disconnected and
 connected again at one pin, which marks it for a full route. Opened earlier, the mode stopped on the first trim pad
 with a pin that had no route (GRT-0703). On a database with detailed routes the mode routes the changed nets that
-existed before but gives no guides to the new ones, so the repair fails when a net of two pins or more has neither
-wires nor guides. The route session runs the detailed router on the database, which keeps the nets that still have
-wires and routes the rest, and the stage fails on any router violation and on any such net left without wires. Fill,
-the final stage and timing then start from the repaired route.
+existed before but gives no guides to the new ones (126 nets in run F, which the detailed router left open). A
+guides session therefore takes up every wire of the repaired database in memory, routes it globally from the start,
+and writes the guides of the nets that have neither wires nor guides; the route session adds them to the repaired
+database and fails if any such net is still without guides. The route session runs the detailed router on the
+database, which keeps the nets that still have wires and routes the rest, and the stage fails on any router violation
+and on any net of two pins or more left without wires. Fill, the final stage and timing then start from the repaired
+route.
 
 The final stage (``flow/top_final.tcl``) writes the database, DEF, netlist and abstract LEF before extraction, which
 drops the router's patches, and extracts parasitics with the platform's rules. The kit has one set of rules, so the

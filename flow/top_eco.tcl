@@ -160,6 +160,18 @@ proc upsize_slow_drivers {threshold_ps} {
   puts "eco slew: $swapped drivers upsized, [sta::max_slew_violation_count] slew violations left"
 }
 
+proc unguided_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # The repair and the route run in sessions of their own: the router's first pass adds some 10 GB to what the session
 # holds, and with the parasitics, the timer and the global routes still loaded the session went past 15 GB.
 if {$::env(TOP_ECO_STEP) eq "repair"} {
@@ -318,8 +330,8 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   # The global router's incremental mode opens only now: opened before the trims, the first trim pad stopped it on a
   # pin with no route (GRT-0703), and opened between the trims and the repairs, repair_timing did. It sees what
   # changed from the nets that are disconnected and connected again at one pin, which marks each for a full route.
-  # On a database with detailed routes it gives no guides to the nets that the edits created: in run F the 126 new
-  # nets were left unrouted and sign-off found them open, so the check below fails the stage on them.
+  # On a database with detailed routes it gives no guides to the nets that the edits created; the guides session
+  # gives them theirs.
   global_route -start_incremental
   foreach net $rerouted {
     set iterm [lindex [$net getITerms] 0]
@@ -333,20 +345,8 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
     write_db $build/6_2_eco.failed.odb
     exit 1
   }
-  # every net that the router must route has its guides
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {![llength [$net getGuides]]} {
-      if {$unguided < 10} {
-        puts "eco: [$net getName] has neither wires nor route guides"
-      }
-      incr unguided
-    }
-  }
-  puts "eco nets without wires or guides: $unguided"
-  incr errors $unguided
+  # nets that the router must route and that have no guides; the guides step gives them theirs
+  puts "eco nets without wires or guides: [llength [unguided_nets]]"
   lassign [top_cell_count] cells slvt area
   if {100.0 * $slvt / $cells > $::env(TOP_SLVT_MAX_PCT)} {
     puts [format "eco: SLVT %.1f%% over %s%%" [expr {100.0 * $slvt / $cells}] $::env(TOP_SLVT_MAX_PCT)]
@@ -362,9 +362,60 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   exit
 }
 
+# Guides for the nets that the repair created. On a database with detailed routes the incremental global route
+# routes the changed nets that existed before but gives the new ones no guides, and the detailed router leaves a net
+# without guides unrouted: in run F the 126 new nets were open. This session takes up every wire of the repaired
+# database, routes it globally from the start and writes the guides of those nets; the database is not written back.
+if {$::env(TOP_ECO_STEP) eq "guides"} {
+  read_db $build/6_2_eco.repaired.odb
+  top_parasitics_setup
+  set block [ord::get_db_block]
+  set targets [lmap net [unguided_nets] { $net getName }]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment $::env(TOP_ROUTING_LAYERS) 0.25
+  global_route -congestion_report_file $reports/6_2_eco.guides_congestion.rpt
+  set channel [open $build/6_2_eco.guides w]
+  set missing 0
+  foreach name $targets {
+    set guides [[$block findNet $name] getGuides]
+    if {![llength $guides]} {
+      puts "eco guides: $name has none"
+      incr missing
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
+    }
+  }
+  close $channel
+  puts "eco guides: [llength $targets] nets without guides, $missing left without"
+  exit [expr {$missing > 0}]
+}
+
 read_db $build/6_2_eco.repaired.odb
 top_parasitics_setup
 set block [ord::get_db_block]
+
+# the guides of the new nets, from the guides step
+set tech [ord::get_db_tech]
+set channel [open $build/6_2_eco.guides]
+while {[gets $channel line] >= 0} {
+  lassign $line name layer via_layer x_min y_min x_max y_max
+  odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
+    [odb::new_Rect $x_min $y_min $x_max $y_max] 0
+}
+close $channel
+set unguided [llength [unguided_nets]]
+puts "eco nets without wires or guides before the route: $unguided"
+if {$unguided} {
+  write_db $build/6_2_eco.failed.odb
+  exit 1
+}
 
 # The router keeps the nets that still have wires through its first passes and routes the others. It can stop on a
 # pin of an untouched net that then has no access point (DRT-1231); that net's wires are taken up too and the route

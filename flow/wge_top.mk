@@ -260,9 +260,10 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/6_2_route
 # Repair on the extracted route. Extraction rewrites the wires that it reads and drops the router's patches, so it runs
 # in a session of its own and writes only the SPEF; the repair and the route of the changed nets take one session
 # each. The repair trims the clock groups, lays the reset input's lines, splits clock pins over the slew limit, and
-# repairs slew, setup and hold on the extraction. The global router gives the nets that the repair creates no guides
-# on a routed database, so the stage fails its own check on them and stays off the default path (TOP_ECO = 1 puts it
-# there): in run F the 126 new nets were left unrouted and sign-off's LVS found them open.
+# repairs slew, setup and hold on the extraction. The incremental global route gives the nets that the repair creates
+# no guides on a routed database (in run F the 126 new nets were left unrouted and sign-off's LVS found them open), so
+# a guides session routes a wireless copy from the start for them. That session has not been through a detailed
+# route yet, and the stage stays off the default path until it has (TOP_ECO = 1 puts it there).
 TOP_ECO ?= 0
 TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) \
   $(TOP_LATE_SETUP)
@@ -275,8 +276,9 @@ $(TOP_STAMPS)/6_2_eco: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
 $(TOP_BUILD)/6_2_eco.odb: $(TOP_STAMPS)/6_2_eco
 	$(call top_run,$(TOP_OPENROAD) flow/top_extract.tcl,6_2_extract)
 	$(call top_run,env TOP_ECO_STEP=repair $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_repair)
+	$(call top_run,env TOP_ECO_STEP=guides $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_guides)
 	$(call top_run,env TOP_ECO_STEP=route TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_route)
-	@grep -h '^eco' $(TOP_LOGS)/6_2_eco_repair.log $(TOP_LOGS)/6_2_eco_route.log
+	@grep -h '^eco' $(TOP_LOGS)/6_2_eco_repair.log $(TOP_LOGS)/6_2_eco_guides.log $(TOP_LOGS)/6_2_eco_route.log
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/6_2_eco.odb

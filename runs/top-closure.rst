@@ -346,11 +346,13 @@ detailed router does not route a net without guides and does not count it as a v
 sign-off's slack and clocks therefore time those nets without wires: the reset input's 17 repeaters, 45 trim pads,
 3 clock-pin buffers and the hold and slew buffers. Opening the incremental mode before the first edit, so that it
 learns of the new nets as they are made, stopped the repair on the first trim pad (GRT-0703), and a fresh session
-that disconnected and connected the 126 nets again left them without guides too. The stage now fails on any net of
-two pins or more with neither wires nor guides after the global route, and on any such net without wires after the
-detailed route; both checks were run on run F's routed database and find the 126 nets. The stage is off the default
-path until new nets get guides (for example from a global route of a copy of the repaired database with its wires
-taken up).
+that disconnected and connected the 126 nets again left them without guides too. A global route from the start of
+run F's routed database with every wire taken up in memory gave all 126 nets guides (1,204 boxes), and the guides,
+added to the routed database with ``odb::dbGuide_create``, left no net without guides (both run in a session of
+their own on ``6_2_eco.odb``). The stage now has that as a guides session between the repair and the route, fails
+the route on any net of two pins or more that still has no guides, and fails after the detailed route on any such
+net without wires; the last check finds the 126 nets on run F's routed database. The guides session has not been
+through a detailed route, so the stage stays off the default path.
 
 Everything else passes. Hold at FF is +1.4 ps (``region_rank[2].write_rank.set_reg`` into ``pair[4].set[1]``),
 setup at SS +5.7 ps (``s_act_valid`` into ``u_act_ingress.count[3]_reg``), and every mode and corner meets. The
