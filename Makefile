@@ -31,16 +31,16 @@ cases-check:
 
 # full build and sign-off
 # Both levels are built to GDS, each is judged by signoff run, and the project's own checks run on the results. The
-# tile's sign-off runs beside the top's flow, and the last checks beside each other, so that the whole fits a working
-# day. Each flow stage keeps a stamp of its inputs' content, and each sign-off run one of what it reads, so that a
-# restart picks up where a stopped run ended. Every phase runs, so that one miss does not hide the others, and the
+# top's synthesis, which reads no tile view, runs beside the tile's flow, the tile's sign-off beside the top's flow,
+# and the last checks beside each other. Each flow stage keeps a stamp of its inputs' content, and each sign-off run
+# one of what it reads, so that a restart picks up where a stopped run ended. Every phase runs, so that one miss does not hide the others, and the
 # target fails when any step failed. The tile database that the top's views are written from is found when a phase
 # starts, not taken from this make's environment, in which it was exported before the tile was built.
 SIGNOFF_OUT := build/signoff
 # the tile's run shares the machine with the top's flow
 SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 8
-SIGNOFF_PHASES := tile-final,top-final+signoff-tile,signoff-top,checks+stage-balance,flat-timing+clock-report
+SIGNOFF_PHASES := tile-final+top-synth,top-final+signoff-tile,signoff-top,checks+stage-balance,flat-timing+clock-report
 
 .PHONY: signoff signoff-tile signoff-top handoff
 

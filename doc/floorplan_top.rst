@@ -389,9 +389,7 @@ through its own mix of cells and wire. In run E the register groups lay within -
 register mean at SS on global route and within -42.5 to +11.3 ps on the extraction, and the SRAM taps came up to
 29.5 ps later at FF than their lead allows, which was the hold miss on the SRAM data inputs. The last balance and
 repair are therefore made on the routed database (``flow/top_extract.tcl`` and ``flow/top_eco.tcl``, stage
-``6_2_eco``, which ``TOP_ECO = 1`` puts on the path). The stage is off by default, because the global router gives
-no route guides to the nets that the repair creates, and the step that gives them guides (below) has not yet been
-through a detailed route.
+``6_2_eco``, on the path by default; ``TOP_ECO = 0`` leaves it out).
 
 Extraction runs in a session of its own and writes only the SPEF, because it rewrites the wires that it measures and
 drops the router's patches. The repair session estimates every net from placement, reads the extraction over it,
@@ -405,6 +403,14 @@ pins while every other net keeps its extracted parasitics. It then makes these c
 * the reset input's lines: every buffer after the port buffer of ``rst_n`` is taken out, and each request register
   farther than 80 um (``TOP_ECO_RESET_STEP_UM``) gets ``BUFx12f`` repeaters at equal spacing on the straight line
   from the port buffer;
+* the reset request registers' clock offset: ``rst_n``'s budget counts from the late clock arrival at the register
+  nearest the mean, and the copies at the ends capture on their own early arrival, so the 5% derate on some 600 ps
+  of shared insertion takes about 60 ps from lines of up to 480 um. Each request register whose input has less than
+  40 ps of setup margin on estimated wires (``TOP_ECO_RESET_MARGIN_PS``; in run H the west line lost 28 ps more
+  once routed) gets ``BUFx2`` pads in front of its clock pin, one at a time and at most six
+  (``TOP_ECO_RESET_PADS``), while the paths that it launches keep the margin and one pad's delay. The sign-off
+  configuration lists the three registers as clocked apart on purpose (``timing.offset``), so that the port-skew
+  bar does not hold them to the mean;
 * ``repair_design``, and then every driver whose slew passes 300 ps at SS on the extraction (``TOP_ECO_SLEW_PS``,
   limit 320 ps) swapped for the next larger cell of its function and threshold voltage, up to three sizes, because
   ``repair_design`` sizes against its own wire estimate and left 69 pins over the limit in run F;

@@ -75,6 +75,67 @@ proc reset_lines {port cell step_um} {
   puts "eco reset lines: [llength $buffers] buffers taken out, $added repeaters for [llength $ends] registers"
 }
 
+# worst setup slack at SS in ps of the paths that the arguments of find_timing_paths select; 1e9 for none
+proc worst_setup {args} {
+  set paths [find_timing_paths -path_delay max -corner ss -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The reset input's request registers take their clock late on purpose. rst_n's budget counts from the late clock
+# arrival at the register nearest the mean, and its far copies capture on their own early arrival, so the 5% derate
+# on some 600 ps of shared insertion takes about 60 ps from a line of some 480 um. In run H the west copy missed by
+# 28.0 ps after routing, where the same line had met on estimated wires in the repair. Each register whose input
+# misses the margin gets pads in front of its clock pin, one at a time, while the paths that it launches keep the
+# margin and a pad's step. The registers are listed in the sign-off configuration as clocked apart on purpose.
+proc offset_reset_registers {port cell margin_ps max_pads} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port] getNet]]
+  set ends {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set clock_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set pad_ps $::env(TOP_ECO_PAD_SS_PS)
+  set added 0
+  foreach end $ends {
+    lassign $end name pin
+    if {![dict exists $clock_pins $name]} {
+      error "offset_reset_registers: $name is no register"
+    }
+    set clock_pin [dict get $clock_pins $name]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    lassign [[$block findInst $name] getLocation] x y
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set pads 0
+    while 1 {
+      set input [worst_setup -to [get_pins $name/$pin]]
+      set output [worst_setup -through $outputs]
+      if {$input >= $margin_ps || $pads >= $max_pads || $output < $margin_ps + $pad_ps} break
+      insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name reset_offset_$added -net_name reset_offset_net_$added
+      incr pads
+      incr added
+    }
+    puts [format "eco reset offset: %s, %d pads, input %.1f ps, launched paths %.1f ps" $name $pads $input $output]
+  }
+  puts "eco reset offset: $added pads for [llength $ends] registers"
+}
+
 # Register clock pins whose slew passes the limit at SS get a buffer of their own, one for each net, amid them. The
 # limit is 60 ps at TT and holds for registers; the tiles and SRAMs are left out, since their clock pins see far
 # more load. On run E's extraction the worst pin, act_write_data[93]_reg/CLK at the end of 42 um of wire from its
@@ -243,6 +304,8 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   # The reset input's lines to its request registers, see reset_lines
   reset_lines rst_n $::env(TOP_ECO_RESET_CELL) $::env(TOP_ECO_RESET_STEP_UM)
   top_report_slack "eco reset lines" "extracted, changed nets estimated"
+  offset_reset_registers rst_n $::env(TOP_CTS_PAD_BUFFER) $::env(TOP_ECO_RESET_MARGIN_PS) $::env(TOP_ECO_RESET_PADS)
+  top_report_slack "eco reset offset" "extracted, changed nets estimated"
 
   # Repair, on the extraction and on placement estimates for the nets that it changes
   repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)

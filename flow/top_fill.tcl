@@ -5,6 +5,23 @@ source flow/port_nets.tcl
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
+# Drivers over the slew threshold on the extraction of the repaired route take their SLVT flavour, found in a session
+# of its own (flow/top_slew.tcl), before the fill puts each flavour's fillers beside its cells.
+set build $::env(TOP_BUILD)
+if {[catch {exec openroad -no_init -exit flow/top_slew.tcl >& $build/logs/6_3_slew.log} message]} {
+  puts "fill slew: flow/top_slew.tcl failed, see $build/logs/6_3_slew.log"
+  exit 1
+}
+set channel [open $build/6_3_slew.swaps]
+set swapped 0
+while {[gets $channel line] >= 0} {
+  lassign $line name master
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  incr swapped
+}
+close $channel
+puts "fill slew: $swapped drivers swapped to SLVT"
+
 # filler in every free site; the taps stay where they are
 filler_placement $::env(TOP_FILL_CELLS)
 global_connect

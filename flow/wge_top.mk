@@ -104,12 +104,20 @@ TOP_ROUTE_THREADS ?= 12
 # Fill goes in after routing, so the kit's decap cells, whose metal can break spacing to the wires, are left out.
 # Each threshold voltage takes fillers of its own kind beside its cells.
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# Before fill, drivers over this slew at SS on the extraction of the repaired route take their SLVT flavour (limit
+# 320 ps), unless their paths have less hold margin at FF than the second figure.
+TOP_FILL_SLEW_PS := 310
+TOP_FILL_SLEW_HOLD_PS := 10
 # Repair on the routed database: one short pad's delay as measured on run E's extraction (BUFx2 pads, 16.3 to 16.7 ps
 # at SS and 9.1 to 9.5 ps at FF), and the reset input's repeaters.
 TOP_ECO_PAD_SS_PS := 16.5
 TOP_ECO_PAD_FF_PS := 9.3
 TOP_ECO_RESET_CELL := BUFx12f_ASAP7_75t_L
 TOP_ECO_RESET_STEP_UM := 80
+# The reset request registers' clock offset: the setup margin that their input keeps on estimated wires after the
+# repair lays its lines (in run H the west line lost 28 ps more when it was routed), and at most this many pads.
+TOP_ECO_RESET_MARGIN_PS := 40
+TOP_ECO_RESET_PADS := 6
 # Clock pins over this slew at SS get a buffer amid them (limit 60 ps at TT).
 TOP_ECO_CLOCK_SLEW_PS := 55
 TOP_ECO_CLOCK_SLEW_CELL := BUFx4_ASAP7_75t_L
@@ -121,8 +129,9 @@ TOP_HANDOFF ?= build/handoff/wge_top
 export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM \
   TOP_CTS_SINK_REACH_UM TOP_CTS_GATE_SPAN_UM
 export TOP_CTS_DELAY_SS_PS TOP_CTS_DELAY_FF_PS TOP_CTS_PAD_SS_PS TOP_CTS_PAD_FF_PS TOP_SRAM_TAP_EARLY_FF
-export TOP_ECO_PAD_SS_PS TOP_ECO_PAD_FF_PS TOP_ECO_RESET_CELL TOP_ECO_RESET_STEP_UM TOP_ECO_CLOCK_SLEW_PS TOP_ECO_CLOCK_SLEW_CELL \
+export TOP_ECO_PAD_SS_PS TOP_ECO_PAD_FF_PS TOP_ECO_RESET_CELL TOP_ECO_RESET_STEP_UM TOP_ECO_RESET_MARGIN_PS TOP_ECO_RESET_PADS TOP_ECO_CLOCK_SLEW_PS TOP_ECO_CLOCK_SLEW_CELL \
   TOP_ECO_SLEW_PS
+export TOP_FILL_SLEW_PS TOP_FILL_SLEW_HOLD_PS
 export TOP_HOLD_MARGIN_PS TOP_GRT_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PCT TOP_HOLD_CELLS TOP_GRT_HOLD TOP_SETUP_MARGIN_PS TOP_ROUTING_LAYERS TOP_FILL_CELLS TOP_TILE_GDS TOP_HANDOFF
 
 TOP_STAMPS := $(TOP_BUILD)/stamps
@@ -280,7 +289,7 @@ TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tc
 $(TOP_STAMPS)/6_2_eco: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(TOP_ECO_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_ROUTE_THREADS)" "$(TOP_HOLD_MARGIN_PS)" \
 	  "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)" "$(TOP_MAX_WIRE_UM)" "$(TOP_ECO_PAD_SS_PS)" "$(TOP_ECO_PAD_FF_PS)" \
-	  "$(TOP_ECO_RESET_CELL)" "$(TOP_ECO_RESET_STEP_UM)" "$(TOP_SRAM_TAP_EARLY_FF)" "$(TOP_ECO_CLOCK_SLEW_PS)" \
+	  "$(TOP_ECO_RESET_CELL)" "$(TOP_ECO_RESET_STEP_UM)" "$(TOP_ECO_RESET_MARGIN_PS)" "$(TOP_ECO_RESET_PADS)" "$(TOP_CTS_PAD_BUFFER)" "$(TOP_SRAM_TAP_EARLY_FF)" "$(TOP_ECO_CLOCK_SLEW_PS)" \
 	  "$(TOP_ECO_CLOCK_SLEW_CELL)" "$(TOP_ECO_SLEW_PS)",openroad -version)
 
 $(TOP_BUILD)/6_2_eco.odb: $(TOP_STAMPS)/6_2_eco
@@ -300,9 +309,9 @@ else
 export TOP_ROUTED := $(TOP_BUILD)/6_2_route.odb
 endif
 
-TOP_FILL_INPUTS = $(TOP_ROUTED) flow/top_fill.tcl flow/port_nets.tcl $(TOP_LATE_SETUP)
+TOP_FILL_INPUTS = $(TOP_ROUTED) flow/top_fill.tcl flow/top_slew.tcl flow/port_nets.tcl $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/6_3_fill: $(TOP_ROUTED) $(TOP_PATCHED_LIBS) top-force
-	$(call top_digest,$(TOP_FILL_INPUTS),"$(TOP_FILL_CELLS)",openroad -version)
+	$(call top_digest,$(TOP_FILL_INPUTS),"$(TOP_FILL_CELLS)" "$(TOP_FILL_SLEW_PS)" "$(TOP_FILL_SLEW_HOLD_PS)",openroad -version)
 
 $(TOP_BUILD)/6_3_fill.odb: $(TOP_STAMPS)/6_3_fill
 	$(call top_run,$(TOP_OPENROAD) flow/top_fill.tcl,6_3_fill)

@@ -35,6 +35,10 @@ lef = "build/wge_tile/views/wge_tile.lef"
 gds = "build/wge_tile/6_final.gds"
 lib = { slow = "build/wge_tile/views/wge_tile_ss.lib", typical = "build/wge_tile/views/wge_tile_tt.lib", fast = "build/wge_tile/views/wge_tile_ff.lib" }
 
+[[timing.offset]]
+name = ["reset_request_n_reg", "reset_request_west_n_reg", "reset_request_east_n_reg"]
+reason = "the reset input's request registers may take their clock up to six pads late, so that rst_n's lines of up to 480 um meet its budget, which counts from the register nearest the mean; the repair on the routed database adds a pad only while the paths that the register launches keep 40 ps and one pad's delay (Floorplan of wge_top, section Repair on the routed database)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
