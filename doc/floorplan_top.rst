@@ -428,6 +428,13 @@ database, which keeps the nets that still have wires and routes the rest, and th
 and on any net of two pins or more left without wires. Fill, the final stage and timing then start from the repaired
 route.
 
+Before fill, a session of its own (``flow/top_slew.tcl``) extracts the repaired route and lists every driver whose
+net passes 310 ps of slew at SS (``TOP_FILL_SLEW_PS``, limit 320 ps). The repair sizes drivers on the extraction,
+but it times the nets that it changes on estimates, and in run H one of them routed to 322.2 ps. The fill stage
+swaps each listed driver for its SLVT flavour, which has the same outline and pins, so every wire stays, and the
+fill then puts SLVT fillers beside it. A driver whose paths keep less than 10 ps of hold at FF
+(``TOP_FILL_SLEW_HOLD_PS``) is left alone and reported.
+
 The final stage (``flow/top_final.tcl``) writes the database, DEF, netlist and abstract LEF before extraction, which
 drops the router's patches, and extracts parasitics with the platform's rules. The kit has one set of rules, so the
 SS and FF SPEF files are the same extraction. ``flow/top_timing.tcl`` times ``func`` and ``shift`` in a session each,

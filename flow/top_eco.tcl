@@ -4,6 +4,27 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
 
+# {buffers ends}: the buffers that a net drives, through buffers, and the pins {instance pin} where those lines end
+proc buffered_loads {net} {
+  set buffers {}
+  set ends {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return [list $buffers $ends]
+}
+
 # The reset input reaches its request registers through a line of equal repeaters each: rst_n enters in the middle
 # of the south edge, and two of the three request registers stand at the ends of the strip, about 480 um away. In
 # run E the repairs had left four buffers on that line, the two last driving some 150 um each, and the east copy
@@ -24,22 +45,7 @@ proc reset_lines {port cell step_um} {
     error "reset_lines: $port meets [llength $loads] pins, not its port buffer alone"
   }
   set head [[lindex $loads 0] getInst]
-  set buffers {}
-  set ends {}
-  set queue [list [[$head findITerm Y] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend buffers [$inst getName]
-        lappend queue [[$inst findITerm Y] getNet]
-      } else {
-        lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
+  lassign [buffered_loads [[$head findITerm Y] getNet]] buffers ends
   # remove_buffers takes its instances as separate arguments; given none, or one list of them, it takes out every
   # buffer of the design
   if {[llength $buffers]} {
@@ -92,20 +98,7 @@ proc worst_setup {args} {
 # margin and a pad's step. The registers are listed in the sign-off configuration as clocked apart on purpose.
 proc offset_reset_registers {port cell margin_ps max_pads} {
   set block [ord::get_db_block]
-  set queue [list [[$block findBTerm $port] getNet]]
-  set ends {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } else {
-        lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
+  set ends [lindex [buffered_loads [[$block findBTerm $port] getNet]] 1]
   set clock_pins [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
