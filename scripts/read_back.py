@@ -13,12 +13,17 @@ from pathlib import Path
 import klayout.db
 
 # Limits of the timing comparison, in ps. Outputs share one offset from sign-off (see compare_slacks), and what
-# is left differs only by the 5% derate on each output's own path from its register, some 10 ps on these blocks.
+# is left differs by the 5% derate on each output's own path from its register, some 10 ps on these blocks. Below
+# that offset an output may also lie by the credit that sign-off gives back for the clock path that its register
+# shares with the budget's reference register, 5% each way, at most a tenth of the reference register's clock
+# arrival; the views cannot carry that credit, so through the Liberty such an output shows less slack. On the tile
+# of run S this put a quarter of the outputs 20.0 to 20.5 ps below the others at SS and 9.3 ps at FF.
 # The offset and an input's excess over sign-off are the sum of what the views leave out by design: the clock
 # port's driver (BUFx2_ASAP7_75t_R, 47 to 56 ps at SS on the tile), 5% derate each way on the clock insertion and
 # the path (up to 70 ps on the top's 690 ps insertion at SS), and the reference register's late arrival against
 # its mean (about 25 ps).
 TOLERANCE_PS = 20.0
+CREDIT_SHARE = 0.10
 OFFSET_PS = 150.0
 INPUT_PS = 150.0
 CORNERS = {"ss": "SS", "ff": "FF"}
@@ -366,11 +371,16 @@ class ReadBack:
             except ValueError:
                 self.fail(f"timing {view}: unreadable slack line: {' '.join(row)}")
         signoff = self.signoff_slacks(rows)
+        latencies = [float(row[3]) for row in rows if row[0] == "reference"]  # ns
+        if not latencies:
+            self.fail(f"timing {view}: sign-off names no reference register")
+            return
+        credit = CREDIT_SHARE * max(latencies) * 1000
         directions = {name: pin["direction"].lower() for name, pin in design["pins"].items()
                       if pin["type"] not in ("POWER", "GROUND")}
         for direction in ("input", "output"):
             for side, check in (("max", "setup"), ("min", "hold")):
-                self.compare_slacks(view, direction, side, check, model, signoff, directions)
+                self.compare_slacks(view, direction, side, check, model, signoff, directions, credit)
 
     # An output is an endpoint, so sign-off's figure is the port's own worst slack. The Liberty's slack differs from
     # it by an offset that every output of a corner and check shares, because the views leave out the clock port's
@@ -380,7 +390,7 @@ class ReadBack:
     # through the Liberty; that is noted, not failed.
     # An input's figure at sign-off comes only from the endpoints where it is the worst start, so it can lie above
     # the input's own worst slack. There only the Liberty's excess over sign-off is bounded.
-    def compare_slacks(self, view, direction, side, check, model, signoff, directions):
+    def compare_slacks(self, view, direction, side, check, model, signoff, directions, credit):
         pairs = []
         for (port, kind, delay), theirs in sorted(model.items()):
             if kind == direction and delay == side and (port, side) in signoff:
@@ -396,7 +406,7 @@ class ReadBack:
             offset, low, high = 0.0, None, self.args.input_ps
         else:
             offset = statistics.median(theirs - ours for _, theirs, ours in pairs)
-            low, high = -self.args.tolerance_ps, self.args.tolerance_ps
+            low, high = -self.args.tolerance_ps - credit, self.args.tolerance_ps
             if abs(offset) > self.args.offset_ps:
                 self.fail(f"{label}: the Liberty is {offset:+.1f} ps from sign-off, more than {self.args.offset_ps} ps")
         above = []
@@ -404,7 +414,8 @@ class ReadBack:
             residue = theirs - ours - offset
             text = f"{port} has {theirs:.1f} ps through the Liberty and {ours:.1f} ps at sign-off"
             if low is not None and residue < low or residue > high and not (direction == "output" and side == "min"):
-                self.fail(f"{label}: {text}, {residue:+.1f} ps off {offset:+.1f} ps (limit {high} ps)")
+                limits = f"at most {high:+.1f} ps" if low is None else f"limits {low:+.1f} and {high:+.1f} ps"
+                self.fail(f"{label}: {text}, {residue:+.1f} ps off {offset:+.1f} ps ({limits})")
             elif residue > high:
                 above.append((residue, text))
         if direction == "input":
@@ -415,8 +426,8 @@ class ReadBack:
         if direction == "input":
             self.say(f"{label}: the Liberty at most {high} ps above sign-off, farthest {where}")
         else:
-            self.say(f"{label}: the Liberty {offset:+.1f} ps from sign-off, outputs within {high} ps of that, "
-                     f"farthest {where}")
+            self.say(f"{label}: the Liberty {offset:+.1f} ps from sign-off, outputs within {low:+.1f} and "
+                     f"{high:+.1f} ps of that, farthest {where}")
         for residue, text in sorted(above, reverse=True):
             self.say(f"note: {label}: {text}, {residue:+.1f} ps off {offset:+.1f} ps, from the latest "
                      "clock-to-output")
