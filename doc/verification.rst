@@ -563,3 +563,33 @@ clocks run at one period in the top's shift, as the shift constraints state. The
 outputs and inverters only, and a chain through any other cell fails it. The reset simulation judges the outputs
 after the release, not during the reset, and runs no traffic. It is a simulation of the elaborated RTL, not of a
 netlist, so the scan multiplexers and the tile's netlist are not part of it.
+
+Read-back of the hand-off views
+-------------------------------
+
+``scripts/read_back.py`` (run by ``make handoff``) reads each level's views as the chip team will: the LEF and
+Liberty into OpenROAD and OpenSTA on a wrapper of one instance, the GDS into KLayout. It compares pin names,
+directions, layers, edges and shapes with the signed-off database, the GDS's top cell and size with the LEF, and the
+slack through the Liberty at SS and FF, under sign-off's own constraints, with sign-off's slack at the same ports.
+An output may differ from sign-off by an offset that all outputs of a corner and check share, and then by at most
+20 ps above it and by at most 20 ps plus a tenth of the reference register's clock arrival below it: sign-off gives
+back the derate on the clock path that an output's register shares with the budget's reference register, and the
+views cannot carry that credit, so such outputs read less slack through the Liberty. An input may read at most
+150 ps more slack through the Liberty than at sign-off.
+
+.. list-table:: Read-back on the tile of run S (tile views as the top reads them, sign-off timing of the same run)
+   :header-rows: 1
+
+   * - Views
+     - Result
+   * - as written
+     - READ_BACK PASS: 598 LEF pins equal to the design, 596 of 596 Liberty pins at SS and FF, outputs +1.2 ps
+       (setup) and +14.7 ps (hold) from sign-off at SS, -3.7 and +11.2 ps at FF, the GDS 46.332 x 159.84 um as
+       the LEF
+   * - the FF Liberty given as the SS view
+     - READ_BACK FAIL: seven ``psum_in`` inputs read 172.8 to 233.8 ps more setup slack at SS than at sign-off
+   * - the Liberty and LEF written from the tile's database before routing (``4_2_cts_repair.odb``)
+     - READ_BACK PASS: the outputs' offsets move to -27.9 ps (setup) and +43.5 ps (hold) at SS, within the 150 ps
+       that the offset may take, and every output stays within its limits. The timing comparison does not tell a
+       view written before routing from the routed one on this tile; this is a weakness of the check, and the
+       pins, outline and GDS comparisons do not depend on the routing either.
