@@ -473,27 +473,70 @@ if {$unguided} {
   exit 1
 }
 
-# The router keeps the nets that still have wires through its first passes and routes the others. It can stop on a
-# pin of an untouched net that then has no access point (DRT-1231); that net's wires are taken up too and the route
-# is run again.
+# Kept nets beside changed ones at a macro's pins. The SRAMs' pins lie 48 nm apart on M4, and the new access of a
+# changed net there can leave the pin of a kept neighbour without an access point; the router then stops on it in a
+# later pass (DRT-1231). In run S two neighbouring pins of pair[7].set[0] stopped it one after the other, and each
+# stop cost a whole route. Before the route, every kept net with a pin on the same macro within
+# TOP_ECO_MACRO_REACH_UM of a changed net's pin has its wires taken up, and keeps its global-route guides; a pin
+# that still stops the router has its own neighbours taken up in the same way, and the route is run again.
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc release_macro_neighbours {iterms reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set released {}
+  foreach iterm $iterms {
+    lassign [center $iterm] x y
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      lassign [center $other] other_x other_y
+      if {max(abs($other_x - $x), abs($other_y - $y)) > $reach} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend released [$net getName]
+    }
+  }
+  return $released
+}
+set changed_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne $::env(TOP_TILE)} {
+      lappend changed_pins $iterm
+    }
+  }
+}
+set released [release_macro_neighbours $changed_pins $::env(TOP_ECO_MACRO_REACH_UM)]
+puts "eco macro pins: [llength $changed_pins] pins of changed nets, [llength $released] kept nets beside them taken up"
+
+# The router keeps the nets that still have wires through its first passes and routes the others.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_messages \
       "detailed_route -output_drc $reports/6_2_eco.drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
-  if {$attempt == 3 || ![llength $pins]} {
+  if {$attempt == 4 || ![llength $pins]} {
     puts "route: $message"
     write_db $build/6_2_eco.failed.odb
     exit 1
   }
   foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
-    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $pin] getNet]}]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$iterm ne "NULL"} {
+      set released [release_macro_neighbours [list $iterm] $::env(TOP_ECO_MACRO_REACH_UM)]
+    } else {
+      set net [[$block findBTerm $pin] getNet]
+      set released {}
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        set released [list [$net getName]]
+      }
     }
-    puts "route: no access point on $pin, wires of [$net getName] taken up"
+    puts "route: no access point on $pin, wires of [llength $released] nets taken up: $released"
   }
 }
 write_db $build/6_2_eco.unchecked.odb
