@@ -473,44 +473,75 @@ if {$unguided} {
   exit 1
 }
 
-# Kept nets beside changed ones at a macro's pins. The SRAMs' pins lie 48 nm apart on M4, and the new access of a
-# changed net there can leave the pin of a kept neighbour without an access point; the router then stops on it in a
-# later pass (DRT-1231). In run S two neighbouring pins of pair[7].set[0] stopped it one after the other, and each
-# stop cost a whole route. Before the route, every kept net with a pin on the same macro within
-# TOP_ECO_MACRO_REACH_UM of a changed net's pin has its wires taken up, and keeps its global-route guides; a pin
-# that still stops the router has its own neighbours taken up in the same way, and the route is run again.
-proc center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Kept nets at an SRAM's pins where a changed net may pass. The SRAMs' pins lie 48 nm apart on M4, and the new wires of
+# a changed net along an SRAM's pin edge can leave the pin of a kept net there without an access point; the router
+# then stops on it in a later pass (DRT-1231). In run S the router stopped on wd_in[198], [199] and [227] of
+# pair[7].set[0], none of them within 0.25 um of a changed pin, below a clock trim pad whose nets run along that
+# edge; each stop cost a whole route. Before the route, every kept net with an SRAM pin within TOP_ECO_MACRO_REACH_UM
+# of a changed net's global-route guide has its wires taken up, and keeps its own guides; a pin that still stops the
+# router has its neighbours within that reach taken up in the same way, and the route is run again.
+proc box_near {box x_min y_min x_max y_max reach} {
+  expr {[$box xMin] <= $x_max + $reach && [$box xMax] >= $x_min - $reach && [$box yMin] <= $y_max + $reach
+    && [$box yMax] >= $y_min - $reach}
 }
-proc release_macro_neighbours {iterms reach_um} {
-  set block [ord::get_db_block]
-  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+proc release_iterm_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    return ""
+  }
+  odb::dbWire_destroy [$net getWire]
+  return [$net getName]
+}
+proc release_macro_neighbours {iterm reach_um} {
+  set reach [expr {$reach_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set box [$iterm getBBox]
   set released {}
-  foreach iterm $iterms {
-    lassign [center $iterm] x y
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      lassign [center $other] other_x other_y
-      if {max(abs($other_x - $x), abs($other_y - $y)) > $reach} continue
-      odb::dbWire_destroy [$net getWire]
-      lappend released [$net getName]
+  foreach other [[$iterm getInst] getITerms] {
+    if {![box_near [$other getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach]} continue
+    set name [release_iterm_net $other]
+    if {$name ne ""} {
+      lappend released $name
     }
   }
   return $released
 }
-set changed_pins {}
+set reach [expr {$::env(TOP_ECO_MACRO_REACH_UM) * [$block getDbUnitsPerMicron]}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(TOP_TILE)} {
+    lappend srams $inst
+  }
+}
+set guides [dict create]
+set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne $::env(TOP_TILE)} {
-      lappend changed_pins $iterm
+  incr changed
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach inst $srams {
+      set edge [$inst getBBox]
+      if {[box_near $box [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax] $reach]} {
+        dict lappend guides [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
 }
-set released [release_macro_neighbours $changed_pins $::env(TOP_ECO_MACRO_REACH_UM)]
-puts "eco macro pins: [llength $changed_pins] pins of changed nets, [llength $released] kept nets beside them taken up"
+set released {}
+dict for {name boxes} $guides {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach box $boxes {
+      if {[box_near [$iterm getBBox] {*}$box $reach]} {
+        lappend released [release_iterm_net $iterm]
+        break
+      }
+    }
+  }
+}
+puts "eco macro pins: $changed changed nets, guides at [dict size $guides] SRAMs, [llength $released] kept nets at their\
+  pins taken up"
 
 # The router keeps the nets that still have wires through its first passes and routes the others.
 for {set attempt 1} {1} {incr attempt} {
@@ -527,7 +558,7 @@ for {set attempt 1} {1} {incr attempt} {
   foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm ne "NULL"} {
-      set released [release_macro_neighbours [list $iterm] $::env(TOP_ECO_MACRO_REACH_UM)]
+      set released [release_macro_neighbours $iterm $::env(TOP_ECO_MACRO_REACH_UM)]
     } else {
       set net [[$block findBTerm $pin] getNet]
       set released {}
