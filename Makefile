@@ -53,15 +53,19 @@ signoff:
 
 comma := ,
 
-# files that a level's sign-off reads: its configuration, limits and pending list, the design's sources, benches and
-# cases, and the build results that the configuration names
-signoff_reads = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending designs/$(1).json $(wildcard rtl/*.sv) \
+# files that a level's sign-off reads: its configuration and limits, the design's sources, benches and cases, and the
+# build results that the configuration names; of the pending list, only the rows that name the level count, so that
+# a row of the other level or one of the project's own checks does not call for a sign-off run again
+signoff_reads = signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json $(wildcard rtl/*.sv) \
   $(wildcard tb/*.sv tb/*/*) $(wildcard constraints/*.sdc) $(wildcard tests/cases/*) \
   $(shell grep -o '"build/[^"]*"' signoff/$(1).toml | tr -d '"')
 
+signoff_digest = { signoff --version; sha256sum $(call signoff_reads,$(1)); grep -E '^$(1)(:|-| )' signoff/pending; } 2>&1 \
+  | sha256sum | cut -d' ' -f1
+
 # A level's sign-off runs again only when something that it reads has changed; otherwise the last run's result stands.
 signoff_run = @mkdir -p $(SIGNOFF_OUT); \
-  digest=$$({ signoff --version; sha256sum $(call signoff_reads,$(1)); } 2>&1 | sha256sum | cut -d' ' -f1); \
+  digest=$$($(call signoff_digest,$(1))); \
   stamp=$(SIGNOFF_OUT)/$(1).run; \
   if [ -f $$stamp ] && [ "$$(head -n 1 $$stamp)" = "$$digest" ]; then \
     status=$$(tail -n 1 $$stamp); echo "[signoff] $(1): inputs unchanged, the last run ended with status $$status"; \

@@ -36,7 +36,7 @@ handoff_need = @for file in $(1); do test -s "$$file" || { echo "$@: missing $$f
 define handoff_signed
 	@stamp=$(SIGNOFF_OUT)/$(1).run; \
 	  test -s $$stamp || { echo "$@: $(1) has no sign-off run ($$stamp)"; exit 1; }; \
-	  digest=$$({ signoff --version; sha256sum $(call signoff_reads,$(1)); } 2>&1 | sha256sum | cut -d' ' -f1); \
+	  digest=$$($(call signoff_digest,$(1))); \
 	  test "$$(head -n 1 $$stamp)" = "$$digest" || { echo "$@: $(1) has changed since its sign-off run"; exit 1; }; \
 	  echo "$@: $(1) as its sign-off run read it, which ended with status $$(tail -n 1 $$stamp)"
 endef
