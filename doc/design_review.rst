@@ -73,8 +73,8 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - Stage budget. About 740 ps per stage is out of reach with SDFHx1 at SS (667 ps RVT, 703 ps LVT).
      - medium
      - LVT scan flip-flops and clock buffers, stages cut to about 700 ps.
-     - stage-balance report after routing (``make stage-balance``) on the tile rebuilt at commit bfd5303: every
-       stage within 68.4 ps of the slowest, against 130 ps; the tile's sign-off setup at SS is +4.5 ps
+     - stage-balance report after routing (``make stage-balance``) on the tile's sign-off outputs of run S: every
+       stage within 68.4 ps of the slowest, against 130 ps; the tile's sign-off setup at SS is +4.5 ps (run S)
    * - R10
      - AXI clock skew. The ``clk`` registers arrive about 565 ps after the port at SS while a shallow ``s_axi_aclk``
        tree arrives 100 to 150 ps after its port, so core-to-AXI setup shrinks to about 470 ps and AXI-to-core bits
@@ -87,7 +87,9 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
        ``clk`` was -15.5 ps. In run E, trimmed on the routed clock, they arrive 31.9 ps after that mean at SS and
        with it at FF. In run F, trimmed again on the extraction, the ``s_axi_aclk`` port registers lie within
        6.0 ps of their mean and every path between the clocks meets at SS, TT and FF, with 126 new nets of the
-       repair still unrouted (*Closure of wge_top*, section "Sign-off of run F")
+       repair still unrouted (*Closure of wge_top*, section "Sign-off of run F". In run S the ``s_axi_aclk`` registers' mean arrival
+       lies 3.6 ps after that of the ``clk`` registers at SS and 8.2 ps before it at FF, and the sign-off's clocks check passes 16 of 16 items; no path between the clocks misses
+       (*Closure of wge_top*, section "Run S")
    * - R11
      - Tile supply pins. With no power on M7, a 40 um tile gets at most one M9 feed column and its current runs
        along 0.288 um M6 pins, a drop that neither level measures.
@@ -96,7 +98,8 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
        2% is taken at the tile pins.
      - sign-off ``ir``: 0.47% in the tile (limit 1%); at the top on run D, VDD passed and VSS dropped 3.19%
        against 2%, because the last VSS rail under the tiles had no via to the straps. With the rows stopped one
-       row short of the halos, run E drops 1.63% on VSS and 1.43% on VDD (*Closure of wge_top*)
+       row short of the halos, run E drops 1.63% on VSS and 1.43% on VDD (*Closure of wge_top*); run S's
+       sign-off: 1.63% on VSS and 1.43% on VDD, passes
    * - R12
      - SRAM clock tap. A 40 ps tap at SS is about 23 ps at FF against the macros' 50 ps hold. The reason given
        against ``CHAIN_LATENCY`` 5 or 6 was wrong.
@@ -105,7 +108,9 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - sign-off hold at FF at the top: on run D the worst SRAM pin, ``pair[3].set[1]`` ``addr_in[4]``, missed by
        0.9 ps, and on run E the SRAM data inputs by 30.6 ps; on run F, with the SRAM taps trimmed on the
        extraction, the worst SRAM pin (``pair[4].set[1]`` ``addr_in[3]``) meets by 1.4 ps, with 126 new nets of
-       the repair still unrouted (*Closure of wge_top*); bench with ``CHAIN_LATENCY`` 3
+       the repair still unrouted (*Closure of wge_top*); in run S no SRAM pin misses hold at FF, and the one hold
+       miss (-16.7 ps) is a scan hop into a register on SRAM clock tap 4, behind trim pads routed after the
+       repair; bench with ``CHAIN_LATENCY`` 3
    * - S1
      - A reset of one clock domain alone makes a false toggle edge. After an odd number of writes the request toggle
        and its copy are both 1. An AXI reset alone clears the toggle, the core sees an edge and repeats the last write

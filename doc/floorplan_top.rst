@@ -423,9 +423,13 @@ with a pin that had no route (GRT-0703). On a database with detailed routes the 
 existed before but gives no guides to the new ones (126 nets in run F, which the detailed router left open). A
 guides session therefore takes up every wire of the repaired database in memory, routes it globally from the start,
 and writes the guides of the nets that have neither wires nor guides; the route session adds them to the repaired
-database and fails if any such net is still without guides. The route session runs the detailed router on the
-database, which keeps the nets that still have wires and routes the rest, and the stage fails on any router violation
-and on any net of two pins or more left without wires. Fill, the final stage and timing then start from the repaired
+database and fails if any such net is still without guides. Before it routes, the route session takes up the wires
+of every kept net with a pin on an SRAM within 0.25 um of a changed net's pin there (``TOP_ECO_MACRO_REACH_UM``):
+the SRAMs' pins lie 48 nm apart on M4, and a changed net's new access can leave such a pin without an access
+point, on which the router stops (``DRT-1231``). It then runs the detailed router on the database, which keeps the
+nets that still have wires and routes the rest. A pin that still stops the router has its own neighbours taken up,
+and the route runs again, at most four times. The stage fails on any router violation and on any net of two pins or
+more left without wires. Fill, the final stage and timing then start from the repaired
 route.
 
 Before fill, a session of its own (``flow/top_slew.tcl``) extracts the repaired route and lists every driver whose

@@ -24,32 +24,33 @@ sign-off limits, and need no run.
      - Commit
      - What ran
      - Record
-   * - tile
-     - bfd5303
-     - ``make tile-final`` and the tile's whole sign-off run, ``SIGNOFF PASS``
-     - *Rebuild of wge_tile with the rebalanced column*
-   * - run D
-     - 0f89a86
-     - ``make top-final`` and the top's last whole sign-off run, ``SIGNOFF FAIL``, with flat timing of both
-       levels on its netlists at d169ceb
-     - *Sign-off of wge_top*, and *Timing checks across levels*, section "Results on the final levels"
+   * - run S
+     - ec9c585 to efd9fbc (flows of 7180dd3)
+     - ``make signoff`` on an empty build folder: both levels to GDS, the tile's sign-off (``SIGNOFF PASS``), the
+       top's sign-off (three items open), the project's checks and flat timing
+     - *Closure of wge_top*, section "Run S"
    * - run E
      - flow of 2321b98
      - ``make top-final``, then sign-off's slack, clocks, electrical and ir checks alone on its final database
      - *Closure of wge_top*
+   * - run D
+     - 0f89a86
+     - ``make top-final`` and a whole sign-off run of the top, with flat timing of both levels
+     - *Sign-off of wge_top*, and *Timing checks across levels*, section "Results on the final levels"
 
-Run E is the latest top run. It is built on the tile of commit bfd5303 and has the same outline and pins as run D.
+Run S is the latest run of both levels. Its outline and pins are those of runs D and E. Tables that name run E or D
+were not measured again on run S.
 
 Outline and keep-outs
 ---------------------
 
-.. list-table:: Outline, run E
+.. list-table:: Outline, run S
    :header-rows: 1
 
    * - Item
      - Value
    * - outline
-     - 981.018 x 231.120 um (226,733 um2), the same as in run D
+     - 981.018 x 231.120 um (226,733 um2), the same as in runs D and E
    * - core
      - 976.698 x 226.800 um, 2.16 um inside the outline on all four sides
    * - obstruction in the abstract
@@ -68,10 +69,10 @@ Pins
 
 Signal pins are rectangles of 0.024 x 0.216 um at the outline. They lie on M4 at a pitch of 0.288 um on the west
 and east edges, and on M5 at a pitch of 0.192 um on the south edge. Bit 0 of a bus is its southmost or westmost
-pin. The positions below are pin centres in the abstract of run E, measured from the lower-left corner of the
+pin. The positions below are pin centres in the abstract of run S, measured from the lower-left corner of the
 block. They are set by the floorplan script from the tile and SRAM sizes (*Floorplan of wge_top*, section "Ports").
 
-.. list-table:: Signal pins, run E
+.. list-table:: Signal pins, run S
    :header-rows: 1
 
    * - Edge, layer
@@ -101,7 +102,7 @@ block. They are set by the floorplan script from the tile and SRAM sizes (*Floor
      - none
      -
 
-Each switching signal port meets one buffer beside its pin, and the electrical check of sign-off on run E finds no
+Each switching signal port meets one buffer beside its pin, and the electrical check of sign-off on run S finds no
 port without one. The abstract marks ``clk`` and ``s_axi_aclk`` as signal pins like the others, so the chip tools
 must take the clocks from the constraints or from the Liberty views. The AXI4-Lite inputs ``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]``, ``s_axi_wstrb[3:2]`` and ``s_axi_wdata[31:16]`` are not read, and ``s_axi_bresp[0]`` and
@@ -140,7 +141,10 @@ The constraints assume that the ``s_axi_aclk`` port edge lies within 30 ps of th
 late, at all corners and in both modes. They model it as a source latency of -30 ps to +30 ps on ``s_axi_aclk``.
 The chip must hold its divider and both clock trees to this at the pins of the block, which lie about 492 um apart.
 
-Inside the block the ``s_axi_aclk`` tree is built to the mean arrival of the ``clk`` registers. In run E the
+Inside the block the ``s_axi_aclk`` tree is built to the mean arrival of the ``clk`` registers. In run S the
+``s_axi_aclk`` registers arrive 3.6 ps after that mean at SS, 2.0 ps before it at TT and 8.2 ps before it at FF, and
+sign-off finds no path between the clocks that misses. The table of paths below was measured on run E and not read
+again on run S. In run E the
 ``s_axi_aclk`` registers arrive 31.9 ps after that mean at SS, 13.0 ps after it at TT and 0.4 ps before it at FF,
 because the last trims aim at the register mean of the tiles, which lies above that of the top-level registers at
 SS (*Closure of wge_top*, section "Sign-off checks on run E"). The timing below includes this offset.
@@ -187,7 +191,7 @@ The port budgets count from the mean clock arrival at the registers of the port'
 The chip must therefore clock its registers that exchange data with the block at these arrivals, or take the
 difference out of its budget.
 
-.. list-table:: Mean register arrival after the clock pin, sign-off on run E (ps)
+.. list-table:: Mean register arrival after the clock pin, sign-off on run S (ps)
    :header-rows: 1
 
    * - Clock
@@ -195,18 +199,17 @@ difference out of its budget.
      - TT
      - FF
    * - ``clk``
-     - 607.1
-     - 463.7
-     - 382.5
+     - 586.4
+     - 451.8
+     - 375.6
    * - ``s_axi_aclk``
-     - 639.0
-     - 476.7
-     - 382.1
+     - 590.0
+     - 449.8
+     - 367.4
 
-The registers behind the ports spread around that mean. In run E the 1,821 ``clk`` port registers lie within
-44.6 ps of it at SS, 39.7 ps at TT and 37.2 ps at FF, and the 85 ``s_axi_aclk`` port registers within 6.4 ps at
-all three corners. Sign-off holds them within 5% of the period (44.4 ps for ``clk``). One register
-(``psum_bank[0].u_bank.write_data[1]_reg``) is 0.2 ps over at SS, which is one of the open items.
+The registers behind the ports spread around that mean. In run S the port registers lie within 36.6 ps of it, against
+the 5% of the period that sign-off allows (44.4 ps for ``clk``). The three ``rst_n`` request registers are clocked
+late on purpose and are left out of that bar (*Resets*).
 
 Port budgets
 ------------
@@ -265,12 +268,14 @@ Resets
 registers of their clock, so the chip must assert and release each one in step with that clock and within the
 budgets above. ``rst_n`` enters a first rank of three registers, one near the pin in the middle of the south edge
 and one at each end of the strip. A second rank, copied per end and region, then resets the control registers,
-the tiles included. Datapath registers
-have no reset.
+the tiles included. Datapath registers have no reset. The three registers of the first rank take their clock up to
+six pads late on purpose, so that ``rst_n`` reaches the ends within its budget (in run S the east copy two pads
+and the west copy three, some 33 and 50 ps at SS); they are listed as clocked apart in the sign-off configuration.
+The chip's timing of ``rst_n`` is unaffected: its budget counts from the registers' mean arrival.
 
 At power-up both resets are held low with both clocks running. ``rst_n`` must stay low for at least 4 ``clk``
 cycles (*Scup-WGE specification*, section "Resets"). The four-state reset simulation of the RTL (``make
-check-reset`` at bfd5303) holds both low together for 4 and for 16 ``clk`` cycles and finds all stream, result
+check-reset`` in run S) holds both low together for 4 and for 16 ``clk`` cycles and finds all stream, result
 and AXI4-Lite control outputs known from the release on. The block needs no order between the two resets. While
 either is low, each toggle receiver between the clocks copies its incoming toggle without acting on it, so either
 reset may be released first and either may be applied alone.
@@ -332,10 +337,15 @@ M6 pins and to the top-level cells.
      - its 39 M9 pin shapes per net
      - 1.43% (10.0 mV)
      - 1.63% (11.4 mV)
+   * - top, run S
+     - 2%
+     - its 39 M9 pin shapes per net
+     - 1.43% (10.0 mV)
+     - 1.63% (11.4 mV)
 
 Sign-off holds each M9 pin shape at the supply voltage along its whole length. The figures of the top therefore
 assume no bump pitch and contain no drop between the bumps and the M9 straps. That drop belongs to the 2% of the
-top, so the bumps and the chip grid above the block must keep the M9 straps within what run E leaves of it, which
+top, so the bumps and the chip grid above the block must keep the M9 straps within what run S leaves of it, which
 is 0.57% (4.0 mV) on VDD and 0.37% (2.6 mV) on VSS. The worst points of both nets lie at the east end, at
 ``psum_bank[5]`` (966.7, 92.2 um).
 
@@ -367,7 +377,7 @@ cycle in steady state. The power check of sign-off on run D gives 463.6 mW at TT
      - 463.6
      -
 
-Run E's IR analysis drew 464.7 mW on the same basis. The power check itself was not run on run E. Glitch power is
+The power check of sign-off on run S gives 465.5 mW on the same basis, 435.7 mW of it in the tiles and SRAMs. Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
 Scan
@@ -382,7 +392,7 @@ no lockup latch.
    * - Chain
      - Clock
      - Content
-     - Flip-flops, run E
+     - Flip-flops, run S
    * - 0 to 3
      - ``clk``
      - chain c of tiles 0 to 15 in order, from the west end to the east end
@@ -390,30 +400,28 @@ no lockup latch.
    * - 4 to 7
      - ``clk``
      - the top-level ``clk`` flip-flops, west to east, stitched by clock branch
-     - 1,420, 1,524, 1,497, 1,458
+     - 1,422, 1,478, 1,465, 1,534
    * - 8
      - ``s_axi_aclk``
      - the ``s_axi_aclk`` flip-flops
      - 88
 
-The counts of chains 4 to 8 are those that run E's placement stage stitched. The scan shift simulation passed on all
-nine chains of run D's final netlist, where chains 4 to 7 held 1,524, 1,494, 1,454 and 1,427 flip-flops, and has not
-yet been run on run E. The longest chains set a load at 14,384 shift cycles. The scan flip-flops (``SDFHx1``) have
+The counts of chains 4 to 8 are those that run S's placement stage stitched. The scan shift simulation passed on all
+nine chains of run S's final netlist, where only chain 6 inverts. The longest chains set a load at 14,384 shift cycles. The scan flip-flops (``SDFHx1``) have
 an inverted output only, so each flip-flop inverts the shifted bit. Whether a chain inverts as a whole depends on
-its length and on any inverter that repair placed in it, and the simulation reports it for each chain (in run D
-only chain 7 inverts).
+its length and on any inverter that repair placed in it, and the simulation reports it for each chain.
 
 In shift, ``scan_en`` is held high, and both clocks run at 250 MHz from their pins, in phase, with the same 30 ps
 port skew as in ``func``. ``scan_en`` is the test enable of all clock gates, so all gates are open. Capture runs
 with ``scan_en`` low and is timed in ``func``. ``scan_en`` reaches the scan flip-flops and clock gates through
-buffers only, and its transitions are not timed by the constraints. In run E, sign-off reads +1,649.5 ps of setup
-at SS in ``shift`` and the same hold misses at FF as in ``func``.
+buffers only, and its transitions are not timed by the constraints. In run S, sign-off reads +1,686.5 ps of setup
+at SS in ``shift`` and the same hold miss at FF as in ``func`` (*Sign-off status*).
 
 Views
 -----
 
 ``make handoff`` writes the views of the block into ``build/handoff/``. They are taken from the last finished run of
-each level, so views taken from run E describe a top that is not signed off.
+each level, so views taken from run S describe a top that is not signed off.
 
 - GDS of the top, with the tile's GDS in place. The SRAMs are empty cells, because the kit's SRAM macros have no
   layout.
@@ -426,7 +434,7 @@ each level, so views taken from run E describe a top that is not signed off.
   helper of the sign-off tool, which these files do not need. They begin with ``set_units -time ps -capacitance
   fF``, so that a session with other units warns.
 - The stage-balance report of the routed tile (68.4 ps between its slowest and fastest stage, limit 130 ps, tile
-  of bfd5303).
+  of run S).
 
 Each Liberty view is written in a session with only its corner loaded. With several corners loaded, the timing
 model gives all views the clock-to-output of the slow corner and hides hold misses. The views are written from the
@@ -442,60 +450,37 @@ levels come from flat timing.
 Sign-off status
 ---------------
 
-The tile is signed off. The whole sign-off run on the tile of bfd5303 ends ``SIGNOFF PASS`` with 26 checks passed,
-among them setup (+4.5 ps at SS), hold (+4.9 ps at FF), DRC, LVS and IR drop.
+The tile is signed off. Its whole sign-off run in run S ends ``SIGNOFF PASS`` with 27 checks passed, among them
+setup (+4.5 ps at SS), hold (+4.9 ps at FF), DRC, LVS and IR drop (0.47%).
 
-The top is not signed off. The last whole sign-off run of the top, on run D, ended ``SIGNOFF FAIL`` with 24
-checks passed, DRC and LVS among them, and failed crossings, ir, slack, clocks and electrical. Crossings passed
-when run again alone at d169ceb, once the configuration declared the two clocks related. Run E was checked for
-slack, clocks, electrical and ir only.
+The top is not signed off. Its whole sign-off run in run S passes routing, LVS, DRC, IR drop, clocks, crossings,
+macros, the bench, coverage, gate-level simulation and mutants, and leaves three items open, each in
+``signoff/pending``:
 
-.. list-table:: Sign-off items of the top that failed in run D
+.. list-table:: Open items of the top, run S
    :header-rows: 1
 
    * - Check
      - Limit
-     - Run D
-     - Run E
-   * - setup at SS
+     - Run S
+     - Where
+   * - setup at SS, ``func``
      - 0
-     - -15.5 ps, ``s_axi_aclk`` into ``clk`` (6 endpoints)
-     - -36.0 ps, ``rst_n`` into ``reset_request_east_n_reg`` (5 endpoints)
-   * - hold at FF
+     - -5.3 ps on 2 of 24,256 endpoints (TNS -9.4 ps)
+     - ``rst_n`` into ``reset_request_east_n_reg``, inside the block, with the chip's 400 ps already taken
+   * - hold at FF and TT, ``func`` and ``shift``
      - 0
-     - -34.8 ps (17 endpoints)
-     - -30.6 ps on SRAM data inputs (454 endpoints)
-   * - hold at TT
-     - 0
-     - -11.4 ps
-     - -11.8 ps
+     - -16.7 ps at FF, -5.0 ps at TT
+     - one scan hop, ``grad_bus_addr[11]_reg`` into ``bank_release_rank[46]_reg/SI``
    * - data slew at SS
      - 320 ps
-     - 104 pins over, worst 955.7 ps
-     - 116 pins over, worst 372.1 ps
-   * - port-register skew, ``clk`` at SS
-     - 44.4 ps
-     - 46.4 ps (106 of 1,821 registers)
-     - 44.6 ps (1 register)
-   * - clock slew at TT
-     - 60 ps
-     - 79.3 ps (10 pins)
-     - 68.8 ps (2 pins)
-   * - static IR drop, VSS
-     - 2%
-     - 3.19%
-     - 1.63%, passes
-   * - ports without a buffer
-     - none
-     - 13
-     - none, passes
+     - 2 pins, worst 332.1 ps
+     - ``hold20955/Y`` and ``_24372_/Y``
 
-The setup miss of run E lies inside the block, from the ``rst_n`` pin some 480 um to the reset copy at the east end,
-with the chip's 400 ps already taken. A register stage near the pin would fix it but changes the RTL and the reset
-latency (*Closure of wge_top*, section "Stage figures"). Flat timing of both levels on run D reads -16.8 ps of
-setup at SS (tile 15 into ``u_rmw.next_block``) and -34.8 ps of hold at FF inside the top, and every path between
-neighbouring tiles meets. A repair stage on the routed database is being run now, and its figures are not yet
-recorded.
+None of them lies on a path that the chip's side of a port shares: the setup miss is the block's own line from the
+``rst_n`` pin to a register, and the hold miss and the slew pins are inside the block. They come from the route
+after the repair on the routed database, which had timed them on estimated wires (*Closure of wge_top*, section
+"Run S").
 
 Estimates
 ---------
@@ -512,4 +497,4 @@ These figures rest on estimates and will move when the models do:
   and the tiles as their LEF pins, because the kit has no LVS deck. DRC ran on 476 of the 2,376 windows of the die
   in run D.
 - The SS and FF parasitics are one extraction, because the kit has one set of rules.
-- Flat timing across both levels exists for run D only.
+- Flat timing across both levels was run on run S (*Timing checks across levels*).

@@ -299,3 +299,15 @@ only. The records give the report lines, the cause and the fix.
      - tile 0
      - tile 4,555.9; top 28,870 cells placed
      - *Closure of wge_top*, section "Run R: make signoff from an empty build folder"
+   * - ``make signoff`` from an empty build folder in the project's checkout (run S), restarted at the repair on the
+       routed database after b6f0fb0 and 7180dd3
+     - ec9c585 to efd9fbc
+     - wge_tile, wge_top
+     - both: GDS and sign-off; tile ``SIGNOFF PASS``, top misses three items (setup, hold, slew)
+     - tile +4.5; top -5.3 (sign-off; ``rst_n`` into the east reset request register)
+     - tile 0; top -9.4
+     - tile +4.9; top -16.7 (scan hop into a register on an SRAM clock tap)
+     - 0
+     - 0 router markers, 0 nets open, DRC and LVS pass
+     - tile 4,555.9; top 4,909 (32,417 top cells)
+     - *Closure of wge_top*, section "Run S: make signoff from an empty build folder"

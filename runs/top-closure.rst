@@ -538,3 +538,102 @@ line nets alone within the top two layers, so that their long runs would not lie
 gcell, and the detailed router found no path out of the port buffer's pin on the bottom row (``DRT-0255``) with
 M5 to M6 or M4 to M6 allowed, and with the stack guides widened by a gcell on each side. The same copy routed with
 M2 to M6 allowed. The top's reset lines start at a port buffer on its south edge in the same way.
+
+Run S: ``make signoff`` from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run S is ``make signoff`` in the project's own checkout on an empty build folder, started at ec9c585 on a machine
+that ran the flows about 2.4 times as fast as the one of run R (the tile's detailed route took 1,355 s against
+3,214 s, with the same thread counts and the same results). It took up the changes of this session while each
+stage that they touch had not started yet, and was restarted once, after the fix of b6f0fb0, at the repair on the
+routed database; every stage before it kept its stamp.
+
+The tile rebuilt to the same figures as in run R (the views give an insertion from the clock pin of 203.0 ps at SS
+and 126.9 ps at FF, as before), and its sign-off ended ``SIGNOFF PASS`` with 27 checks passed, the lock
+comparison included. The top's stages up to global route gave the figures of runs I and R: 28,870 cells placed,
+setup -39.1 ps at SS on ``rst_n`` into ``reset_request_east_n_reg``, hold +1.7 ps at FF and 45 slew pins after global
+route, no overflow. Detailed route ended with 0 violations in 2,358 s.
+
+Reset request registers clocked late (b89ac75). Three attempts at the reset input's lines had left the west copy
+28.0 ps short once routed (runs F and H), and the cause is in the budget: ``rst_n`` counts from the late clock
+arrival at the register nearest the mean, while each copy at an end captures on its own early arrival, so the 5%
+derate on some 600 ps of shared insertion takes about 60 ps from a line of up to 480 um. The repair on the routed
+database now gives a request register whose input keeps less than 40 ps of setup margin on estimated wires
+``BUFx2`` pads in front of its clock pin, one at a time, while the paths that it launches keep the margin and one
+pad's delay; the sign-off configuration lists the three registers under ``timing.offset``. From
+``6_2_eco_repair.log`` of run S::
+
+   eco reset lines: 8 buffers taken out, 16 repeaters for 3 registers
+   eco reset offset: reset_request_n_reg, 0 pads, input 108.3 ps, launched paths 109.7 ps
+   eco reset offset: reset_request_west_n_reg, 3 pads, input 47.3 ps, launched paths 46.1 ps
+   eco reset offset: reset_request_east_n_reg, 2 pads, input 42.8 ps, launched paths 281.5 ps
+   eco repaired ss setup WNS 13.0 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco cells 729 new or changed, 2066 nets to route
+
+Route of the repair stopped on an SRAM's pins. The route session stopped three times on pins of
+``pair[7].set[0]`` (``wd_in[198]``, ``[199]`` and ``[227]``) with ``DRT-1231`` (no access point) in its third
+pass. Each of those nets had kept its wires beside nets that the repair changed, whose new access at pins 48 nm
+apart left the kept pin without one. The old recovery took up the one net and routed again from the start (some
+25 minutes each), and the third stop ended the stage. Since b6f0fb0 the session takes up, before it routes, every
+kept net with a pin on the same SRAM within 0.25 um of a changed net's pin, and a pin that still stops the router
+has its own neighbours taken up; on run S's repaired database that is 2,625 nets beside 1,168 changed pins.
+
+The route of 7180dd3 took up 3,903 kept nets at the pins of 22 SRAMs, ran four passes (5,564, 450, 333 and 0
+violations) in 1,874 s on 12 threads and left no net open. Fill (162 s) swapped 6 drivers to their SLVT flavour;
+162 of the 168 nets over 310 ps at SS were driven by ``AO22x1_ASAP7_75t_SL`` cells, which have no faster flavour.
+From ``6_6_timing_func.log`` and ``6_7_timing_shift.log``::
+
+   final func cells 32417, cell area 4909 um2, SLVT 9.1%
+   final func ss setup WNS -3.9 ps, TNS -6.6 ps, hold WNS 6.7 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 110.6 ps, TNS 0.0 ps, hold WNS -16.7 ps, TNS -17.5 ps (extracted)
+   final func electrical: 2 slew, 0 capacitance, 0 fanout violations
+   final shift ss setup WNS 1687.0 ps, TNS 0.0 ps, hold WNS 6.7 ps, TNS 0.0 ps (extracted)
+   final shift ff setup WNS 1976.8 ps, TNS 0.0 ps, hold WNS -16.7 ps, TNS -17.5 ps (extracted)
+
+Three misses remain, all made after the repair had timed its changes on estimated wires:
+
+- Setup -3.9 ps at SS on ``rst_n`` into ``reset_request_east_n_reg``, which the repair had left at +42.8 ps with two
+  pads. Routed, the first repeater of each line takes 105 ps (``reset_line_9`` east, ``reset_line_15`` west), because
+  the port buffer drives the middle copy and the first repeater of both lines, each some 80 um away, on one net; the
+  later hops take 35 to 78 ps. The west copy, three pads late, meets. This is the fourth attempt at the reset lines,
+  after runs F and H (-28.0 ps), the end copies placed midway (not taken) and the lines on the top two layers (not
+  taken). The next fix at the cause is a repeater beside the port buffer at the head of each line, so that no hop
+  carries the branch point.
+- Hold -16.7 ps at FF (``func`` and ``shift``) on the scan hop from ``grad_bus_addr[11]_reg`` into
+  ``bank_release_rank[46]_reg/SI``. The capturing register sits on SRAM clock tap 4 behind trim pad
+  ``clock_pad_66``, whose last two stages take 65.8 and 61.6 ps routed at FF; the repair had read +5.3 ps on
+  estimates for the pads' new nets.
+- 2 pins over 320 ps of slew at SS, on nets that the route after the repair laid anew.
+
+The repair estimated the nets that it changed from placement, and the route then took up 3,903 more nets at the SRAMs'
+pins, whose new wires no repair saw. The stage that the closure needs next is a second repair on the repaired route's
+extraction, with the same route of its few changed nets, before fill.
+
+Sign-off of run S. The tile's sign-off was run again once the pending rows stopped counting for the other level
+(efd9fbc) and ended ``SIGNOFF PASS`` with 27 checks, as before. The top's first sign-off, started by hand beside the
+tile's, failed ``levels`` (``wge_tile: no run of its own has judged this GDS``): the check reads the tile's run at
+the start, and the tile's run beside it had just emptied its folder. ``make signoff`` runs the two one after the
+other, and the top's sign-off was run again that way. Both runs agree on every other item: slack and electrical are
+open on the three pending rows (setup -5.3 ps at SS on 2 endpoints, TNS -9.4 ps; hold -16.7 ps at FF and -5.0 ps at
+TT on one scan hop, in ``func`` and ``shift``; slew 332.1 ps at ``hold20955/Y`` and 323.1 ps at ``_24372_/Y``), and
+routing, LVS, DRC, IR drop, clocks (16 of 16, with the three reset request registers listed as clocked apart),
+macros, crossings, bench, coverage, gate-level simulation and mutants pass. Its last line::
+
+   figures: bench_macs_per_cycle=512 bench_macs_per_column_cycle=128 synth_cells=23683 die_area_um2=2.2673e+05 core_area_um2=2.2152e+05 cell_area_um2=4909.1 wire_length_um=1.0092e+06 power_mw=465.51 period_ns=0.8889 setup_slack_ns=-0.0053 hold_slack_ns=-0.016667 timed_endpoints=48872 exceptions=2 excepted_endpoints=0
+   SIGNOFF OPEN wge_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The second hold endpoint at FF is ``act_write_data[8]_reg`` at -0.9 ps. The static IR drop is 1.63% on VSS and 1.43%
+on VDD (at ``psum_bank[5]``), the clock slew at TT 47.1 ps, the port registers within 36.6 ps of their mean (limit
+44.4 ps), and the ``s_axi_aclk`` registers' mean arrival 3.6 ps after that of the ``clk`` registers at SS, 2.0 ps
+before it at TT and 8.2 ps before it at FF. The power check gives 465.5 mW at TT with each tile counted with its
+own run's power. The project's checks (``make checks``) pass on run S: SLVT share 3.1% in the tile and 9.1% in the
+top, the floorplan checks, the four-state reset simulation and the scan shift simulation of all four tile chains and
+all nine top chains on the final netlists; the stage balance is 68.4 ps.
+
+A second pass of the repair on the first pass's route was tried in a scratch copy of run S's build and not taken
+into the flow. On the extraction of ``6_2_eco.odb`` it gave the east reset copy three more pads, upsized 38 drivers
+and read setup +5.0 ps and hold +5.2 ps at FF with 47 cells new or changed and 166 nets to route. Its route took up
+1,784 kept nets at 17 SRAMs near the changed nets' guides, and stopped in its third pass on
+``pair[7].set[0]`` ``wd_in[237]`` (``DRT-1231``), a pin that no changed net came near; the trial was stopped there
+for lack of time. The same SRAM edge stopped every route of the repair in run S, so the access of that macro's
+pins is the next thing to read, before the second pass goes into the flow.

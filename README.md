@@ -6,52 +6,49 @@ It is built on ASAP7 for 1.125 GHz (888.9 ps) at SS, as sixteen instances of one
 under a top level (`wge_top`) that holds the sequencer, 26 SRAM macros, the read-modify-write adders and the
 AXI4-Lite and stream interfaces.
 
-![wge_top after detailed routing, run H](runs/wge_top_routed.png)
+![wge_top after detailed routing, run S](runs/wge_top_routed.png)
 
-The tile is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS`), and its pipeline stages lie within
-68.4 ps of each other after routing. The top is routed to GDS and is not signed off. Its runs D to H were built on
-tile views that left out the tile's wires, gave each input's setup and hold as one number at 0 ps of input
-transition without derates, and balanced the top's clock to a tile insertion that counted a driver the top does
-not have (54 ps at SS): flat timing of run F missed by 28.1 ps on paths that the top's sign-off read as met by
-42.2 ps (`runs/top-closure.rst`, section "Flat timing of run F traced"). The views are written anew from 800fb9c.
-Run H (run E's routed database through the repair on the routed database, with route guides for the nets that it
-creates) routed all 1,119 of its released nets with 0 violations, and its partial sign-off passes routing, LVS,
-parasitics and clocks; it misses setup at SS by 28.0 ps on `rst_n` into the west reset request register and leaves one slew
-pin at 322.2 ps. Run I, the top built again from its floorplan on the new views, was lost with its machine before its ECO route
-ended. Run R, `make signoff` on an empty build folder from ac63c9d with the fix of 16e97e4, rebuilt the tile to
-`SIGNOFF PASS` with the same figures, and its top flow was in detailed routing when this was written (global route: no overflow, setup -39.1 ps at SS on `rst_n` into the east reset request register, hold +1.7 ps at FF, as in run I). The RTL is frozen at commit 5909037 (see below). The specification is `doc/specification.rst`, with
-the ports and registers in `doc/interface.rst`.
+The figures below come from run S: `make signoff` in the project's checkout on an empty build folder, at efd9fbc
+(flows of 7180dd3; `runs/top-closure.rst`, section "Run S"). The tile is signed off: its sign-off run ends
+`SIGNOFF PASS`. The top is not signed off: its sign-off run ends `SIGNOFF OPEN`, with three items open in
+`signoff/pending`: setup at SS misses by 5.3 ps on `rst_n` into the east reset request register, hold at FF by
+16.7 ps on one scan hop into a register on an SRAM clock tap, and two pins exceed 320 ps of slew at SS. All three
+were made by the route after the repair on the routed database, which the repair had timed on estimated wires.
+Flat timing across both levels also misses hold at FF by 8.2 ps from tile 15 into the top, which the tile's FF view
+hides from the top's sign-off. Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
+`doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
 
 Figures that rest on the SRAM views are estimates, because those views are typical only. Timing is at SS for setup
-and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and 8 ps (hold) uncertainty.
+and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and 8 ps (hold) uncertainty. Every figure
+is from run S unless the row says otherwise; earlier runs are in `runs/index.rst`.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification | Measured, run S | Source |
 |---|---|---|---|
-| Sustained rate | 128.0 MACs per column per cycle (512 per cycle) | 128.0 (512.0) | bfd5303, `signoff run signoff/wge_tile.toml --record -j 4 --out build/signoff/wge_tile` on the tile of `make tile-final` at bfd5303, the same as at 82aee7b (`runs/tile-rebuild.rst`) |
-| Bench | every run passes | 10 of 10 runs pass on the RTL and, at gate level, on the tile's synthesized and final netlists | same run |
-| Coverage and mutants | 90% lines and branches; mutants killed | 97.0% lines, 96.9% branches; the tile's draw: 100% of mutants and 95% of control mutants caught, one survivor that no port can show; the top's survivors are listed in `doc/verification.rst` | same run; top: fbab179, `signoff run signoff/wge_top.toml --only bench,mutants` |
-| Tile cells | planned 25,000, ceiling 50,000 | 30,914 after synthesis, 33,925 placed after the tree and repair | same run |
-| Tile timing | 0 at sign-off | setup +4.5 ps, hold +4.9 ps, `shift` setup +1,397.8 ps | same run |
-| Tile outline | about 1:3.5 at 58% | core 45.252 x 158.760 um (1:3.51), die 46.332 x 159.840 um (7,405.7 um2), 57.8% at the start, 64.0% routed | same run |
-| Tile clock tree | | insertion 256.9 ps at SS and 147.2 ps at FF with the SDC's BUFx2 on `clk`, skew 37.0 ps, slew 53.1 ps at TT (limit 60 ps); from the `clk` pin with no driver, as the top drives it: 203.0 ps at SS and 126.9 ps at FF | same run, and `make tile-final`; pin figures: 800fb9c, tile view sessions of run I |
-| Tile layout | clean | 0 router markers, 0 DRC markers beyond the stock set, LVS passes, IR drop 0.47% (limit 1%), 16.6 mW | same run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (die-area goal included); rebuilt from an empty build folder, SIGNOFF PASS again with every figure equal (26 checks; the lock comparison does not apply in a clone outside the project's folder) | bfd5303 layout; `make signoff-tile` at 95c4606; rebuild: run R, `make signoff` at ac63c9d and 16e97e4 (`runs/top-closure.rst`) |
-| Stage balance after routing | within 130 ps | 68.4 ps (c2 773.7 ps, s5 705.3 ps) | bfd5303 and 82aee7b, `make stage-balance BALANCE_DB=build/wge_tile/6_final.odb BALANCE_SPEF=build/wge_tile/6_final.spef`; the same on run R's sign-off outputs, `make stage-balance` at 16e97e4 |
-| Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 27,930 placed, 32,071 routed (run F) | 1917792, run F (`runs/top-closure.rst`) |
-| Top timing | 0 at sign-off | run H, through the old tile views: every mode and corner meets but setup in `func` at SS, -28.0 ps on `rst_n` into the west reset request register (1 of 24,256 endpoints); 1 slew pin at 322.2 ps; run F: every mode and corner meets (setup +5.7 ps at SS, hold +1.4 ps at FF), but with 126 nets unwired; 69 slew pins over 320 ps at SS (worst 342.6 ps); run D: setup -15.5 ps, hold -34.8 ps at FF | run H: d18010f, `signoff run signoff/wge_top.toml --only routing,lvs,parasitics,electrical,slack,clocks -j 3`; run F: 95c4606, `make signoff-top` (`runs/top-closure.rst`); 0f89a86, run D |
-| Top, run E | clock groups balanced on the routed clock; 0 at sign-off | at global route the register groups lie within -20.9 to +18.5 ps of the tiles' register mean at SS (-73.7 to +50.9 before the trims), hold +3.0 ps at FF, no slew violation; routed clean in seven passes; own timing on the extraction: setup -37.1 ps (`rst_n` to the east reset copy over 480 um), hold -30.6 ps at FF (SRAM inputs), 128 slew violations; `signoff run --only slack,clocks,electrical,ir` agrees (setup -36.0 ps, hold -30.6 ps at FF on 454 endpoints, 116 slew pins over at SS) and finds every port buffered, VSS drop 1.63% and VDD 1.43% (limit 2%), port skew 44.6 ps at SS against 44.4 ps (1 of 1,821 registers), clock slew 68.8 ps at TT against 60 ps (2 pins) | 2321b98, run E, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
-| Top, run F | 0 at sign-off | repair on run E's routed database: clock trims on the extraction (register groups -16.0 to +9.3 ps of the tiles' mean at SS), reset input lines, clock-pin buffers, slew, setup and hold repair; 159 cells changed, 358 nets released, detailed route 0 violations in 83 min with 38,295 of 38,695 nets unchanged; the 126 new nets got no route guides and were left unrouted | 1917792, run F, `make top-final TOP_THREADS=8` (`runs/top-closure.rst`) |
-| Top, run H | 0 at sign-off | run E's routed database through the repair of 4e7bd61: 407 cells new or changed, 1,119 nets released, the 126 new nets given guides by a global route of a wireless copy; detailed route 0 violations in seven passes (87 min), no net left open; LVS and parasitics pass, clocks pass 16 of 16 | 4e7bd61, run H, `make top-final TOP_ECO=1` (`runs/top-closure.rst`) |
-| Top routing | clean | no overflow at global route; detailed route 12,255, 1,484, 878, 5 and 0 violations in five passes (12 threads, 90 minutes) | 0f89a86, run D |
-| Top outline and channels | long strip, channels at most 12 um | die 981.018 x 231.120 um (226,733 um2, goal at most 226,800 um2), channels 6.804 um | 95c4606, `make checks` on run F |
-| SLVT share | at most 32% | 3.1% in the routed tile, 9.8% in the routed top (run F) | 95c4606, `make checks` |
-| Scan shift simulation | every chain shifts | the tile's 4 chains of 899 pass on its final netlist; the top's 9 chains pass on run F's final netlist (chains 0 to 3 of 14,384 flip-flops through all 16 tiles) | 95c4606, `make checks` |
-| Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets | 95c4606, `make checks` |
-| Flat timing across the levels | met | run F, with 126 drivers unannotated: `func` SS setup -28.1 ps on top-to-tile paths into tile 0, hold -34.3 ps at SS on `scan_in[5]`, hold -8.6 ps at FF; tile-to-top setup +95.5 ps (run D -16.8 ps). All three traced to the tile views, written anew from 800fb9c: through the new SS view the worst path reads -29.8 ps (old view +42.2 ps) | 95c4606, `make -j4 flat-timing FLAT_THREADS=3` on run F's sign-off outputs (`runs/timing`, `runs/top-closure.rst`) |
-| Static IR drop at the top | 2% | run F: VSS 1.63%, VDD 1.43% (11.4 and 10.0 mV at `psum_bank[5]`), 464.8 mW with its tiles at TT; run D: VSS 3.19% | 95c4606, `make signoff-top` on run F; run D: top sign-off run of 0f89a86 |
-| Sign-off of the top | SIGNOFF PASS | run H, partial run: routing, LVS, parasitics and clocks pass, slack misses on one endpoint (-28.0 ps), electrical open on one slew pin; SIGNOFF FAIL on run F: 25 checks pass (slack, clocks, IR drop, DRC and crossings among them); routing, LVS and parasitics fail on the 126 unrouted nets, and electrical is open on slew | 95c4606, `make signoff-top` on run F (`runs/top-closure.rst`) |
+| Sustained rate | 128.0 MACs per column per cycle (512 per cycle) | 128.0 (512.0), at both levels | sign-off `bench` |
+| Bench | every run passes | tile 13 of 13 items, top 14 of 14 items; at gate level on both levels' netlists (`gatesim`) | sign-off `bench`, `gatesim` |
+| Coverage and mutants | 90% lines and branches; mutants killed | tile 97.0% lines, 96.9% branches, 100% of mutants and 95% of control mutants caught; the top's survivors are listed in `doc/verification.rst` | sign-off `coverage`, `mutants` |
+| Tile cells | planned 25,000, ceiling 50,000 | 30,914 after synthesis, 33,925 placed after the tree and repair | tile sign-off |
+| Tile timing | 0 at sign-off | setup +4.5 ps, hold +4.9 ps, `shift` setup +1,397.8 ps | tile sign-off |
+| Tile outline | about 1:3.5 at 58% | core 45.252 x 158.760 um (1:3.51), die 46.332 x 159.840 um (7,405.7 um2), 57.8% at the start, 64.0% routed | tile sign-off |
+| Tile clock tree | | insertion 256.9 ps at SS and 147.2 ps at FF with the SDC's BUFx2 on `clk`, skew 37.0 ps, slew 53.1 ps at TT (limit 60 ps); from the `clk` pin with no driver, as the top drives it: 203.0 ps at SS and 126.9 ps at FF | tile sign-off; tile views |
+| Tile layout | clean | 0 router markers, 0 DRC markers beyond the stock set, LVS passes, IR drop 0.47% (limit 1%), 16.6 mW | tile sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock and die-area goal included) | `make signoff-tile` |
+| Stage balance after routing | within 130 ps | 68.4 ps (c2 773.7 ps, s5 705.3 ps) | `make stage-balance` on the tile's sign-off outputs |
+| Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 28,870 placed, 32,417 routed (4,909 um2, SLVT 9.1%) | top flow |
+| Top timing | 0 at sign-off | setup -5.3 ps (`rst_n` into `reset_request_east_n_reg`, 2 of 24,256 endpoints), hold -16.7 ps at FF and -5.0 ps at TT (`grad_bus_addr[11]_reg` into `bank_release_rank[46]_reg/SI`), both in `func` and `shift`; open in `signoff/pending` | top sign-off `slack` |
+| Top electrical | slew 320 ps at SS | 2 pins over (`hold20955/Y` 332.1 ps, `_24372_/Y` 323.1 ps); open in `signoff/pending`; every signal port buffered | top sign-off `electrical` |
+| Top clocks | clock slew 60 ps at TT; port registers within 5% of the period of their mean | passes 16 of 16 items; the three reset request registers are clocked late on purpose (`timing.offset`) | top sign-off `clocks` |
+| Top routing | clean | detailed route 0 violations (2,358 s); repair on the routed database: 729 cells new or changed, 2,066 nets released and 3,903 SRAM nets routed again, 0 violations, no net open; routing, LVS and DRC pass | top flow, top sign-off |
+| Top outline and channels | long strip, channels at most 12 um | die 981.018 x 231.120 um (226,733 um2, goal at most 226,800 um2), channels 6.804 um | `make checks` |
+| Static IR drop at the top | 2% | VSS 1.63% (11.4 mV), VDD 1.43% (10.0 mV), both at `psum_bank[5]` | top sign-off `ir` |
+| Power | | 465.5 mW at TT on the workload, 435.7 mW of it in the tiles and SRAMs (each tile counted with its own sign-off run's 16.6 mW) | top sign-off `power` |
+| SLVT share | at most 32% | 3.1% in the routed tile, 9.1% in the routed top | `make checks` |
+| Scan shift simulation | every chain shifts | the tile's 4 chains of 899 pass on its final netlist; the top's 9 chains pass on its final netlist (chains 0 to 3 of 14,384 flip-flops through all 16 tiles, chains 4 to 8 of 1,422, 1,478, 1,465, 1,534 and 88) | `make checks` |
+| Four-state reset simulation | no control output unknown | passes after 4- and 16-cycle resets, 27 outputs known in every cycle | `make checks` |
+| Flat timing across the levels | met | `func` SS setup -5.5 ps and FF hold -16.7 ps on the top's own two misses; tile to top hold at FF -8.2 ps (TNS -72.8 ps, tile 15 into `u_rmw.a_sum`), which the tile's FF view hides from the top's sign-off; tile to tile, top to tile and `shift` at SS meet (hold +4.9 ps at SS); open in `signoff/pending` | `make flat-timing` |
+| Sign-off of the top | SIGNOFF PASS | `SIGNOFF OPEN`: 27 checks pass (routing, LVS, DRC, IR drop, clocks, levels and the die-area goal among them); slack and electrical are open on the three rows of `signoff/pending` | `make signoff-top` |
 
 Each open item stands in `signoff/pending` with its figure. The project's own checks that miss are listed there under
 keys without a colon.
