@@ -593,3 +593,12 @@ views cannot carry that credit, so such outputs read less slack through the Libe
        that the offset may take, and every output stays within its limits. The timing comparison does not tell a
        view written before routing from the routed one on this tile; this is a weakness of the check, and the
        pins, outline and GDS comparisons do not depend on the routing either.
+
+``make handoff`` on run S wrote the views of both levels from the databases that their last sign-off runs read, and
+the read-back passed on both (READ_BACK PASS). At the top: 586 LEF pins equal to the design, 584 of 584 Liberty pins
+at SS and FF, outputs -8.3 ps (setup) and +21.7 ps (hold) from sign-off at SS and -7.9 and +18.3 ps at FF, the GDS
+981.018 x 231.12 um as the LEF. Through the top's Liberty the hold of six outputs reads 20.1 to 111.0 ps more than
+at sign-off (``s_grad_ready``, ``s_act_ready``, ``m_res_last`` the most), because the timing model keeps only the
+latest clock-to-output of each output; the check notes these and does not fail them. The same limit of the views
+hides a hold miss of 8.2 ps at FF from tile 15 into the top, which only flat timing finds (*Timing checks across
+levels*). A chip that times the block through its Liberty views is optimistic on output hold by that much.

@@ -69,7 +69,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | `make tile-final`, `make top-final` | each level to GDS, one database per stage in `build/wge_tile/` and `build/wge_top/` (earlier stages: `tile-dplace`, `tile-cts`, `tile-route`, `top-dplace`, `top-cts`, `top-route`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`signoff-tile` beside the top's flow, then `signoff-top`), then the project's own checks side by side; a stage or sign-off run whose inputs are unchanged is not repeated, so a stopped run picks up where it ended; hours, outside CI |
 | `make top-eco` | repair on the routed top, part of `make top-final` (`TOP_ECO=0` leaves it out): extraction in a session of its own, clock trims, clock slew, the reset input's lines, driver upsizing for slew and repairs on the extraction, route guides for the new nets from a global route of a wireless copy, then the detailed route of the changed nets (`runs/top-closure.rst`) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view (not yet run on the real build) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view; on run S both levels read back with READ_BACK PASS (`doc/verification.rst`) |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, floorplan checks (`doc/verification.rst`) |
 | `make flat-timing`, `make stage-balance`, `make clock-report` | flat timing across both levels, stage balance of the routed tile, clock insertion across the levels (`doc/timing_checks.rst`) |
 | `make cases` | writes `tests/cases/` again from the reference model |
