@@ -37,9 +37,9 @@ cases-check:
 # target fails when any step failed. The tile database that the top's views are written from is found when a phase
 # starts, not taken from this make's environment, in which it was exported before the tile was built.
 SIGNOFF_OUT := build/signoff
-# the tile's run shares the machine with the top's flow
+# the tile's run shares the machine with the top's flow; the top's runs alone
 SIGNOFF_TILE_JOBS ?= 3
-SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_PHASES := tile-final+top-synth,top-final+signoff-tile,signoff-top,checks+stage-balance,flat-timing+clock-report
 
 .PHONY: signoff signoff-tile signoff-top handoff

@@ -115,3 +115,94 @@ proc fill_constraint_tables {model transitions constraints file} {
     $tables [lindex $transitions 0] [expr {$difference / $tables}]]
   return $tables
 }
+
+# write_timing_model keeps one clock-to-output arc for each output, timed on the latest path, so that hold through a
+# view is optimistic by the difference to the earliest path: the tile's fast view of run S read hold at its outputs
+# 11.2 ps above sign-off on average and 19.0 ps at psum_out[126], and flat timing found a hold miss of -8.2 ps from
+# tile 15's psum_out that the top's sign-off read as met. The views by which the level above times hold (the
+# typical and the fast) take the earliest path instead: each output's cell_rise and cell_fall tables move by the
+# difference between its earliest and latest arrival of that edge, timed without derates as the model is, which
+# holds while no input reaches an output without a register. Setup
+# through such a view is optimistic by the same amount; the slow view keeps the latest path. A clocked output without
+# both arrivals, an output with arcs of more than one clock or a combinational arc, or a table that is not one row
+# stops the view. Returns {outputs largest_ps port}.
+proc earliest_outputs {model} {
+  unset_timing_derate
+  set arrivals {}
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    set name [string map {"\\\[" "\[" "\\\]" "\]"} [get_full_name $port]]
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 &&
+          abs($early) < 1e6} {
+        dict set arrivals $name $edge [expr {$early - $late}]
+      }
+    }
+  }
+  set channel [open $model]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pin ""
+  set type ""
+  set direction ""
+  set related ""
+  set clocks {}
+  set moved {}
+  set largest 0.0
+  set worst ""
+  set edited {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+      set direction ""
+    }
+    regexp {direction\s*:\s*(\w+)\s*;} $line -> direction
+    regexp {related_pin\s*:\s*"([^"]+)"} $line -> related
+    regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge] && $direction eq "output"} {
+      if {$type ne "rising_edge"} {
+        error "earliest_outputs: $pin has a $type arc, which is not timed here"
+      }
+      dict set clocks $pin $related 1
+      if {[dict size [dict get $clocks $pin]] != 1} {
+        error "earliest_outputs: $pin has arcs of [dict size [dict get $clocks $pin]] clocks"
+      }
+      if {![dict exists $arrivals $pin $edge]} {
+        error "earliest_outputs: no earliest and latest $edge arrival at $pin"
+      }
+      set delta [dict get $arrivals $pin $edge]
+      lappend edited $line
+      for {incr i} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        if {[regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head values tail]} {
+          set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $delta}]}]
+          lappend edited "$head[join $values ,]$tail"
+          break
+        }
+        if {[regexp {values\(} $line] || [regexp {\}} $line]} {
+          error "earliest_outputs: the $edge table of $pin is not one row of values"
+        }
+        lappend edited $line
+      }
+      dict set moved $pin 1
+      if {$delta < $largest} {
+        set largest $delta
+        set worst $pin
+      }
+      continue
+    }
+    lappend edited $line
+  }
+  if {![dict size $moved]} {
+    error "earliest_outputs: no clocked output in $model"
+  }
+  set channel [open $model w]
+  puts -nonewline $channel [join $edited "\n"]
+  close $channel
+  puts [format "timing_model: %d outputs moved to their earliest path, by up to %.1f ps at %s" [dict size $moved] \
+    $largest $worst]
+  return [list [dict size $moved] $largest $worst]
+}

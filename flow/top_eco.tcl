@@ -3,6 +3,11 @@ source flow/top_checks.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
+# The stage runs twice: the first pass repairs the detailed route, the second the first pass's route, on its own
+# extraction, with the clock trims, clock-pin buffers and reset lines of the first pass kept.
+set eco_in $::env(TOP_ECO_IN)
+set eco_out $::env(TOP_ECO_OUT)
+set eco_pass $::env(TOP_ECO_PASS)
 
 # {buffers ends}: the buffers that a net drives, through buffers, and the pins {instance pin} where those lines end
 proc buffered_loads {net} {
@@ -230,7 +235,7 @@ proc unguided_nets {} {
 # holds, and with the parasitics, the timer and the global routes still loaded the session went past 15 GB.
 if {$::env(TOP_ECO_STEP) eq "repair"} {
   source flow/top_clock.tcl
-  read_db $build/6_2_route.odb
+  read_db $build/$eco_in.odb
   top_parasitics_setup
   set block [ord::get_db_block]
 
@@ -243,7 +248,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   estimate_parasitics -placement
   proc read_extraction {} {
     foreach corner {ss ff} {
-      read_spef -corner $corner $::build/6_2_route.spef
+      read_spef -corner $corner $::build/$::eco_in.spef
     }
   }
   read_extraction
@@ -253,7 +258,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   read_extraction
   top_report_cells "eco before"
   top_report_slack "eco before" "extracted"
-  report_check_types -max_slew -max_capacitance -violators > $reports/6_2_eco.before.electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/$eco_out.before.electrical.rpt
   puts [format "eco before electrical: %d slew, %d capacitance violations" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 
@@ -283,20 +288,22 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   # -42.5 to +11.3 ps on the extraction, and the SRAM taps up to 29.5 ps later at FF than their lead allows, which
   # was the hold miss on the SRAM inputs. A pad's own wire is a few microns, so the count taken from the extraction
   # holds once it is routed. The step of one pad is the one measured on run E's extraction.
-  set tile_insertion [read_tile_insertion $::env(TOP_TILE_CLOCK)]
-  set tree [built_groups]
-  set pad_steps [dict create ss $::env(TOP_ECO_PAD_SS_PS) ff $::env(TOP_ECO_PAD_FF_PS)]
-  report_balance $tree $tile_insertion "eco balance before trims"
-  set tree [trim_groups $tree $tile_insertion $pad_steps $::env(TOP_SRAM_TAP_EARLY_FF) $reports/6_2_eco.trim.txt]
-  report_balance $tree $tile_insertion "eco balance after trims"
-  top_report_slack "eco trims" "extracted, changed nets estimated"
+  if {$eco_pass == 1} {
+    set tile_insertion [read_tile_insertion $::env(TOP_TILE_CLOCK)]
+    set tree [built_groups]
+    set pad_steps [dict create ss $::env(TOP_ECO_PAD_SS_PS) ff $::env(TOP_ECO_PAD_FF_PS)]
+    report_balance $tree $tile_insertion "eco balance before trims"
+    set tree [trim_groups $tree $tile_insertion $pad_steps $::env(TOP_SRAM_TAP_EARLY_FF) $reports/$eco_out.trim.txt]
+    report_balance $tree $tile_insertion "eco balance after trims"
+    top_report_slack "eco trims" "extracted, changed nets estimated"
 
-  split_slow_clock_pins $::env(TOP_ECO_CLOCK_SLEW_PS) $::env(TOP_ECO_CLOCK_SLEW_CELL)
-  top_report_slack "eco clock slew" "extracted, changed nets estimated"
+    split_slow_clock_pins $::env(TOP_ECO_CLOCK_SLEW_PS) $::env(TOP_ECO_CLOCK_SLEW_CELL)
+    top_report_slack "eco clock slew" "extracted, changed nets estimated"
 
-  # The reset input's lines to its request registers, see reset_lines
-  reset_lines rst_n $::env(TOP_ECO_RESET_CELL) $::env(TOP_ECO_RESET_STEP_UM)
-  top_report_slack "eco reset lines" "extracted, changed nets estimated"
+    # The reset input's lines to its request registers, see reset_lines
+    reset_lines rst_n $::env(TOP_ECO_RESET_CELL) $::env(TOP_ECO_RESET_STEP_UM)
+    top_report_slack "eco reset lines" "extracted, changed nets estimated"
+  }
   offset_reset_registers rst_n $::env(TOP_CTS_PAD_BUFFER) $::env(TOP_ECO_RESET_MARGIN_PS) $::env(TOP_ECO_RESET_PADS)
   top_report_slack "eco reset offset" "extracted, changed nets estimated"
 
@@ -304,9 +311,17 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)
   upsize_slow_drivers $::env(TOP_ECO_SLEW_PS)
   top_report_slack "eco design" "extracted, changed nets estimated"
-  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
+  # The second pass keeps margins for its own route (TOP_ECO2_SETUP_MARGIN_PS, TOP_ECO2_HOLD_MARGIN_PS)
+  if {$eco_pass == 1} {
+    set setup_margin $::env(TOP_SETUP_MARGIN_PS)
+    set hold_margin $::env(TOP_HOLD_MARGIN_PS)
+  } else {
+    set setup_margin $::env(TOP_ECO2_SETUP_MARGIN_PS)
+    set hold_margin $::env(TOP_ECO2_HOLD_MARGIN_PS)
+  }
+  repair_timing -setup -setup_margin $setup_margin
   top_report_slack "eco setup" "extracted, changed nets estimated"
-  top_repair_hold "eco" "extracted, changed nets estimated"
+  top_repair_hold "eco" "extracted, changed nets estimated" $hold_margin
 
   # Hold repair can leave a few endpoints (RSZ-0064). Each of them gets a delay cell of its own in front of its pin,
   # up to three deep.
@@ -346,7 +361,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  if {[catch {check_placement -verbose -report_file_name $reports/6_2_eco.placement.rpt} message]} {
+  if {[catch {check_placement -verbose -report_file_name $reports/$eco_out.placement.rpt} message]} {
     puts "check_placement: $message"
     incr errors
   }
@@ -396,9 +411,9 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
     $iterm connect $net
   }
   global_connect
-  if {[catch {global_route -end_incremental -congestion_report_file $reports/6_2_eco.congestion.rpt} message]} {
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/$eco_out.congestion.rpt} message]} {
     puts "grt: $message"
-    write_db $build/6_2_eco.failed.odb
+    write_db $build/$eco_out.failed.odb
     exit 1
   }
   # nets that the router must route and that have no guides; the guides step gives them theirs
@@ -411,10 +426,10 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
   incr errors [check_supplies]
   puts "eco repair checks: $errors errors"
   if {$errors} {
-    write_db $build/6_2_eco.failed.odb
+    write_db $build/$eco_out.failed.odb
     exit 1
   }
-  write_db $build/6_2_eco.repaired.odb
+  write_db $build/$eco_out.repaired.odb
   exit
 }
 
@@ -423,7 +438,7 @@ if {$::env(TOP_ECO_STEP) eq "repair"} {
 # without guides unrouted: in run F the 126 new nets were open. This session takes up every wire of the repaired
 # database, routes it globally from the start and writes the guides of those nets; the database is not written back.
 if {$::env(TOP_ECO_STEP) eq "guides"} {
-  read_db $build/6_2_eco.repaired.odb
+  read_db $build/$eco_out.repaired.odb
   top_parasitics_setup
   set block [ord::get_db_block]
   set targets [lmap net [unguided_nets] { $net getName }]
@@ -433,8 +448,8 @@ if {$::env(TOP_ECO_STEP) eq "guides"} {
     }
   }
   set_global_routing_layer_adjustment $::env(TOP_ROUTING_LAYERS) 0.25
-  global_route -congestion_report_file $reports/6_2_eco.guides_congestion.rpt
-  set channel [open $build/6_2_eco.guides w]
+  global_route -congestion_report_file $reports/$eco_out.guides_congestion.rpt
+  set channel [open $build/$eco_out.guides w]
   set missing 0
   foreach name $targets {
     set guides [[$block findNet $name] getGuides]
@@ -453,13 +468,13 @@ if {$::env(TOP_ECO_STEP) eq "guides"} {
   exit [expr {$missing > 0}]
 }
 
-read_db $build/6_2_eco.repaired.odb
+read_db $build/$eco_out.repaired.odb
 top_parasitics_setup
 set block [ord::get_db_block]
 
 # the guides of the new nets, from the guides step
 set tech [ord::get_db_tech]
-set channel [open $build/6_2_eco.guides]
+set channel [open $build/$eco_out.guides]
 while {[gets $channel line] >= 0} {
   lassign $line name layer via_layer x_min y_min x_max y_max
   odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
@@ -469,7 +484,7 @@ close $channel
 set unguided [llength [unguided_nets]]
 puts "eco nets without wires or guides before the route: $unguided"
 if {$unguided} {
-  write_db $build/6_2_eco.failed.odb
+  write_db $build/$eco_out.failed.odb
   exit 1
 }
 
@@ -546,13 +561,13 @@ puts "eco macro pins: $changed changed nets, guides at [dict size $guides] SRAMs
 # The router keeps the nets that still have wires through its first passes and routes the others.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_messages \
-      "detailed_route -output_drc $reports/6_2_eco.drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
+      "detailed_route -output_drc $reports/$eco_out.drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
   if {$attempt == 4 || ![llength $pins]} {
     puts "route: $message"
-    write_db $build/6_2_eco.failed.odb
+    write_db $build/$eco_out.failed.odb
     exit 1
   }
   foreach {line pin} $pins {
@@ -570,12 +585,12 @@ for {set attempt 1} {1} {incr attempt} {
     puts "route: no access point on $pin, wires of [llength $released] nets taken up: $released"
   }
 }
-write_db $build/6_2_eco.unchecked.odb
+write_db $build/$eco_out.unchecked.odb
 
 # Every marker in the router's report is a violation; the stage fails on any.
 set violations 0
-if {[file exists $reports/6_2_eco.drc.rpt]} {
-  set channel [open $reports/6_2_eco.drc.rpt]
+if {[file exists $reports/$eco_out.drc.rpt]} {
+  set channel [open $reports/$eco_out.drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
 }
@@ -594,7 +609,7 @@ foreach net [$block getNets] {
 puts "eco unrouted nets: $unrouted"
 incr violations $unrouted
 if {$violations} {
-  file rename -force $build/6_2_eco.unchecked.odb $build/6_2_eco.failed.odb
+  file rename -force $build/$eco_out.unchecked.odb $build/$eco_out.failed.odb
   exit 1
 }
-file rename -force $build/6_2_eco.unchecked.odb $build/6_2_eco.odb
+file rename -force $build/$eco_out.unchecked.odb $build/$eco_out.odb

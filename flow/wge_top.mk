@@ -126,12 +126,18 @@ TOP_ECO_CLOCK_SLEW_PS := 55
 TOP_ECO_CLOCK_SLEW_CELL := BUFx4_ASAP7_75t_L
 # Drivers over this slew at SS on the extraction are upsized (limit 320 ps).
 TOP_ECO_SLEW_PS := 300
+# The second pass adds no trim pads or long lines, so its own route moves only the nets that it changes and the kept
+# SRAM nets beside them. Run S's own timing read setup 1.4 ps better than its sign-off on the same extraction; the
+# margins cover that and the wires of the nets that the second pass changes, timed on estimates until routed.
+TOP_ECO2_SETUP_MARGIN_PS := 10
+TOP_ECO2_HOLD_MARGIN_PS := 10
 TOP_TILE_GDS ?= build/wge_tile/6_final.gds
 TOP_HANDOFF ?= build/handoff/wge_top
 
 export TOP_TILE_CLOCK TOP_CTS_TRUNK_BUFFER TOP_CTS_LEAF_BUFFER TOP_CTS_BUFFERS TOP_CTS_PAD_BUFFER TOP_CTS_SEGMENT_UM \
   TOP_CTS_SINK_REACH_UM TOP_CTS_GATE_SPAN_UM
 export TOP_CTS_DELAY_SS_PS TOP_CTS_DELAY_FF_PS TOP_CTS_PAD_SS_PS TOP_CTS_PAD_FF_PS TOP_SRAM_TAP_EARLY_FF
+export TOP_ECO2_SETUP_MARGIN_PS TOP_ECO2_HOLD_MARGIN_PS
 export TOP_ECO_PAD_SS_PS TOP_ECO_PAD_FF_PS TOP_ECO_RESET_CELL TOP_ECO_RESET_STEP_UM TOP_ECO_RESET_MARGIN_PS TOP_ECO_RESET_PADS TOP_ECO_MACRO_REACH_UM TOP_ECO_CLOCK_SLEW_PS TOP_ECO_CLOCK_SLEW_CELL \
   TOP_ECO_SLEW_PS
 export TOP_FILL_SLEW_PS TOP_FILL_SLEW_HOLD_PS
@@ -290,24 +296,44 @@ TOP_ECO ?= 1
 TOP_ECO_INPUTS = $(TOP_BUILD)/6_2_route.odb flow/top_extract.tcl flow/top_eco.tcl flow/top_clock.tcl $(TOP_TILE_CLOCK) \
   $(TOP_LATE_SETUP)
 $(TOP_STAMPS)/6_2_eco: $(TOP_BUILD)/6_2_route.odb $(TOP_PATCHED_LIBS) top-force
-	$(call top_digest,$(TOP_ECO_INPUTS),"$(TOP_ROUTING_LAYERS)" "$(TOP_ROUTE_THREADS)" "$(TOP_HOLD_MARGIN_PS)" \
-	  "$(TOP_HOLD_BUFFER_PCT)" "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)" "$(TOP_MAX_WIRE_UM)" "$(TOP_ECO_PAD_SS_PS)" "$(TOP_ECO_PAD_FF_PS)" \
-	  "$(TOP_ECO_RESET_CELL)" "$(TOP_ECO_RESET_STEP_UM)" "$(TOP_ECO_RESET_MARGIN_PS)" "$(TOP_ECO_RESET_PADS)" "$(TOP_CTS_PAD_BUFFER)" "$(TOP_ECO_MACRO_REACH_UM)" "$(TOP_SRAM_TAP_EARLY_FF)" "$(TOP_ECO_CLOCK_SLEW_PS)" \
-	  "$(TOP_ECO_CLOCK_SLEW_CELL)" "$(TOP_ECO_SLEW_PS)",openroad -version)
+	$(call top_digest,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS),openroad -version)
+
+TOP_ECO_SETTINGS = "$(TOP_ROUTING_LAYERS)" "$(TOP_ROUTE_THREADS)" "$(TOP_HOLD_MARGIN_PS)" "$(TOP_HOLD_BUFFER_PCT)" \
+  "$(TOP_HOLD_CELLS)" "$(TOP_SETUP_MARGIN_PS)" "$(TOP_SLVT_MAX_PCT)" "$(TOP_MAX_WIRE_UM)" "$(TOP_ECO_PAD_SS_PS)" \
+  "$(TOP_ECO_PAD_FF_PS)" "$(TOP_ECO_RESET_CELL)" "$(TOP_ECO_RESET_STEP_UM)" "$(TOP_ECO_RESET_MARGIN_PS)" \
+  "$(TOP_ECO_RESET_PADS)" "$(TOP_CTS_PAD_BUFFER)" "$(TOP_ECO_MACRO_REACH_UM)" "$(TOP_SRAM_TAP_EARLY_FF)" \
+  "$(TOP_ECO_CLOCK_SLEW_PS)" "$(TOP_ECO_CLOCK_SLEW_CELL)" "$(TOP_ECO_SLEW_PS)" "$(TOP_ECO2_SETUP_MARGIN_PS)" \
+  "$(TOP_ECO2_HOLD_MARGIN_PS)"
+
+# one pass of the repair: $(1) database read, $(2) database written, $(3) pass
+define top_eco_pass
+	$(call top_run,env TOP_ECO_IN=$(1) $(TOP_OPENROAD) flow/top_extract.tcl,$(2)_extract)
+	$(call top_run,env TOP_ECO_STEP=repair TOP_ECO_IN=$(1) TOP_ECO_OUT=$(2) TOP_ECO_PASS=$(3) $(TOP_OPENROAD) flow/top_eco.tcl,$(2)_repair)
+	$(call top_run,env TOP_ECO_STEP=guides TOP_ECO_IN=$(1) TOP_ECO_OUT=$(2) TOP_ECO_PASS=$(3) $(TOP_OPENROAD) flow/top_eco.tcl,$(2)_guides)
+	$(call top_run,env TOP_ECO_STEP=route TOP_ECO_IN=$(1) TOP_ECO_OUT=$(2) TOP_ECO_PASS=$(3) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(TOP_OPENROAD) flow/top_eco.tcl,$(2)_route)
+	@grep -h '^eco' $(TOP_LOGS)/$(2)_repair.log $(TOP_LOGS)/$(2)_guides.log $(TOP_LOGS)/$(2)_route.log
+endef
 
 $(TOP_BUILD)/6_2_eco.odb: $(TOP_STAMPS)/6_2_eco
-	$(call top_run,$(TOP_OPENROAD) flow/top_extract.tcl,6_2_extract)
-	$(call top_run,env TOP_ECO_STEP=repair $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_repair)
-	$(call top_run,env TOP_ECO_STEP=guides $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_guides)
-	$(call top_run,env TOP_ECO_STEP=route TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/top_eco.tcl,6_2_eco_route)
-	@grep -h '^eco' $(TOP_LOGS)/6_2_eco_repair.log $(TOP_LOGS)/6_2_eco_guides.log $(TOP_LOGS)/6_2_eco_route.log
+	$(call top_eco_pass,6_2_route,6_2_eco,1)
+
+# The second pass repairs the first pass's route on its own extraction. In run S the first pass's route took up
+# 3,903 nets at the SRAMs' pins that its repair had timed on their old wires, and setup (-3.9 ps), hold (-16.7 ps at
+# FF) and slew (2 pins) missed on the routed result. The second pass keeps the trims and the reset lines.
+TOP_ECO2_INPUTS = $(TOP_BUILD)/6_2_eco.odb $(filter-out $(TOP_BUILD)/6_2_route.odb,$(TOP_ECO_INPUTS))
+$(TOP_STAMPS)/6_2_eco2: $(TOP_BUILD)/6_2_eco.odb $(TOP_PATCHED_LIBS) top-force
+	$(call top_digest,$(TOP_ECO2_INPUTS),$(TOP_ECO_SETTINGS),openroad -version)
+
+$(TOP_BUILD)/6_2_eco2.odb: $(TOP_STAMPS)/6_2_eco2
+	$(call top_eco_pass,6_2_eco,6_2_eco2,2)
 
 .PHONY: top-eco
-top-eco: $(TOP_BUILD)/6_2_eco.odb
+top-eco: $(TOP_BUILD)/6_2_eco2.odb
 
 # the routed database that fill starts from
 ifeq ($(TOP_ECO),1)
-export TOP_ROUTED := $(TOP_BUILD)/6_2_eco.odb
+export TOP_ROUTED := $(TOP_BUILD)/6_2_eco2.odb
 else
 export TOP_ROUTED := $(TOP_BUILD)/6_2_route.odb
 endif

@@ -385,9 +385,9 @@ class ReadBack:
     # An output is an endpoint, so sign-off's figure is the port's own worst slack. The Liberty's slack differs from
     # it by an offset that every output of a corner and check shares, because the views leave out the clock port's
     # driver and the derates, and the wrapper counts the budgets from the reference register's mean clock arrival.
-    # The offset is bounded, and each output must follow it. write_timing_model keeps only the latest
-    # clock-to-output, so an output whose hold path starts elsewhere than its setup path shows more hold slack
-    # through the Liberty; that is noted, not failed.
+    # The offset is bounded, and each output must follow it. A view keeps one clock-to-output for each output: the
+    # slow view the latest path, the fast view the earliest (flow/timing_model.tcl). Through the slow view an output
+    # whose hold path starts elsewhere than its setup path shows more hold slack; that is noted, not failed.
     # An input's figure at sign-off comes only from the endpoints where it is the worst start, so it can lie above
     # the input's own worst slack. There only the Liberty's excess over sign-off is bounded.
     def compare_slacks(self, view, direction, side, check, model, signoff, directions, credit):

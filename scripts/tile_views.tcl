@@ -206,8 +206,16 @@ proc check_buses {file} {
 source flow/timing_model.tcl
 set inputs [all_inputs -no_clocks]
 set_input_delay 0 -clock clk $inputs
+# the typical and the fast view give each output's earliest clock-to-output, for hold at the top
+proc edit_model {file} {
+  global view
+  unescape $file
+  if {$view in {tt ff}} {
+    earliest_outputs $file
+  }
+}
 set tables [write_transition_model wge_tile_$view wge_tile $out/wge_tile_$view.lib [list clk $inputs] \
-  $::env(TOP_TILE_VIEW_TRANSITIONS) unescape]
+  $::env(TOP_TILE_VIEW_TRANSITIONS) edit_model]
 set buses [check_buses $out/wge_tile_$view.lib]
 puts "tile_views: $out/wge_tile_$view.lib with $buses buses and $tables constraint tables over\
   [join $::env(TOP_TILE_VIEW_TRANSITIONS) {, }] ps"

@@ -70,6 +70,8 @@ read_spef $spef
 # setup and hold of each input as a table over its transition, as in the tile's views
 source flow/timing_model.tcl
 set lib $out/wge_top_$view.lib
-set tables [write_transition_model wge_top_$view wge_top $lib.new $groups $::env(TOP_TILE_VIEW_TRANSITIONS) {}]
+# the fast view gives each output's earliest clock-to-output, for hold in the chip
+set edit [expr {$view eq "ff" ? "earliest_outputs" : ""}]
+set tables [write_transition_model wge_top_$view wge_top $lib.new $groups $::env(TOP_TILE_VIEW_TRANSITIONS) $edit]
 file rename -force $lib.new $lib
 puts "top_views: $lib written"

@@ -51,7 +51,8 @@ is from run S unless the row says otherwise; earlier runs are in `runs/index.rst
 | Sign-off of the top | SIGNOFF PASS | `SIGNOFF OPEN`: 27 checks pass (routing, LVS, DRC, IR drop, clocks, levels and the die-area goal among them); slack and electrical are open on the three rows of `signoff/pending` | `make signoff-top` |
 
 Each open item stands in `signoff/pending` with its figure. The project's own checks that miss are listed there under
-keys without a colon.
+keys without a colon. Run T, the closure run that follows run S, starts with the list empty: its four rows from run S
+(top setup, top hold, top slew, flat timing) come back with run T's figures for each item that run T misses.
 
 ## RTL freeze
 
