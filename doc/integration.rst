@@ -445,10 +445,15 @@ clock pin into each arc, about 25 ps. Each input's setup and hold are a table ov
 transition and without derates: for the tile that was 18.5 ps optimistic on average at SS at 0 ps, and for the top
 46.3 ps. The input pins' capacitance includes the level's own wire to its first cell. The top reads the tile through
 its views only, so the timing of the top leaves out the paths inside the tiles, and the final figures across both
-levels come from flat timing. The timing model keeps only the latest clock-to-output of each output, so the hold of an output
-through the Liberty is optimistic: on run S's top views by up to 111.0 ps at SS and 64.6 ps at FF (``s_grad_ready``)
-against sign-off, and on the tile's FF view enough to hide a hold miss of 8.2 ps from tile 15 into the top. The chip
-must time hold at the block's outputs from the netlist and SPEF, or add that margin.
+levels come from flat timing. The timing model keeps one clock-to-output arc for each output, timed on the latest path,
+which made hold through the views optimistic: on run S's top views by up to 111.0 ps at SS and 64.6 ps at FF
+(``s_grad_ready``) against sign-off, and on the tile's FF view enough to hide a hold miss of 8.2 ps from tile 15 into
+the top. From run T on, the views by which hold is timed give each output's earliest clock-to-output instead: the
+tile's TT and FF views and the top's FF view move each output's delay tables by the difference between its earliest
+and latest arrival, timed without derates as the model is (``flow/timing_model.tcl``; on the tile of run S that was
+9.4 to 13.1 ps at FF and up to 18.1 ps at TT). The SS views keep the latest path. Setup through a TT or FF view, and
+hold through an SS view, are therefore optimistic by that difference; the chip times those from the netlist and SPEF
+where they bind.
 
 Sign-off status
 ---------------

@@ -494,7 +494,7 @@ if {$unguided} {
 # pair[7].set[0], none of them within 0.25 um of a changed pin, below a clock trim pad whose nets run along that
 # edge; each stop cost a whole route. Before the route, every kept net with an SRAM pin within TOP_ECO_MACRO_REACH_UM
 # of a changed net's global-route guide has its wires taken up, and keeps its own guides; a pin that still stops the
-# router has its neighbours within that reach taken up in the same way, and the route is run again.
+# router has its neighbours within retry_reach_um taken up in the same way, and the route is run again.
 proc box_near {box x_min y_min x_max y_max reach} {
   expr {[$box xMin] <= $x_max + $reach && [$box xMax] >= $x_min - $reach && [$box yMin] <= $y_max + $reach
     && [$box yMax] >= $y_min - $reach}
@@ -559,6 +559,10 @@ puts "eco macro pins: $changed changed nets, guides at [dict size $guides] SRAMs
   pins taken up"
 
 # The router keeps the nets that still have wires through its first passes and routes the others.
+# A stop takes up the kept nets at every pin of that SRAM within this reach of the stopping pin. In the trial of the
+# second pass on run S the router stopped on wd_in[237] of pair[7].set[0], and after its 11 neighbours within
+# 0.25 um were taken up, on wd_in[252], 0.72 um away; each stop costs a whole route.
+set retry_reach_um 3.0
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_messages \
       "detailed_route -output_drc $reports/$eco_out.drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
@@ -573,7 +577,7 @@ for {set attempt 1} {1} {incr attempt} {
   foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm ne "NULL"} {
-      set released [release_macro_neighbours $iterm $::env(TOP_ECO_MACRO_REACH_UM)]
+      set released [release_macro_neighbours $iterm $retry_reach_um]
     } else {
       set net [[$block findBTerm $pin] getNet]
       set released {}
