@@ -424,12 +424,18 @@ existed before but gives no guides to the new ones (126 nets in run F, which the
 guides session therefore takes up every wire of the repaired database in memory, routes it globally from the start,
 and writes the guides of the nets that have neither wires nor guides; the route session adds them to the repaired
 database and fails if any such net is still without guides. Before it routes, the route session takes up the wires
-of every kept net with a pin on an SRAM within 0.25 um of a changed net's pin there (``TOP_ECO_MACRO_REACH_UM``):
-the SRAMs' pins lie 48 nm apart on M4, and a changed net's new access can leave such a pin without an access
-point, on which the router stops (``DRT-1231``). It then runs the detailed router on the database, which keeps the
-nets that still have wires and routes the rest. A pin that still stops the router has its own neighbours taken up,
-and the route runs again, at most four times. The stage fails on any router violation and on any net of two pins or
-more left without wires. Fill, the final stage and timing then start from the repaired
+of every kept signal net at each SRAM that has a pin within 0.25 um of a changed net's guide
+(``TOP_ECO_MACRO_REACH_UM``), the net of the SRAM's clock pin aside: the SRAMs' pins lie 48 nm apart on M4, and a kept
+net there whose wires the router takes up in a later pass can be left without an access point, on which the router
+stops (``DRT-1231``). Up to run T only the kept nets within 0.25 um were taken up, and the router stopped on the
+next kept pins of the same SRAM edge (*Closure of wge_top*, section "Run T"). The detailed router then keeps the nets
+that still have wires and routes the rest. A route that stops ends the stage: in run T a route started again in the
+same session after two stops held 436 violations through 64 passes. The stage fails on any router violation and on
+any net of two pins or more left without wires. The repair runs twice (``6_2_eco`` and ``6_2_eco2``): the second pass
+repairs the first pass's route on its own extraction, with 10 ps margins for setup and hold
+(``TOP_ECO2_SETUP_MARGIN_PS``, ``TOP_ECO2_HOLD_MARGIN_PS``) and without new trims, clock-pin buffers or reset lines,
+because the first pass's route takes up thousands of kept nets that its repair timed on their old wires.
+Fill, the final stage and timing then start from the repaired
 route.
 
 Before fill, a session of its own (``flow/top_slew.tcl``) extracts the repaired route and lists every driver whose

@@ -451,7 +451,7 @@ which made hold through the views optimistic: on run S's top views by up to 111.
 the top. From run T on, the views by which hold is timed give each output's earliest clock-to-output instead: the
 tile's TT and FF views and the top's FF view move each output's delay tables by the difference between its earliest
 and latest arrival, timed without derates as the model is (``flow/timing_model.tcl``; on the tile of run S that was
-9.4 to 13.1 ps at FF and up to 18.1 ps at TT). The SS views keep the latest path. Setup through a TT or FF view, and
+up to 13.4 ps at FF and 18.1 ps at TT). The SS views keep the latest path. Setup through a TT or FF view, and
 hold through an SS view, are therefore optimistic by that difference; the chip times those from the netlist and SPEF
 where they bind.
 

@@ -601,4 +601,6 @@ at SS and FF, outputs -8.3 ps (setup) and +21.7 ps (hold) from sign-off at SS an
 at sign-off (``s_grad_ready``, ``s_act_ready``, ``m_res_last`` the most), because the timing model keeps only the
 latest clock-to-output of each output; the check notes these and does not fail them. The same limit of the views
 hides a hold miss of 8.2 ps at FF from tile 15 into the top, which only flat timing finds (*Timing checks across
-levels*). A chip that times the block through its Liberty views is optimistic on output hold by that much.
+levels*). A chip that times the block through its Liberty views is optimistic on output hold by that much. From
+run T on, the views by which hold is timed give each output's earliest clock-to-output (*Integration*, section
+"Views"); the read-back has not yet been run on views written that way.

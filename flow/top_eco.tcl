@@ -488,37 +488,26 @@ if {$unguided} {
   exit 1
 }
 
-# Kept nets at an SRAM's pins where a changed net may pass. The SRAMs' pins lie 48 nm apart on M4, and the new wires of
-# a changed net along an SRAM's pin edge can leave the pin of a kept net there without an access point; the router
-# then stops on it in a later pass (DRT-1231). In run S the router stopped on wd_in[198], [199] and [227] of
-# pair[7].set[0], none of them within 0.25 um of a changed pin, below a clock trim pad whose nets run along that
-# edge; each stop cost a whole route. Before the route, every kept net with an SRAM pin within TOP_ECO_MACRO_REACH_UM
-# of a changed net's global-route guide has its wires taken up, and keeps its own guides; a pin that still stops the
-# router has its neighbours within retry_reach_um taken up in the same way, and the route is run again.
+# Kept nets at the SRAMs that the changed nets reach. The SRAMs' pins lie 48 nm apart on M4, and a kept net there
+# whose wires the router takes up in a later pass can be left without an access point (DRT-1231). In run S the router
+# stopped on wd_in[198], [199] and [227] of pair[7].set[0]; in run T's second pass, with the kept nets within 0.25 um
+# of a changed net's guide taken up, on wd_in[237] (in all three trials of that pass), and once the kept nets within
+# 3 um of it were taken up as well, on wd_in[169], 3.3 um away. It stopped only ever on kept nets, never on nets that
+# it was given to route. Before the route, every SRAM with a pin within TOP_ECO_MACRO_REACH_UM of a changed net's
+# global-route guide has the wires of all its kept signal nets taken up, its clock pin's net aside; those nets keep
+# their own guides.
 proc box_near {box x_min y_min x_max y_max reach} {
   expr {[$box xMin] <= $x_max + $reach && [$box xMax] >= $x_min - $reach && [$box yMin] <= $y_max + $reach
     && [$box yMax] >= $y_min - $reach}
 }
 proc release_iterm_net {iterm} {
   set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL" ||
+      [[$iterm getMTerm] getSigType] eq "CLOCK"} {
     return ""
   }
   odb::dbWire_destroy [$net getWire]
   return [$net getName]
-}
-proc release_macro_neighbours {iterm reach_um} {
-  set reach [expr {$reach_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set box [$iterm getBBox]
-  set released {}
-  foreach other [[$iterm getInst] getITerms] {
-    if {![box_near [$other getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach]} continue
-    set name [release_iterm_net $other]
-    if {$name ne ""} {
-      lappend released $name
-    }
-  }
-  return $released
 }
 set reach [expr {$::env(TOP_ECO_MACRO_REACH_UM) * [$block getDbUnitsPerMicron]}]
 set srams {}
@@ -527,7 +516,7 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-set guides [dict create]
+set reached [dict create]
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
@@ -535,59 +524,38 @@ foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     foreach inst $srams {
+      if {[dict exists $reached [$inst getName]]} continue
       set edge [$inst getBBox]
-      if {[box_near $box [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax] $reach]} {
-        dict lappend guides [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![box_near $box [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax] $reach]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        if {[box_near $box [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] $reach]} {
+          dict set reached [$inst getName] 1
+          break
+        }
       }
     }
   }
 }
 set released {}
-dict for {name boxes} $guides {
+dict for {name _} $reached {
   foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    foreach box $boxes {
-      if {[box_near [$iterm getBBox] {*}$box $reach]} {
-        lappend released [release_iterm_net $iterm]
-        break
-      }
+    set net [release_iterm_net $iterm]
+    if {$net ne ""} {
+      lappend released $net
     }
   }
 }
-puts "eco macro pins: $changed changed nets, guides at [dict size $guides] SRAMs, [llength $released] kept nets at their\
+puts "eco macro pins: $changed changed nets reach [dict size $reached] SRAMs, [llength $released] kept nets at their\
   pins taken up"
 
-# The router keeps the nets that still have wires through its first passes and routes the others.
-# A stop takes up the kept nets at every pin of that SRAM within this reach of the stopping pin. In the trial of the
-# second pass on run S the router stopped on wd_in[237] of pair[7].set[0], and after its 11 neighbours within
-# 0.25 um were taken up, on wd_in[252], 0.72 um away; each stop costs a whole route.
-set retry_reach_um 3.0
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_messages \
-      "detailed_route -output_drc $reports/$eco_out.drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
-  if {$attempt == 4 || ![llength $pins]} {
-    puts "route: $message"
-    write_db $build/$eco_out.failed.odb
-    exit 1
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} {
-      set released [release_macro_neighbours $iterm $retry_reach_um]
-    } else {
-      set net [[$block findBTerm $pin] getNet]
-      set released {}
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        set released [list [$net getName]]
-      }
-    }
-    puts "route: no access point on $pin, wires of [llength $released] nets taken up: $released"
-  }
+# A route that stops all the same ends the stage; the router's state after a stop is not routed from again (in run
+# T's second pass the third route after two stops held 436 violations through 64 passes).
+if {[catch {detailed_route -output_drc $reports/$eco_out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "route: $message"
+  write_db $build/$eco_out.failed.odb
+  exit 1
 }
 write_db $build/$eco_out.unchecked.odb
 

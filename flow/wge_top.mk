@@ -118,8 +118,8 @@ TOP_ECO_RESET_STEP_UM := 80
 # repair lays its lines (in run H the west line lost 28 ps more when it was routed), and at most this many pads.
 TOP_ECO_RESET_MARGIN_PS := 40
 TOP_ECO_RESET_PADS := 6
-# Kept nets with a pin on an SRAM within this reach of a changed net's guide are routed again with it: the SRAMs' pins
-# lie 48 nm apart on M4, and in run S the router stopped on such pins without an access point.
+# An SRAM with a pin within this reach of a changed net's guide has all its kept signal nets routed again with it: the
+# SRAMs' pins lie 48 nm apart on M4, and in runs S and T the router stopped on kept pins without an access point.
 TOP_ECO_MACRO_REACH_UM := 0.25
 # Clock pins over this slew at SS get a buffer amid them (limit 60 ps at TT).
 TOP_ECO_CLOCK_SLEW_PS := 55

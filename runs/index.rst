@@ -311,3 +311,16 @@ only. The records give the report lines, the cause and the fix.
      - 0 router markers, 0 nets open, DRC and LVS pass
      - tile 4,555.9; top 4,909 (32,417 top cells)
      - *Closure of wge_top*, section "Run S: make signoff from an empty build folder"
+   * - ``make signoff`` from an empty build folder in a clean clone (run T), with the second repair pass and the hold
+       views
+     - 86514f0, 941d927
+     - wge_tile, wge_top
+     - tile: sign-off, ``SIGNOFF PASS``; top: the second repair pass's route ended with 436 router violations, so the
+       top has no final database and its sign-off and flat timing did not judge a layout
+     - tile +4.5; top -6.0 (own timing on the first pass's extraction), +10.8 (second pass, changed nets estimated)
+     - tile 0; top -10.5 (first pass)
+     - tile +4.9; top -16.7 (first pass), +10.0 (second pass, estimated)
+     - 0
+     - first pass 0 router markers; second pass 436 after its third route
+     - tile 4,555.9; top 4,934 (32,659 top cells, second pass)
+     - *Closure of wge_top*, section "Run T: make signoff with a second repair pass"

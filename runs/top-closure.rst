@@ -637,3 +637,52 @@ and read setup +5.0 ps and hold +5.2 ps at FF with 47 cells new or changed and 1
 ``pair[7].set[0]`` ``wd_in[237]`` (``DRT-1231``), a pin that no changed net came near; the trial was stopped there
 for lack of time. The same SRAM edge stopped every route of the repair in run S, so the access of that macro's
 pins is the next thing to read, before the second pass goes into the flow.
+
+Run T: ``make signoff`` with a second repair pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run T is ``make signoff`` in a clean clone of 86514f0 on an empty build folder. 86514f0 puts the second repair pass
+into the flow (stage ``6_2_eco2``, the first pass's route repaired on its own extraction with 10 ps margins for setup
+and hold and no new trims or lines) and gives the views by which hold is timed each output's earliest
+clock-to-output (the tile's TT and FF views and the top's FF view; ``flow/timing_model.tcl``). The retry reach of
+941d927 (3 um) was pulled into the clone before the repair's stages started; no stage had read that file yet.
+
+The tile rebuilt to the figures of run S and its sign-off ended ``SIGNOFF PASS`` with 27 checks. Its FF view moved
+its outputs by up to 13.4 ps, and its TT view by up to 18.1 ps (``scan_out[3]``). The top's stages up to global route gave run S's
+figures (32,293 cells, setup -39.1 ps and hold +1.7 ps at global route, no overflow); its detailed route ended with
+0 violations in 2,800 s. The first repair pass made 783 cells new or changed, took up 3,921 kept nets at the pins of
+22 SRAMs and routed in 1,739 s with 0 violations and no net open. The second pass, from ``6_2_eco2_repair.log``::
+
+   eco before ss setup WNS -6.0 ps, TNS -10.5 ps, hold WNS 7.0 ps, TNS 0.0 ps (extracted)
+   eco before ff setup WNS 112.8 ps, TNS 0.0 ps, hold WNS -16.7 ps, TNS -17.6 ps (extracted)
+   eco before electrical: 4 slew, 0 capacitance violations
+   eco reset offset: reset_request_east_n_reg, 3 pads, input 42.7 ps, launched paths 232.3 ps
+   eco slew: 38 drivers upsized, 0 slew violations left
+   eco repaired ss setup WNS 10.8 ps, TNS 0.0 ps, hold WNS 12.1 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco repaired ff setup WNS 160.2 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco cells 227 new or changed, 523 nets to route
+
+The first pass left the three misses of run S on its extraction (setup -6.0 ps, hold -16.7 ps, 4 slew pins), and the
+second pass repaired them on estimates with its margins. Its route did not finish. It took up 1,792 kept nets at 19
+SRAMs and stopped in its third router pass on ``pair[7].set[0]`` ``wd_in[237]`` (``DRT-1231``), the pin that had
+stopped both trials of the pass on run S's database; with the 82 kept nets within 3 um of it taken up, the second
+route stopped on ``wd_in[169]``, 3.3 um away; the third route, after 68 more nets were taken up, fell from 3,651 to
+437 violations in four passes and then held 436 through pass 64 (299 metal spacing, 55 shorts, 41 end-of-line
+keep-out, 29 cut spacing, 12 end-of-line spacing, spread over the die and most of them on clock nets). The stage
+ended with 436 violations in 4,948 s, so the top had no final database: its sign-off ran on no layout and ended
+``SIGNOFF FAIL`` with 24 checks failed for want of the files, and flat timing and the clock report failed for want of
+the top's sign-off outputs. The project's checks ran on the top's detailed route before the repair (the latest
+database there): SLVT 3.1% and 9.7%, floorplan, four-state reset and the scan shift of the tile's chains passed.
+
+Cause. The router stopped only ever on pins of kept nets, never on a net that it had been given to route, and each
+stop moved to another kept pin of the same SRAM edge, beyond what had been taken up. A route started again in the
+same session after a stop did not converge: 436 violations stood for 60 passes, which no route from the repaired
+database had shown (the first routes of the same session reached 234 and 438 in their second pass).
+
+Fix (this commit's ``flow/top_eco.tcl``). Before the route, every SRAM with a pin within 0.25 um of a changed net's
+guide has all its kept signal nets taken up (the net of its clock pin aside), and a route that stops ends the stage,
+so that no route starts from the state of a stopped one. On run T's repaired database of the second pass that takes
+up 6,585 kept nets at 19 SRAMs.
+
+The excerpts in ``runs/`` (checks, flat timing, stage balance, ``runs/signoff.csv``) stay those of run S: run T's
+flat timing and top sign-off judged no final layout, and its checks of the top ran on the database before the repair.

@@ -15,7 +15,8 @@ The figures below come from run S: `make signoff` in the project's checkout on a
 16.7 ps on one scan hop into a register on an SRAM clock tap, and two pins exceed 320 ps of slew at SS. All three
 were made by the route after the repair on the routed database, which the repair had timed on estimated wires.
 Flat timing across both levels also misses hold at FF by 8.2 ps from tile 15 into the top, which the tile's FF view
-hides from the top's sign-off. Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
+hides from the top's sign-off. Run T, the next `make signoff`, did not reach a final top database (see Status).
+Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
 `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
@@ -51,8 +52,10 @@ is from run S unless the row says otherwise; earlier runs are in `runs/index.rst
 | Sign-off of the top | SIGNOFF PASS | `SIGNOFF OPEN`: 27 checks pass (routing, LVS, DRC, IR drop, clocks, levels and the die-area goal among them); slack and electrical are open on the three rows of `signoff/pending` | `make signoff-top` |
 
 Each open item stands in `signoff/pending` with its figure. The project's own checks that miss are listed there under
-keys without a colon. Run T, the closure run that follows run S, starts with the list empty: its four rows from run S
-(top setup, top hold, top slew, flat timing) come back with run T's figures for each item that run T misses.
+keys without a colon. Run T (`make signoff` in a clean clone of 86514f0, with a second repair pass on the routed
+database) did not replace run S's figures: its tile ended `SIGNOFF PASS` again with the same figures, but the route
+of the top's second repair pass ended with 436 router violations, so the top had no final database to sign off
+(`runs/top-closure.rst`, section "Run T"). The rows of `signoff/pending` keep run S's figures, with run T's.
 
 ## RTL freeze
 
