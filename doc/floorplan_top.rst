@@ -430,8 +430,10 @@ net there whose wires the router takes up in a later pass can be left without an
 stops (``DRT-1231``). Up to run T only the kept nets within 0.25 um were taken up, and the router stopped on the
 next kept pins of the same SRAM edge (*Closure of wge_top*, section "Run T"). The detailed router then keeps the nets
 that still have wires and routes the rest. A route that stops ends the stage: in run T a route started again in the
-same session after two stops held 436 violations through 64 passes. The stage fails on any router violation and on
-any net of two pins or more left without wires. The repair runs twice (``6_2_eco`` and ``6_2_eco2``): the second pass
+same session after two stops held 436 violations through 64 passes. The first pass fails on any router violation
+and on any net of two pins or more left without wires. The second pass, on the same misses, leaves the first pass's
+routed database as its result unchanged and prints ``eco pass 2 result: route not clean``; its repair then stands
+unused and sign-off reads the first pass's figures. The repair runs twice (``6_2_eco`` and ``6_2_eco2``): the second pass
 repairs the first pass's route on its own extraction, with 10 ps margins for setup and hold
 (``TOP_ECO2_SETUP_MARGIN_PS``, ``TOP_ECO2_HOLD_MARGIN_PS``) and without new trims, clock-pin buffers or reset lines,
 because the first pass's route takes up thousands of kept nets that its repair timed on their old wires.

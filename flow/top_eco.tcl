@@ -551,11 +551,21 @@ puts "eco macro pins: $changed changed nets reach [dict size $reached] SRAMs, [l
   pins taken up"
 
 # A route that stops all the same ends the stage; the router's state after a stop is not routed from again (in run
-# T's second pass the third route after two stops held 436 violations through 64 passes).
+# T's second pass the third route after two stops held 436 violations through 64 passes). The first pass fails on a
+# route that does not end clean. A later pass leaves the database of the pass before it, which is routed clean, as its
+# result and says so; its repair then stands unused.
+proc route_missed {why} {
+  write_db $::build/$::eco_out.failed.odb
+  if {$::eco_pass < 2} {
+    exit 1
+  }
+  file copy -force $::build/$::eco_in.odb $::build/$::eco_out.odb
+  puts "eco pass $::eco_pass result: route not clean ($why); $::eco_in.odb stands as $::eco_out.odb, unchanged"
+  exit 0
+}
 if {[catch {detailed_route -output_drc $reports/$eco_out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   puts "route: $message"
-  write_db $build/$eco_out.failed.odb
-  exit 1
+  route_missed "router stopped"
 }
 write_db $build/$eco_out.unchecked.odb
 
@@ -581,7 +591,8 @@ foreach net [$block getNets] {
 puts "eco unrouted nets: $unrouted"
 incr violations $unrouted
 if {$violations} {
-  file rename -force $build/$eco_out.unchecked.odb $build/$eco_out.failed.odb
-  exit 1
+  file delete $build/$eco_out.unchecked.odb
+  route_missed "$violations violations and unrouted nets"
 }
 file rename -force $build/$eco_out.unchecked.odb $build/$eco_out.odb
+puts "eco pass $eco_pass result: routed clean"
