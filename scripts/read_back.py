@@ -387,7 +387,8 @@ class ReadBack:
     # driver and the derates, and the wrapper counts the budgets from the reference register's mean clock arrival.
     # The offset is bounded, and each output must follow it. A view keeps one clock-to-output for each output: the
     # slow view the latest path, the fast view the earliest (flow/timing_model.tcl). Through the slow view an output
-    # whose hold path starts elsewhere than its setup path shows more hold slack; that is noted, not failed.
+    # whose hold path starts elsewhere than its setup path shows more hold slack, and through the fast view such an
+    # output shows more setup slack; that is noted, not failed.
     # An input's figure at sign-off comes only from the endpoints where it is the worst start, so it can lie above
     # the input's own worst slack. There only the Liberty's excess over sign-off is bounded.
     def compare_slacks(self, view, direction, side, check, model, signoff, directions, credit):
@@ -409,11 +410,12 @@ class ReadBack:
             low, high = -self.args.tolerance_ps - credit, self.args.tolerance_ps
             if abs(offset) > self.args.offset_ps:
                 self.fail(f"{label}: the Liberty is {offset:+.1f} ps from sign-off, more than {self.args.offset_ps} ps")
+        kept = "min" if view == "ss" else "max"
         above = []
         for port, theirs, ours in pairs:
             residue = theirs - ours - offset
             text = f"{port} has {theirs:.1f} ps through the Liberty and {ours:.1f} ps at sign-off"
-            if low is not None and residue < low or residue > high and not (direction == "output" and side == "min"):
+            if low is not None and residue < low or residue > high and not (direction == "output" and side == kept):
                 limits = f"at most {high:+.1f} ps" if low is None else f"limits {low:+.1f} and {high:+.1f} ps"
                 self.fail(f"{label}: {text}, {residue:+.1f} ps off {offset:+.1f} ps ({limits})")
             elif residue > high:
@@ -429,7 +431,8 @@ class ReadBack:
             self.say(f"{label}: the Liberty {offset:+.1f} ps from sign-off, outputs within {low:+.1f} and "
                      f"{high:+.1f} ps of that, farthest {where}")
         for residue, text in sorted(above, reverse=True):
-            self.say(f"note: {label}: {text}, {residue:+.1f} ps off {offset:+.1f} ps, from the latest "
+            kind = "latest" if view == "ss" else "earliest"
+            self.say(f"note: {label}: {text}, {residue:+.1f} ps off {offset:+.1f} ps, from the {kind} "
                      "clock-to-output")
 
     # GDS: one top cell, named as the design, of the LEF's size
