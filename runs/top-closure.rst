@@ -686,3 +686,35 @@ up 6,585 kept nets at 19 SRAMs.
 
 The excerpts in ``runs/`` (checks, flat timing, stage balance, ``runs/signoff.csv``) stay those of run S: run T's
 flat timing and top sign-off judged no final layout, and its checks of the top ran on the database before the repair.
+
+Run U: ``make signoff`` with every kept net of a reached SRAM taken up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run U is ``make signoff`` in a clean clone of 78acef6 on an empty build folder. Against run T, each repair route first
+takes up the wires of every kept signal net of each SRAM that a changed net's guide reaches (bf2aac4), and a second
+pass whose route does not end clean leaves the first pass's routed database as its result (78acef6).
+
+The tile rebuilt to the figures of runs S and T and its sign-off ended ``SIGNOFF PASS`` with 27 checks. The release
+run on that tile (``signoff run signoff/wge_tile.toml --release``) ended ``SIGNOFF PASS`` with 28 checks, the record
+of ``runs/signoff.csv`` among them (``runs/release-tile.txt``). The top's stages up to global route gave run T's
+figures, and its detailed route ended with 0 violations in 5,179 s (2,800 s in run T; the tile's release run shared
+the machine). The first repair pass, from ``6_2_eco_route.log``::
+
+   eco macro pins: 2197 changed nets reach 22 SRAMs, 6523 kept nets at their pins taken up
+   eco route violations: 0
+   eco unrouted nets: 0
+   eco pass 1 result: routed clean
+
+It routed in 3,669 s. On its extraction the second pass read (``6_2_eco2_repair.log``)::
+
+   eco before ss setup WNS -19.2 ps, TNS -24.7 ps, hold WNS 6.5 ps, TNS 0.0 ps (extracted)
+   eco before ff setup WNS 101.2 ps, TNS 0.0 ps, hold WNS -16.7 ps, TNS -18.0 ps (extracted)
+   eco before electrical: 4 slew, 0 capacitance violations
+   eco repaired ss setup WNS 10.9 ps, TNS 0.0 ps, hold WNS 12.1 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco repaired ff setup WNS 165.4 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps (extracted, changed nets estimated)
+   eco cells 230 new or changed, 526 nets to route
+
+With 6,523 kept nets taken up instead of run T's 3,921, the first pass's route left setup at -19.2 ps against run T's
+-6.0 ps, because more SRAM nets were routed again after the repair had timed them on their old wires. The second
+pass's route took up 6,355 kept nets at 17 SRAMs and passed the router pass in which run T's stopped on
+``DRT-1231``.

@@ -16,7 +16,10 @@ The figures below come from run S: `make signoff` in the project's checkout on a
 were made by the route after the repair on the routed database, which the repair had timed on estimated wires.
 Flat timing across both levels also misses hold at FF by 8.2 ps from tile 15 into the top, which the tile's FF view
 hides from the top's sign-off. Run T, the next `make signoff`, did not reach a final top database (see Status).
-Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
+Run U (`make signoff` in a clean clone of 78acef6) signed the tile off again with the same figures, and the tile's
+release run (`signoff run signoff/wge_tile.toml --release`) ended `SIGNOFF PASS` with 28 checks
+(`runs/release-tile.txt`); its top was still in its second repair pass when this was written (`runs/top-closure.rst`,
+section "Run U"). Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
 `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
