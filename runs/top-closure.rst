@@ -716,5 +716,11 @@ It routed in 3,669 s. On its extraction the second pass read (``6_2_eco2_repair.
 
 With 6,523 kept nets taken up instead of run T's 3,921, the first pass's route left setup at -19.2 ps against run T's
 -6.0 ps, because more SRAM nets were routed again after the repair had timed them on their old wires. The second
-pass's route took up 6,355 kept nets at 17 SRAMs and passed the router pass in which run T's stopped on
-``DRT-1231``.
+pass's route took up 6,355 kept nets at 17 SRAMs and, unlike run T's, ended clean in 3,872 s::
+
+   eco route violations: 0
+   eco unrouted nets: 0
+   eco pass 2 result: routed clean
+
+Fill swapped 7 drivers to SLVT for slew and covered every site, and the final stage wrote the top's database, netlist,
+LEF, SPEF at SS and FF and GDS. For the first time since run S the second pass's repair is in the final layout.

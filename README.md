@@ -18,7 +18,7 @@ Flat timing across both levels also misses hold at FF by 8.2 ps from tile 15 int
 hides from the top's sign-off. Run T, the next `make signoff`, did not reach a final top database (see Status).
 Run U (`make signoff` in a clean clone of 78acef6) signed the tile off again with the same figures, and the tile's
 release run (`signoff run signoff/wge_tile.toml --release`) ended `SIGNOFF PASS` with 28 checks
-(`runs/release-tile.txt`); its top was still in its second repair pass when this was written (`runs/top-closure.rst`,
+(`runs/release-tile.txt`); its top reached GDS with both repair passes routed clean, and the top's sign-off was running when this was written (`runs/top-closure.rst`,
 section "Run U"). Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
 `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
