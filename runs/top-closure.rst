@@ -723,4 +723,27 @@ pass's route took up 6,355 kept nets at 17 SRAMs and, unlike run T's, ended clea
    eco pass 2 result: routed clean
 
 Fill swapped 7 drivers to SLVT for slew and covered every site, and the final stage wrote the top's database, netlist,
-LEF, SPEF at SS and FF and GDS. For the first time since run S the second pass's repair is in the final layout.
+LEF, SPEF at SS and FF and GDS. For the first time the second pass's repair is in the final layout. The final
+stage's own timing on the extraction (``6_4_final.log``)::
+
+   final func ss setup WNS 4.0 ps, TNS 0.0 ps, hold WNS 12.0 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 121.9 ps, TNS 0.0 ps, hold WNS 5.6 ps, TNS 0.0 ps (extracted)
+   final func electrical: 0 slew, 0 capacitance, 0 fanout violations
+   final shift ss setup WNS 1686.9 ps, TNS 0.0 ps, hold WNS 12.0 ps, TNS 0.0 ps (extracted)
+   final shift ff setup WNS 1976.8 ps, TNS 0.0 ps, hold WNS 5.6 ps, TNS 0.0 ps (extracted)
+
+The top's sign-off ran with the three rows of ``signoff/pending`` that run S had left (setup, hold, slew). Every
+item that those rows covered passed, so the sign-off failed each row as stale::
+
+   FAIL  electrical   13 of 14 items passed, 3225 s
+           fail pending/slew/*: nothing fails under the pending row wge_top:electrical:slew/*: remove the row
+   FAIL  slack        36 of 38 items passed, 3225 s
+           fail pending/setup/func/SS: nothing fails under the pending row wge_top:slack:setup/func/SS: remove the row
+           fail pending/hold/*: nothing fails under the pending row wge_top:slack:hold/*: remove the row
+
+Every other check of the top that had ended when this was written passed: lock, size, design, equivalence,
+structure, bench, coverage, gate-level simulation, RTL, placement, mutants, LVS, grid, crossings, parasitics,
+corners, macros, power, DRC, exceptions, clocks, constrained and SDC. The three rows are taken out of
+``signoff/pending`` in the commit that records this. The top's sign-off must run again on them (``make signoff``
+reruns only the top's sign-off, since no stage's inputs changed) before the top can be called signed off; that run
+was not made in this session.

@@ -18,8 +18,11 @@ Flat timing across both levels also misses hold at FF by 8.2 ps from tile 15 int
 hides from the top's sign-off. Run T, the next `make signoff`, did not reach a final top database (see Status).
 Run U (`make signoff` in a clean clone of 78acef6) signed the tile off again with the same figures, and the tile's
 release run (`signoff run signoff/wge_tile.toml --release`) ended `SIGNOFF PASS` with 28 checks
-(`runs/release-tile.txt`); its top reached GDS with both repair passes routed clean, and the top's sign-off was running when this was written (`runs/top-closure.rst`,
-section "Run U"). Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
+(`runs/release-tile.txt`); its top reached GDS with both repair passes routed clean. On run U's final layout the top's own timing on the
+extraction meets (setup +4.0 ps at SS, hold +5.6 ps at FF, no slew violation), and the top's sign-off passed every
+item that run S's three pending rows covered, so it failed those rows as stale; every other check that had ended
+when this was written passed. The rows are removed, and the top's sign-off has not yet run without them, so the top
+is not signed off (`runs/top-closure.rst`, section "Run U"). Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
 `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
@@ -41,6 +44,7 @@ is from run S unless the row says otherwise; earlier runs are in `runs/index.rst
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock and die-area goal included) | `make signoff-tile` |
 | Stage balance after routing | within 130 ps | 68.4 ps (c2 773.7 ps, s5 705.3 ps) | `make stage-balance` on the tile's sign-off outputs |
 | Top's own cells | planned 17,000, ceiling 34,000 | 23,683 after synthesis, 28,870 placed, 32,417 routed (4,909 um2, SLVT 9.1%) | top flow |
+| Top timing, run U | 0 at sign-off | own timing on the final extraction: setup +4.0 ps at SS, hold +5.6 ps at FF and +12.0 ps at SS, `shift` hold +5.6 ps; the top's sign-off `slack` passed every timing item and failed only on the stale pending rows | `6_4_final.log`, top sign-off `slack` |
 | Top timing | 0 at sign-off | setup -5.3 ps (`rst_n` into `reset_request_east_n_reg`, 2 of 24,256 endpoints), hold -16.7 ps at FF and -5.0 ps at TT (`grad_bus_addr[11]_reg` into `bank_release_rank[46]_reg/SI`), both in `func` and `shift`; open in `signoff/pending` | top sign-off `slack` |
 | Top electrical | slew 320 ps at SS | 2 pins over (`hold20955/Y` 332.1 ps, `_24372_/Y` 323.1 ps); open in `signoff/pending`; every signal port buffered | top sign-off `electrical` |
 | Top clocks | clock slew 60 ps at TT; port registers within 5% of the period of their mean | passes 16 of 16 items; the three reset request registers are clocked late on purpose (`timing.offset`) | top sign-off `clocks` |
