@@ -328,11 +328,11 @@ only. The records give the report lines, the cause and the fix.
        taken up before each repair route; the tile's release run on its results
      - 78acef6
      - wge_tile, wge_top
-     - tile: sign-off and release run, both ``SIGNOFF PASS``; top: GDS, both repair passes routed clean; top sign-off
-       running at this record
-     - tile +4.5; top -19.2 (own timing on the first pass's extraction), +10.9 (second pass, changed nets estimated)
-     - tile 0; top -24.7 (first pass)
-     - tile +4.9; top -16.7 (first pass), +10.0 (second pass, estimated)
+     - tile: sign-off and release run, both ``SIGNOFF PASS``; top: GDS, both repair passes routed clean; top
+       ``SIGNOFF FAIL`` only on three stale pending rows, 27 checks passed
+     - tile +4.5; top +3.0 (sign-off)
+     - tile 0; top 0
+     - tile +4.9; top +5.6 (sign-off, FF)
      - 0
      - top detailed route and both repair passes 0 router markers, 0 nets open
      - tile 4,555.9; top 4,934 (32,661 top cells, second pass)

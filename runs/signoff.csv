@@ -15,15 +15,15 @@ wge_tile,timed_endpoints,14724
 wge_tile,wire_length_um,147758
 wge_top,bench_macs_per_column_cycle,128
 wge_top,bench_macs_per_cycle,512
-wge_top,cell_area_um2,4909.06
+wge_top,cell_area_um2,4934.29
 wge_top,core_area_um2,221515
 wge_top,die_area_um2,226733
 wge_top,excepted_endpoints,0
 wge_top,exceptions,2
-wge_top,hold_slack_ns,-0.016667
+wge_top,hold_slack_ns,0.005641
 wge_top,period_ns,0.8889
-wge_top,power_mw,465.509
-wge_top,setup_slack_ns,-0.0053
+wge_top,power_mw,465.557
+wge_top,setup_slack_ns,0.002977
 wge_top,synth_cells,23683
 wge_top,timed_endpoints,48872
-wge_top,wire_length_um,1.00916e+06
+wge_top,wire_length_um,1.00921e+06

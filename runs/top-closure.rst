@@ -741,9 +741,16 @@ item that those rows covered passed, so the sign-off failed each row as stale::
            fail pending/setup/func/SS: nothing fails under the pending row wge_top:slack:setup/func/SS: remove the row
            fail pending/hold/*: nothing fails under the pending row wge_top:slack:hold/*: remove the row
 
-Every other check of the top that had ended when this was written passed: lock, size, design, equivalence,
-structure, bench, coverage, gate-level simulation, RTL, placement, mutants, LVS, grid, crossings, parasitics,
-corners, macros, power, DRC, exceptions, clocks, constrained and SDC. The three rows are taken out of
+The sign-off's own figures are setup +3.0 ps at SS and hold +5.6 ps at FF on 48,872 endpoints, 4,934.3 um2 of top
+cells and 465.6 mW (``runs/signoff.csv``, written by that run). Every other check passed: lock, size, design,
+equivalence, structure, bench, coverage, gate-level simulation, RTL, placement, mutants, LVS, grid, crossings,
+parasitics, corners, macros, power, DRC, exceptions, clocks, constrained, SDC, IR drop, routing, levels and goals.
+The verdict::
+
+   SIGNOFF FAIL wge_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks, stage balance, flat timing and the clock report of run U were still running when this was
+written, and their results are not recorded. The three rows are taken out of
 ``signoff/pending`` in the commit that records this. The top's sign-off must run again on them (``make signoff``
 reruns only the top's sign-off, since no stage's inputs changed) before the top can be called signed off; that run
 was not made in this session.

@@ -20,8 +20,8 @@ Run U (`make signoff` in a clean clone of 78acef6) signed the tile off again wit
 release run (`signoff run signoff/wge_tile.toml --release`) ended `SIGNOFF PASS` with 28 checks
 (`runs/release-tile.txt`); its top reached GDS with both repair passes routed clean. On run U's final layout the top's own timing on the
 extraction meets (setup +4.0 ps at SS, hold +5.6 ps at FF, no slew violation), and the top's sign-off passed every
-item that run S's three pending rows covered, so it failed those rows as stale; every other check that had ended
-when this was written passed. The rows are removed, and the top's sign-off has not yet run without them, so the top
+item that run S's three pending rows covered, so it failed those rows as stale and ended `SIGNOFF FAIL` with 27 checks passed (sign-off setup +3.0 ps,
+hold +5.6 ps). The rows are removed, and the top's sign-off has not yet run without them, so the top
 is not signed off (`runs/top-closure.rst`, section "Run U"). Release 1.0 has not been made. The RTL is frozen at commit 5909037 (see below). The specification is
 `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
