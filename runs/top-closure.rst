@@ -749,8 +749,10 @@ The verdict::
 
    SIGNOFF FAIL wge_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The project's checks, stage balance, flat timing and the clock report of run U were still running when this was
-written, and their results are not recorded. The three rows are taken out of
+Of the project's checks on run U's final results, the SLVT share, floorplan, four-state reset simulation and the
+tile's scan shift simulation passed and stage balance exited 0 by the time this was written; the top's scan shift
+simulation, flat timing and the clock report were still running, and their results are not recorded. The excerpts
+under ``runs/timing/`` and ``runs/check-*.txt`` stay those of run S. The three rows are taken out of
 ``signoff/pending`` in the commit that records this. The top's sign-off must run again on them (``make signoff``
 reruns only the top's sign-off, since no stage's inputs changed) before the top can be called signed off; that run
 was not made in this session.
