@@ -73,8 +73,8 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - Stage budget. About 740 ps per stage is out of reach with SDFHx1 at SS (667 ps RVT, 703 ps LVT).
      - medium
      - LVT scan flip-flops and clock buffers, stages cut to about 700 ps.
-     - stage-balance report after routing (``make stage-balance``) on the tile's sign-off outputs of run S: every
-       stage within 68.4 ps of the slowest, against 130 ps; the tile's sign-off setup at SS is +4.5 ps (run S)
+     - stage-balance report after routing (``make stage-balance``) on the tile's sign-off outputs of run U: every
+       stage within 68.4 ps of the slowest, against 130 ps; the tile's sign-off setup at SS is +4.5 ps (run U)
    * - R10
      - AXI clock skew. The ``clk`` registers arrive about 565 ps after the port at SS while a shallow ``s_axi_aclk``
        tree arrives 100 to 150 ps after its port, so core-to-AXI setup shrinks to about 470 ps and AXI-to-core bits
@@ -82,35 +82,30 @@ reading of the plan later added case S1. Bench runs are named as in *Verificatio
      - medium
      - The ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` registers at both corners. The port
        skew is stated in *Integration* and modelled in the constraints.
-     - sign-off timing in ``func`` at SS and FF and flat timing on run D: missed. The ``s_axi_aclk`` registers
-       arrived 73 ps before the ``clk`` registers' mean at SS on the extraction, and setup from ``s_axi_aclk`` into
-       ``clk`` was -15.5 ps. In run E, trimmed on the routed clock, they arrive 31.9 ps after that mean at SS and
-       with it at FF. In run F, trimmed again on the extraction, the ``s_axi_aclk`` port registers lie within
-       6.0 ps of their mean and every path between the clocks meets at SS, TT and FF, with 126 new nets of the
-       repair still unrouted (*Closure of wge_top*, section "Sign-off of run F". In run S the ``s_axi_aclk`` registers' mean arrival
-       lies 3.6 ps after that of the ``clk`` registers at SS and 8.2 ps before it at FF, and the sign-off's clocks check passes 16 of 16 items; no path between the clocks misses
-       (*Closure of wge_top*, section "Run S")
+     - sign-off timing in ``func`` at SS and FF and flat timing. On run D the ``s_axi_aclk`` registers arrived
+       73 ps before the ``clk`` registers' mean at SS, and setup from ``s_axi_aclk`` into ``clk`` missed by 15.5 ps.
+       On run U's final layout the sign-off's ``clocks`` check passes (``s_axi_aclk`` port registers within 6.8 ps
+       of their mean, ``clk`` port registers within 36.5 ps against 44.4 ps), every path between the clocks meets
+       in the top's sign-off and in flat timing at SS and FF, and the ``s_axi_aclk`` registers' mean lies 32.6 ps
+       after that of the ``clk`` registers at SS and 18.7 ps after it at FF (*Closure of wge_top*, section "Run U")
    * - R11
      - Tile supply pins. With no power on M7, a 40 um tile gets at most one M9 feed column and its current runs
        along 0.288 um M6 pins, a drop that neither level measures.
      - medium-low
      - Vertical M7 straps over every tile at 5.4 to 10.8 um pitch, joined to the tile's M6 pins and to M8. The top's
        2% is taken at the tile pins.
-     - sign-off ``ir``: 0.47% in the tile (limit 1%); at the top on run D, VDD passed and VSS dropped 3.19%
-       against 2%, because the last VSS rail under the tiles had no via to the straps. With the rows stopped one
-       row short of the halos, run E drops 1.63% on VSS and 1.43% on VDD (*Closure of wge_top*); run S's
-       sign-off: 1.63% on VSS and 1.43% on VDD, passes
+     - sign-off ``ir``: 0.47% in the tile (limit 1%). At the top on run D VSS dropped 3.19% against 2%, because
+       the last VSS rail under the tiles had no via to the straps; with the rows stopped one row short of the halos
+       the top's sign-off on run U drops 1.63% on VSS and 1.43% on VDD, and passes
    * - R12
      - SRAM clock tap. A 40 ps tap at SS is about 23 ps at FF against the macros' 50 ps hold. The reason given
        against ``CHAIN_LATENCY`` 5 or 6 was wrong.
      - low
      - The tap is sized at FF with hold buffers for the rest. At 4 or more the shadow loader overtakes the stagger.
      - sign-off hold at FF at the top: on run D the worst SRAM pin, ``pair[3].set[1]`` ``addr_in[4]``, missed by
-       0.9 ps, and on run E the SRAM data inputs by 30.6 ps; on run F, with the SRAM taps trimmed on the
-       extraction, the worst SRAM pin (``pair[4].set[1]`` ``addr_in[3]``) meets by 1.4 ps, with 126 new nets of
-       the repair still unrouted (*Closure of wge_top*); in run S no SRAM pin misses hold at FF, and the one hold
-       miss (-16.7 ps) is a scan hop into a register on SRAM clock tap 4, behind trim pads routed after the
-       repair; bench with ``CHAIN_LATENCY`` 3
+       0.9 ps, and on run E the SRAM data inputs by 30.6 ps. With the SRAM taps trimmed on the extraction and both
+       repair passes on the routed database, the top's sign-off on run U meets hold at FF by 5.6 ps on every
+       endpoint, SRAM pins included; bench with ``CHAIN_LATENCY`` 3
    * - S1
      - A reset of one clock domain alone makes a false toggle edge. After an odd number of writes the request toggle
        and its copy are both 1. An AXI reset alone clears the toggle, the core sees an edge and repeats the last write

@@ -325,15 +325,16 @@ only. The records give the report lines, the cause and the fix.
      - tile 4,555.9; top 4,934 (32,659 top cells, second pass)
      - *Closure of wge_top*, section "Run T: make signoff with a second repair pass"
    * - ``make signoff`` from an empty build folder in a clean clone (run U), with every kept net of a reached SRAM
-       taken up before each repair route; the tile's release run on its results
-     - 78acef6
+       taken up before each repair route; picked up again at fada3d0 with the stale pending rows removed; the
+       release runs of both levels on its results
+     - 78acef6, fada3d0
      - wge_tile, wge_top
-     - tile: sign-off and release run, both ``SIGNOFF PASS``; top: GDS, both repair passes routed clean; top
-       ``SIGNOFF FAIL`` only on three stale pending rows, 27 checks passed
-     - tile +4.5; top +3.0 (sign-off)
+     - both: GDS, ``SIGNOFF PASS`` (tile 27 checks, top 29 checks), every project check passes, flat timing meets,
+       ``signoff/pending`` empty
+     - tile +4.5; top +3.0 (sign-off), flat +4.2
      - tile 0; top 0
-     - tile +4.9; top +5.6 (sign-off, FF)
+     - tile +4.9; top +5.6 (sign-off, FF), flat +1.1 (FF)
      - 0
-     - top detailed route and both repair passes 0 router markers, 0 nets open
-     - tile 4,555.9; top 4,934 (32,661 top cells, second pass)
+     - top detailed route and both repair passes 0 router markers, 0 nets open; DRC and LVS pass
+     - tile 4,555.9; top 4,934.3 (32,661 top cells)
      - *Closure of wge_top*, section "Run U: make signoff with every kept net of a reached SRAM taken up"
