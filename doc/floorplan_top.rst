@@ -492,6 +492,29 @@ views of the routed tile. Timing rests on typical-only SRAM views, so it is an e
    * - slew violations
      - 104, one at 955.7 ps and the rest within 47 ps of the 320 ps limit
 
+The same figures on run U, the run that signs the design off, after both repair passes on the routed database
+(*Closure of wge_top*, section "Run U"):
+
+.. list-table:: Top, run U
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed cells
+     - 28,870
+   * - routed cells, area
+     - 32,661 cells, 4,934.3 um2, SLVT 9.1%
+   * - detailed route
+     - 0 violations; both repair passes 0 violations, no net open
+   * - setup WNS (SS, sign-off)
+     - +3.0 ps
+   * - hold WNS (FF, sign-off)
+     - +5.6 ps
+   * - slew violations
+     - 0, worst 303.7 ps against 320 ps
+   * - static IR drop
+     - 1.63% on VSS, 1.43% on VDD, against 2%
+
 The strip is about 13% longer than the planned 870 um because the tile abstract is 46.3 um wide instead of the
 planned 40 um. The utilization is low because the sixteen tiles set the strip's length and the SRAMs its height, while the
 top's own logic fills only the ends, the channels and the band.

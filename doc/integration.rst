@@ -8,8 +8,8 @@ the west end, and the partial banks and the result egress at the east end. The a
 enter on the west edge and the result stream leaves on the east edge. The clocks, the resets, AXI4-Lite and scan
 use the south edge, and the north edge has no pin. The block has one supply pair, fed from M9.
 
-The block has two clocks (``clk`` and ``s_axi_aclk``), and the chip derives ``s_axi_aclk`` from ``clk``. The
-top is not yet signed off, and the open items are listed under *Sign-off status* below.
+The block has two clocks (``clk`` and ``s_axi_aclk``), and the chip derives ``s_axi_aclk`` from ``clk``. Both
+levels are signed off (*Sign-off status*).
 
 Sources of figures
 ------------------
@@ -24,6 +24,12 @@ sign-off limits, and need no run.
      - Commit
      - What ran
      - Record
+   * - run U
+     - 78acef6, picked up at fada3d0
+     - ``make signoff`` in a clean clone on an empty build folder: both levels to GDS, both sign-off runs
+       (``SIGNOFF PASS``), the project's checks and flat timing, then the release runs of both levels and
+       ``make handoff``
+     - *Closure of wge_top*, section "Run U"
    * - run S
      - ec9c585 to efd9fbc (flows of 7180dd3)
      - ``make signoff`` on an empty build folder: both levels to GDS, the tile's sign-off (``SIGNOFF PASS``), the
@@ -38,19 +44,19 @@ sign-off limits, and need no run.
      - ``make top-final`` and a whole sign-off run of the top, with flat timing of both levels
      - *Sign-off of wge_top*, and *Timing checks across levels*, section "Results on the final levels"
 
-Run S is the latest run of both levels. Its outline and pins are those of runs D and E. Tables that name run E or D
-were not measured again on run S.
+Run U is the run that signs the design off and that the views come from. Its outline and pins are those of runs
+D, E and S. Tables that name an earlier run were not measured again on run U.
 
 Outline and keep-outs
 ---------------------
 
-.. list-table:: Outline, run S
+.. list-table:: Outline, run U
    :header-rows: 1
 
    * - Item
      - Value
    * - outline
-     - 981.018 x 231.120 um (226,733 um2), the same as in runs D and E
+     - 981.018 x 231.120 um (226,733 um2), the same as in runs D, E and S
    * - core
      - 976.698 x 226.800 um, 2.16 um inside the outline on all four sides
    * - obstruction in the abstract
@@ -69,10 +75,10 @@ Pins
 
 Signal pins are rectangles of 0.024 x 0.216 um at the outline. They lie on M4 at a pitch of 0.288 um on the west
 and east edges, and on M5 at a pitch of 0.192 um on the south edge. Bit 0 of a bus is its southmost or westmost
-pin. The positions below are pin centres in the abstract of run S, measured from the lower-left corner of the
+pin. The positions below are pin centres in the abstract of run U, measured from the lower-left corner of the
 block. They are set by the floorplan script from the tile and SRAM sizes (*Floorplan of wge_top*, section "Ports").
 
-.. list-table:: Signal pins, run S
+.. list-table:: Signal pins, run U
    :header-rows: 1
 
    * - Edge, layer
@@ -102,7 +108,7 @@ block. They are set by the floorplan script from the tile and SRAM sizes (*Floor
      - none
      -
 
-Each switching signal port meets one buffer beside its pin, and the electrical check of sign-off on run S finds no
+Each switching signal port meets one buffer beside its pin, and the electrical check of sign-off on run U finds no
 port without one. The abstract marks ``clk`` and ``s_axi_aclk`` as signal pins like the others, so the chip tools
 must take the clocks from the constraints or from the Liberty views. The AXI4-Lite inputs ``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]``, ``s_axi_wstrb[3:2]`` and ``s_axi_wdata[31:16]`` are not read, and ``s_axi_bresp[0]`` and
@@ -141,10 +147,12 @@ The constraints assume that the ``s_axi_aclk`` port edge lies within 30 ps of th
 late, at all corners and in both modes. They model it as a source latency of -30 ps to +30 ps on ``s_axi_aclk``.
 The chip must hold its divider and both clock trees to this at the pins of the block, which lie about 492 um apart.
 
-Inside the block the ``s_axi_aclk`` tree is built to the mean arrival of the ``clk`` registers. In run S the
-``s_axi_aclk`` registers arrive 3.6 ps after that mean at SS, 2.0 ps before it at TT and 8.2 ps before it at FF, and
-sign-off finds no path between the clocks that misses. The table of paths below was measured on run E and not read
-again on run S. In run E the
+Inside the block the ``s_axi_aclk`` tree is built to the mean arrival of the ``clk`` registers. In run U the
+``s_axi_aclk`` port registers arrive 3.6 ps after the mean of the ``clk`` port registers at SS, 2.1 ps before it at
+TT and 8.4 ps before it at FF, and sign-off finds no path between the clocks that misses. Taken over all registers
+of both levels, the tiles' included, the ``s_axi_aclk`` registers lie 32.6 ps after the ``clk`` mean at SS and
+18.7 ps after it at FF (``make clock-report``). The table of paths below was measured on run E and not read again
+on run U. In run E the
 ``s_axi_aclk`` registers arrive 31.9 ps after that mean at SS, 13.0 ps after it at TT and 0.4 ps before it at FF,
 because the last trims aim at the register mean of the tiles, which lies above that of the top-level registers at
 SS (*Closure of wge_top*, section "Sign-off checks on run E"). The timing below includes this offset.
@@ -191,7 +199,7 @@ The port budgets count from the mean clock arrival at the registers of the port'
 The chip must therefore clock its registers that exchange data with the block at these arrivals, or take the
 difference out of its budget.
 
-.. list-table:: Mean register arrival after the clock pin, sign-off on run S (ps)
+.. list-table:: Mean register arrival after the clock pin, sign-off on run U (ps)
    :header-rows: 1
 
    * - Clock
@@ -204,10 +212,10 @@ difference out of its budget.
      - 375.6
    * - ``s_axi_aclk``
      - 590.0
-     - 449.8
-     - 367.4
+     - 449.7
+     - 367.2
 
-The registers behind the ports spread around that mean. In run S the port registers lie within 36.6 ps of it, against
+The registers behind the ports spread around that mean. In run U the port registers lie within 36.5 ps of it, against
 the 5% of the period that sign-off allows (44.4 ps for ``clk``). The three ``rst_n`` request registers are clocked
 late on purpose and are left out of that bar (*Resets*).
 
@@ -275,7 +283,7 @@ The chip's timing of ``rst_n`` is unaffected: its budget counts from the registe
 
 At power-up both resets are held low with both clocks running. ``rst_n`` must stay low for at least 4 ``clk``
 cycles (*Scup-WGE specification*, section "Resets"). The four-state reset simulation of the RTL (``make
-check-reset`` in run S) holds both low together for 4 and for 16 ``clk`` cycles and finds all stream, result
+check-reset`` in run U) holds both low together for 4 and for 16 ``clk`` cycles and finds all stream, result
 and AXI4-Lite control outputs known from the release on. The block needs no order between the two resets. While
 either is low, each toggle receiver between the clocks copies its incoming toggle without acting on it, so either
 reset may be released first and either may be applied alone.
@@ -342,10 +350,15 @@ M6 pins and to the top-level cells.
      - its 39 M9 pin shapes per net
      - 1.43% (10.0 mV)
      - 1.63% (11.4 mV)
+   * - top, run U
+     - 2%
+     - its 39 M9 pin shapes per net
+     - 1.43% (10.0 mV)
+     - 1.63% (11.4 mV)
 
 Sign-off holds each M9 pin shape at the supply voltage along its whole length. The figures of the top therefore
 assume no bump pitch and contain no drop between the bumps and the M9 straps. That drop belongs to the 2% of the
-top, so the bumps and the chip grid above the block must keep the M9 straps within what run S leaves of it, which
+top, so the bumps and the chip grid above the block must keep the M9 straps within what run U leaves of it, which
 is 0.57% (4.0 mV) on VDD and 0.37% (2.6 mV) on VSS. The worst points of both nets lie at the east end, at
 ``psum_bank[5]`` (966.7, 92.2 um).
 
@@ -377,7 +390,7 @@ cycle in steady state. The power check of sign-off on run D gives 463.6 mW at TT
      - 463.6
      -
 
-The power check of sign-off on run S gives 465.5 mW on the same basis, 435.7 mW of it in the tiles and SRAMs. Glitch power is
+The power check of sign-off on run S gives 465.5 mW on the same basis, and on run U 465.6 mW, 435.7 mW of it in the tiles and SRAMs. Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
 Scan
@@ -392,7 +405,7 @@ no lockup latch.
    * - Chain
      - Clock
      - Content
-     - Flip-flops, run S
+     - Flip-flops, run U
    * - 0 to 3
      - ``clk``
      - chain c of tiles 0 to 15 in order, from the west end to the east end
@@ -406,22 +419,22 @@ no lockup latch.
      - the ``s_axi_aclk`` flip-flops
      - 88
 
-The counts of chains 4 to 8 are those that run S's placement stage stitched. The scan shift simulation passed on all
-nine chains of run S's final netlist, where only chain 6 inverts. The longest chains set a load at 14,384 shift cycles. The scan flip-flops (``SDFHx1``) have
+The counts of chains 4 to 8 are those that run U's placement stage stitched. The scan shift simulation passed on all
+nine chains of run U's final netlist, where only chain 6 inverts. The longest chains set a load at 14,384 shift cycles. The scan flip-flops (``SDFHx1``) have
 an inverted output only, so each flip-flop inverts the shifted bit. Whether a chain inverts as a whole depends on
 its length and on any inverter that repair placed in it, and the simulation reports it for each chain.
 
 In shift, ``scan_en`` is held high, and both clocks run at 250 MHz from their pins, in phase, with the same 30 ps
 port skew as in ``func``. ``scan_en`` is the test enable of all clock gates, so all gates are open. Capture runs
 with ``scan_en`` low and is timed in ``func``. ``scan_en`` reaches the scan flip-flops and clock gates through
-buffers only, and its transitions are not timed by the constraints. In run S, sign-off reads +1,686.5 ps of setup
-at SS in ``shift`` and the same hold miss at FF as in ``func`` (*Sign-off status*).
+buffers only, and its transitions are not timed by the constraints. In run U, sign-off reads +1,686.5 ps of setup
+at SS in ``shift`` and the same hold slack at FF as in ``func``, +5.6 ps.
 
 Views
 -----
 
-``make handoff`` writes the views of the block into ``build/handoff/``. They are taken from the last finished run of
-each level, so views taken from run S describe a top that is not signed off.
+``make handoff`` writes the views of the block into ``build/handoff/``. They are taken only from the databases that
+the last sign-off run of each level judged. The views of release 1.0 come from run U.
 
 - GDS of the top, with the tile's GDS in place. The SRAMs are empty cells, because the kit's SRAM macros have no
   layout.
@@ -434,12 +447,15 @@ each level, so views taken from run S describe a top that is not signed off.
   helper of the sign-off tool, which these files do not need. They begin with ``set_units -time ps -capacitance
   fF``, so that a session with other units warns.
 - The stage-balance report of the routed tile (68.4 ps between its slowest and fastest stage, limit 130 ps, tile
-  of run S).
+  of run U).
 
 Each Liberty view is written in a session with only its corner loaded. With several corners loaded, the timing
 model gives all views the clock-to-output of the slow corner and hides hold misses. The views are written from the
 functional constraints without ``set_driving_cell``, because the model would otherwise count the driver of the
-clock pin into each arc, about 25 ps. Each input's setup and hold are a table over the input's transition (0 to
+clock pin into each arc, about 25 ps. The top's views also leave out the source latency that models the port skew
+of ``s_axi_aclk``, because the chip times its own skew between the clock pins. With it, the FF view of run U first
+moved the clock-to-output of every ``s_axi_aclk`` output 60 ps early (the spread between the early and the late
+source latency), and the read-back failed on 40 outputs (*Verification*, section "Read-back of the hand-off views"). Each input's setup and hold are a table over the input's transition (0 to
 480 ps), timed with the 5% derate from an input delay of 0 on the clock that the input's budget names
 (``flow/timing_model.tcl``). The timing model of the installed OpenSTA gives them as one number at the session's
 transition and without derates: for the tile that was 18.5 ps optimistic on average at SS at 0 ps, and for the top
@@ -458,37 +474,14 @@ where they bind.
 Sign-off status
 ---------------
 
-The tile is signed off. Its whole sign-off run in run S ends ``SIGNOFF PASS`` with 27 checks passed, among them
-setup (+4.5 ps at SS), hold (+4.9 ps at FF), DRC, LVS and IR drop (0.47%).
-
-The top is not signed off. Its whole sign-off run in run S passes routing, LVS, DRC, IR drop, clocks, crossings,
-macros, the bench, coverage, gate-level simulation and mutants, and leaves three items open, each in
-``signoff/pending``:
-
-.. list-table:: Open items of the top, run S
-   :header-rows: 1
-
-   * - Check
-     - Limit
-     - Run S
-     - Where
-   * - setup at SS, ``func``
-     - 0
-     - -5.3 ps on 2 of 24,256 endpoints (TNS -9.4 ps)
-     - ``rst_n`` into ``reset_request_east_n_reg``, inside the block, with the chip's 400 ps already taken
-   * - hold at FF and TT, ``func`` and ``shift``
-     - 0
-     - -16.7 ps at FF, -5.0 ps at TT
-     - one scan hop, ``grad_bus_addr[11]_reg`` into ``bank_release_rank[46]_reg/SI``
-   * - data slew at SS
-     - 320 ps
-     - 2 pins, worst 332.1 ps
-     - ``hold20955/Y`` and ``_24372_/Y``
-
-None of them lies on a path that the chip's side of a port shares: the setup miss is the block's own line from the
-``rst_n`` pin to a register, and the hold miss and the slew pins are inside the block. They come from the route
-after the repair on the routed database, which had timed them on estimated wires (*Closure of wge_top*, section
-"Run S").
+Both levels are signed off in run U. The tile's sign-off run ends ``SIGNOFF PASS`` with 27 checks passed, among
+them setup (+4.5 ps at SS), hold (+4.9 ps at FF), DRC, LVS and IR drop (0.47%). The top's sign-off run ends
+``SIGNOFF PASS`` with 29 checks passed, among them setup (+3.0 ps at SS, ``rst_n`` into the west reset request
+register), hold (+5.6 ps at FF), slew and capacitance, the port buffers, clocks, routing, LVS, DRC, IR drop (1.63%),
+crossings, macros, the bench, coverage, gate-level simulation, mutants and the levels check. The release runs of both
+levels (``signoff run --release``) end ``SIGNOFF PASS``. Flat timing across both levels meets in ``func`` and
+``shift`` at SS and FF, the thinnest margin being hold at FF from tile 15 into ``u_rmw.a_sum`` (+1.1 ps), which
+the chip does not see through the views (*Timing checks across levels*).
 
 Estimates
 ---------
@@ -503,6 +496,6 @@ These figures rest on estimates and will move when the models do:
   at both levels.
 - The SRAMs have no layout. Sign-off's LVS traces the metal of the top to the pins of its cells and takes the SRAMs
   and the tiles as their LEF pins, because the kit has no LVS deck. DRC ran on 476 of the 2,376 windows of the die
-  in run D.
+  in runs D and U.
 - The SS and FF parasitics are one extraction, because the kit has one set of rules.
-- Flat timing across both levels was run on run S (*Timing checks across levels*).
+- Flat timing across both levels was run on run U (*Timing checks across levels*).

@@ -249,6 +249,53 @@ gives the reason for most of them: at SS the top's ``clk`` registers arrive from
 registers at a mean of 601.6 to 636.2 ps, and the ``s_axi_aclk`` registers at 544.3 ps against a ``clk`` mean of
 618.1 ps.
 
+Results on run U
+~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the same sessions on the results of the run that signs the design off (run U, *Closure of
+wge_top*, section "Run U"), four at a time with two threads each. Each session took 17 to 21 minutes. Every
+crossing meets in both modes at both corners (``runs/timing/flat_*.txt``).
+
+.. list-table:: Flat timing on the routed levels of run U, slack in ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS (TNS)
+     - Tile to tile, setup / hold
+     - Top to tile, setup / hold
+     - Tile to top, setup / hold
+   * - ``func``, SS
+     - +4.2
+     - +12.0 (0)
+     - +65.4 / +58.3
+     - +39.1 / +78.8
+     - +46.8 / +13.6
+   * - ``func``, FF
+     - +120.4
+     - +1.1 (0)
+     - +419.0 / +17.2
+     - +216.3 / +28.2
+     - +298.9 / +1.1
+   * - ``shift``, SS
+     - +1,686.5
+     - +12.0 (0)
+     - +3,176.5 / +58.3
+     - +1,970.1 / +78.8
+     - +2,082.5 / +13.6
+   * - ``shift``, FF
+     - +1,976.8
+     - +1.1 (0)
+     - +3,530.1 / +17.2
+     - +2,127.4 / +28.2
+     - +2,210.0 / +1.1
+
+The worst setup path at SS is the top's own, ``rst_n`` into a reset request register, as in the top's sign-off. The
+thinnest hold is from ``c3_sum`` of tile 15 into ``u_rmw.a_sum`` at FF (+1.1 ps), a path that the top's sign-off
+times through the tile's FF view. The clock report of the same run (``runs/timing/clock_SS.txt``) puts the
+sixteen tiles' register means between 613.3 and 640.7 ps at SS and the ``s_axi_aclk`` registers at 661.6 ps against
+a ``clk`` mean of 629.0 ps over both levels.
+
 Results on the development inputs
 ---------------------------------
 

@@ -603,4 +603,20 @@ latest clock-to-output of each output; the check notes these and does not fail t
 hides a hold miss of 8.2 ps at FF from tile 15 into the top, which only flat timing finds (*Timing checks across
 levels*). A chip that times the block through its Liberty views is optimistic on output hold by that much. From
 run T on, the views by which hold is timed give each output's earliest clock-to-output (*Integration*, section
-"Views"); the read-back has not yet been run on views written that way.
+"Views").
+
+``make handoff`` on run U, the run that signs the design off, first failed the top's read-back (READ_BACK FAIL,
+40 failures). Through the top's FF view the hold slack of all 39 ``s_axi_aclk`` outputs and of ``scan_out[8]`` read
+57.7 to 59.3 ps below the offset of the other outputs (for ``s_axi_rdata[24]`` -49.6 ps through the Liberty against
++10.3 ps at sign-off), beyond the limit of -57.6 ps, while their setup read about 63 ps above it. The view had
+moved the clock-to-output of these outputs 60 ps early, because the session that writes it read the constraints'
+source latency of ``s_axi_aclk`` (-30 ps early, +30 ps late, the port skew) and took the spread between the early
+and the late arrival for a difference between paths. The chip times that skew itself, so the view was pessimistic
+on hold and optimistic on setup by 60 ps at those outputs. The views are now written without the source latency
+(``scripts/top_views.tcl``). On the views written again the read-back passed at both levels (READ_BACK PASS). At
+the top: 586 LEF pins equal to the design (west 324, east 131, south 129, north 0), 584 of 584 Liberty pins at SS
+and FF, outputs -8.0 ps (setup) and +22.0 ps (hold) from sign-off at SS and +7.4 and -0.6 ps at FF, the GDS
+981.018 x 231.12 um as the LEF. Through the FF view the setup of five outputs reads 22.9 to 65.8 ps more than at
+sign-off (``s_grad_ready`` the most), because that view gives the earliest clock-to-output; the check notes these.
+At the tile: 598 LEF pins, 596 of 596 Liberty pins, outputs +1.2 and +14.7 ps from sign-off at SS, +7.2 and
++0.1 ps at FF.

@@ -330,7 +330,8 @@ only. The records give the report lines, the cause and the fix.
      - 78acef6, fada3d0
      - wge_tile, wge_top
      - both: GDS, ``SIGNOFF PASS`` (tile 27 checks, top 29 checks), every project check passes, flat timing meets,
-       ``signoff/pending`` empty
+       ``signoff/pending`` empty; release runs ``SIGNOFF PASS`` (tile 28, top 30 checks), hand-off views read back
+       with READ_BACK PASS; release 1.0
      - tile +4.5; top +3.0 (sign-off), flat +4.2
      - tile 0; top 0
      - tile +4.9; top +5.6 (sign-off, FF), flat +1.1 (FF)

@@ -20,11 +20,13 @@ read_db $database
 # The functional constraints without set_driving_cell, as for the tile's views: the model would otherwise count
 # the clock port's driver into every arc. The port budgets and the uncertainty are not applied: each input's
 # setup and hold are timed from an input delay of 0 on the clock that its budget names (flow/timing_model.tcl),
-# and the chip adds its own uncertainty.
+# and the chip adds its own uncertainty. The port skew of s_axi_aclk (its source latency) is left out too, because
+# the chip times its own skew between the clock pins. With it, the fast view's earliest clock-to-output of every
+# s_axi_aclk output took in the 60 ps between the early and the late source latency.
 set sdc [file tempfile sdc_path wge_top.views.sdc]
 set source [open $::env(TOP_SDC_FUNC)]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_output_delay|set_clock_uncertainty)\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_output_delay|set_clock_uncertainty|set_clock_latency)\M} $line]} {
     puts $sdc $line
   }
 }

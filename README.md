@@ -13,7 +13,11 @@ Both levels are signed off. In run U, `make signoff` in a clean clone on an empt
 was picked up again at fada3d0, after three stale rows had been taken out of `signoff/pending`. Between the two
 commits only records, the read-back script and the pending list changed, so every flow stage and the tile's sign-off
 were kept by their content stamps, and the top's sign-off and the project's checks ran again
-(`runs/top-closure.rst`, section "Run U"). The tile's release run (`signoff run signoff/wge_tile.toml --release`) ended `SIGNOFF PASS` with 28 checks on the same results (`runs/release-tile.txt`); the top's release run, the hand-off views and release 1.0 have not been made yet. The RTL is frozen at commit 5909037 (see below). The
+(`runs/top-closure.rst`, section "Run U"). Release 1.0 (tag `v1.0`) is made from run U. The release runs of both levels
+(`signoff run signoff/NAME.toml --release`) end `SIGNOFF PASS` (`runs/release-tile.txt`, `runs/release-top.txt`),
+and `make handoff` wrote the hand-off views of both levels into `build/handoff/` from the databases that the two
+sign-off runs judged, where the read-back script passed on every view (`runs/top-closure.rst`, section "Release
+1.0"). The RTL is frozen at commit 5909037 (see below). The
 specification is `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
 
 ## Status
@@ -68,7 +72,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | `make tile-final`, `make top-final` | each level to GDS, one database per stage in `build/wge_tile/` and `build/wge_top/` (earlier stages: `tile-dplace`, `tile-cts`, `tile-route`, `top-dplace`, `top-cts`, `top-route`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`signoff-tile` beside the top's flow, then `signoff-top`), then the project's own checks side by side; a stage or sign-off run whose inputs are unchanged is not repeated, so a stopped run picks up where it ended; hours, outside CI |
 | `make top-eco` | repair on the routed top, part of `make top-final` (`TOP_ECO=0` leaves it out): extraction in a session of its own, clock trims, clock slew, the reset input's lines, driver upsizing for slew and repairs on the extraction, route guides for the new nets from a global route of a wireless copy, then the detailed route of the changed nets (`runs/top-closure.rst`) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view; on run S both levels read back with READ_BACK PASS (`doc/verification.rst`) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view; on run U both levels read back with READ_BACK PASS (`doc/verification.rst`) |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, floorplan checks (`doc/verification.rst`) |
 | `make flat-timing`, `make stage-balance`, `make clock-report` | flat timing across both levels, stage balance of the routed tile, clock insertion across the levels (`doc/timing_checks.rst`) |
 | `make cases` | writes `tests/cases/` again from the reference model |
