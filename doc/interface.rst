@@ -125,8 +125,9 @@ Registers are 32 bits wide at byte offsets in a 4 KiB window. Address bits [1:0]
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00001034
-     - [3:0] ``COLUMNS`` (4), [7:4] ``CHAIN_LATENCY`` (3), [12:8] ``TILES`` (16)
+     - 0x00011034
+     - [3:0] ``COLUMNS`` (4), [7:4] ``CHAIN_LATENCY`` (3), [12:8] ``TILES`` (16), [19:16] ``REVISION`` (1; 0 in
+       release 1.0, whose reset value is 0x00001034)
    * - 0x008
      - ``CTRL``
      - WO, reads 0
@@ -136,7 +137,7 @@ Registers are 32 bits wide at byte offsets in a 4 KiB window. Address bits [1:0]
      - ``STATUS``
      - RO and W1C
      - 0
-     - [0] ``BUSY`` (RO), [1] ``DONE`` (sticky, W1C)
+     - [0] ``BUSY`` (RO), [1] ``DONE`` (sticky, W1C), [2] ``NONFINITE`` (sticky, W1C; reads 0 in release 1.0)
    * - 0x010
      - ``NUM_BLOCKS``
      - RW
@@ -166,6 +167,11 @@ stream ready signals may rise from the next cycle on. The job ends when the beat
 the job travels from the egress at the east end to the register file at the west end through registers. ``CYCLES``
 counts the ``clk`` cycles in which ``BUSY`` is high.
 
+A job start also clears ``NONFINITE``. Each accepted result beat with an FP32 word whose exponent field is all ones
+(an infinity or a NaN) sets ``NONFINITE`` at the fifth ``clk`` edge after the edge that accepts it, through the same
+registers as the end of the job, so the flag of the last beat is set at the edge that sets ``DONE``. The flag is
+described in *Specification*, section Non-finite results.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -189,18 +195,27 @@ Outcomes where requests meet
      - Stored. The running job keeps the value that it started with.
    * - Write of 1 to ``STATUS.DONE`` at the edge at which ``DONE`` is set
      - ``DONE`` stays set.
+   * - Write of 1 to ``STATUS.NONFINITE`` at the edge at which ``NONFINITE`` is set
+     - ``NONFINITE`` stays set.
+   * - Write of 1 to both ``STATUS.DONE`` and ``STATUS.NONFINITE``
+     - Both are cleared, each unless it is set at the same edge.
+   * - Job start at the edge at which ``NONFINITE`` is set
+     - ``NONFINITE`` is cleared, because the set belongs to the previous job. A start is refused while ``BUSY`` is
+       high and the last set of a job arrives no later than its ``DONE``, so the case does not arise in operation.
+   * - Non-finite result beat presented while ``m_res_ready`` is low
+     - ``NONFINITE`` is not set until the beat is accepted.
    * - Unmapped offset
      - SLVERR. A read returns 0 and a write has no effect.
    * - Stream beats while no job runs
      - Not accepted, because ``s_act_ready`` and ``s_grad_ready`` are low. Beats beyond the job's own count are not
        accepted either.
    * - ``rst_n`` low in mid-transfer
-     - The job is aborted. ``s_act_ready``, ``s_grad_ready`` and ``m_res_valid`` are low from the first cycle of the
-       reset until a new job starts. An AXI transaction that was already accepted completes with SLVERR. The AXI
+     - The job is aborted and ``NONFINITE`` is cleared. ``s_act_ready``, ``s_grad_ready`` and ``m_res_valid`` are
+       low from the first cycle of the reset until a new job starts. An AXI transaction that was already accepted completes with SLVERR. The AXI
        ready signals are low while the core is in reset.
    * - ``s_axi_aresetn`` low in mid-transfer
-     - The AXI transaction in progress is dropped without a response. The job and the registers are unchanged, and
-       the streams run on.
+     - The AXI transaction in progress is dropped without a response. The job and the registers, ``NONFINITE``
+       included, are unchanged, and the streams run on.
    * - A reset of one side alone after any number of completed requests
      - No request is repeated and no response is invented.
    * - First access after ``s_axi_aresetn`` rises

@@ -90,6 +90,47 @@ partial banks hold acc\ :sub:`0` = chain\ :sub:`0` and acc\ :sub:`b` = acc\ :sub
 of a job of N blocks is acc\ :sub:`N-1`. The reference model ``model/wge_model.py`` computes the same values bit for
 bit, and the testbench compares every result beat with it.
 
+Non-finite results
+------------------
+
+``STATUS.NONFINITE`` tells software whether a job produced an infinity or a NaN, so that training with dynamic loss
+scaling can skip the weight update and lower the scale without reading the results back. The flag is set by every
+result beat that the egress hands over (``m_res_valid`` and ``m_res_ready`` high at a ``clk`` edge) in which any of
+the four FP32 words has an exponent field of all ones. A beat that is presented but not taken sets nothing until it
+is taken. Lanes that carry no channel hold zero and never set the flag.
+
+The flag is sticky. A job start clears it, as it clears ``DONE``, and so does a write of 1 to ``STATUS[2]``. The set
+travels from the egress at the east end to the register file at the west end beside the end of the job, through the
+same registers, so the beat taken at edge E sets ``NONFINITE`` at edge E + 5, the edge at which the last beat sets
+``DONE``. When software reads ``DONE`` as 1, ``NONFINITE`` therefore covers every beat of that job, the last one
+included.
+
+.. list-table:: NONFINITE at one edge
+   :header-rows: 1
+
+   * - Events at the edge
+     - NONFINITE after it
+   * - a set and a write of 1 to ``STATUS[2]``
+     - 1
+   * - a job start and a set
+     - 0
+   * - a job start alone, or a write of 1 alone
+     - 0
+   * - a set alone
+     - 1
+   * - ``rst_n`` low
+     - 0
+
+A start clears the flag whatever arrives at the same edge, because a set there can only belong to the previous job.
+The case does not arise in operation: a start is refused while ``BUSY`` is high, and the last set of a job arrives
+no later than its ``DONE``. ``s_axi_aresetn`` alone leaves the flag unchanged, and reading ``STATUS`` changes
+nothing.
+
+``CONFIG[19:16]`` is ``REVISION``. It reads 0 in release 1.0, which has no ``NONFINITE`` bit (``STATUS[2]`` reads 0
+there), and 1 from release 1.1 on. Software trusts ``NONFINITE`` only where ``REVISION`` is 1 or more. Both fields
+are added to the released layout by a functional ECO (ECO 1), and every other register, port and timing of release
+1.0 is unchanged.
+
 Tile
 ----
 
