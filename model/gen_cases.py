@@ -15,6 +15,11 @@ CASES = {
     "one_block": (1, 103),
     "specials": (2, 104),
     "mixed": (2, 105),
+    "nan_last": (1, 106),
+    "nan_first": (1, 107),
+    "inf_last": (1, 108),
+    "finite": (1, 109),
+    "inf_lanes": (1, 110),
 }
 ENTRIES = 128
 
@@ -205,6 +210,52 @@ def specials_blocks(generator):
     return blocks
 
 
+def nan_column_blocks(generator, column, code):
+    blocks = workload_blocks(generator, 1, 1.0, 1 / 16)
+    act, _ = blocks[0]
+    act[pick(generator, ENTRIES)][column] = code
+    return blocks
+
+
+def inf_last_blocks(generator):
+    # normal_e4m3 never returns a zero, so channel 15 is an infinity of the activation's sign in every column
+    blocks = workload_blocks(generator, 1, 1.0, 1 / 16)
+    _, grad = blocks[0]
+    grad[pick(generator, ENTRIES)][15] = 0x7C
+    return blocks
+
+
+def inf_lanes_blocks(generator):
+    # one infinite gradient in channels 0, 5, 10 and 15, so that every beat of group g is infinite in lane g alone
+    blocks = workload_blocks(generator, 1, 1.0, 1 / 16)
+    _, grad = blocks[0]
+    for channel in (0, 5, 10, 15):
+        grad[pick(generator, ENTRIES)][channel] = 0x7C | 0x80 * pick(generator, 2)
+    return blocks
+
+
+def finite_blocks(generator):
+    blocks = workload_blocks(generator, 1, 1.0, 1 / 16)
+    act, grad = blocks[0]
+
+    # columns 0 and 127 hold one product of 1.0 to 1.75 per channel, so every lane of beats 0 and 511 has the
+    # exponent field 0x7F
+    entry = pick(generator, ENTRIES)
+    for column in (0, 127):
+        for row in range(ENTRIES):
+            act[row][column] = 0x80 * pick(generator, 2)
+        act[entry][column] = 0x38 | 0x80 * pick(generator, 2)
+    for channel in range(16):
+        grad[entry][channel] = 0x3C + pick(generator, 4) | 0x80 * pick(generator, 2)
+
+    # the largest finite codes in tile 5 of channels 0, 5, 10 and 15 at column 64
+    for row in range(40, 48):
+        act[row][64] = 0x7E
+        for channel in (0, 5, 10, 15):
+            grad[row][channel] = 0x7B
+    return blocks
+
+
 def case_blocks(name):
     count, seed = CASES[name]
     generator = random.Random(seed)
@@ -214,6 +265,16 @@ def case_blocks(name):
         return workload_blocks(generator, count, 4.0, 1 / 256)
     if name == "specials":
         return specials_blocks(generator)
+    if name == "nan_last":
+        return nan_column_blocks(generator, 127, 0x7F)
+    if name == "nan_first":
+        return nan_column_blocks(generator, 0, 0xFF)
+    if name == "inf_last":
+        return inf_last_blocks(generator)
+    if name == "finite":
+        return finite_blocks(generator)
+    if name == "inf_lanes":
+        return inf_lanes_blocks(generator)
     return mixed_blocks(generator, count)
 
 
@@ -236,6 +297,7 @@ def write_case(directory, name):
     write_hex(directory / f"{name}.act.hex", act_beats, 64)
     write_hex(directory / f"{name}.grad.hex", grad_beats, 16)
     write_hex(directory / f"{name}.res.hex", result, 32)
+    write_hex(directory / f"{name}.nonfinite.hex", [model.nonfinite_lanes(beat) for beat in result], 1)
     return result
 
 
@@ -244,11 +306,25 @@ def summary(name, result):
     nan = sum(1 for v in values if v == model.CANONICAL_NAN)
     infinite = sum(1 for v in values if v & 0x7FFFFFFF == 0x7F800000)
     zero = sum(1 for v in values if v & 0x7FFFFFFF == 0)
-    return f"{name}: {CASES[name][0]} blocks, {nan} NaN, {infinite} infinite, {zero} zero of {len(values)}"
+    beats = model.nonfinite_beats(result)
+    return (f"{name}: {CASES[name][0]} blocks, {nan} NaN, {infinite} infinite, {zero} zero of {len(values)}, "
+            f"{len(beats)} non-finite beats{describe_beats(beats)}")
+
+
+def describe_beats(beats):
+    if not beats:
+        return ""
+    runs = []
+    for beat in beats:
+        if runs and runs[-1][1] == beat - 1:
+            runs[-1][1] = beat
+        else:
+            runs.append([beat, beat])
+    return " (" + ", ".join(str(a) if a == b else f"{a}-{b}" for a, b in runs) + ")"
 
 
 def case_files(name):
-    return [f"{name}.{kind}.hex" for kind in ("meta", "act", "grad", "res")]
+    return [f"{name}.{kind}.hex" for kind in ("meta", "act", "grad", "res", "nonfinite")]
 
 
 def main():

@@ -10,7 +10,11 @@ from wge_model import (
     decode_e4m3,
     decode_e5m2,
     fp32_add,
+    is_nonfinite,
     job,
+    nonfinite_beats,
+    nonfinite_flag,
+    nonfinite_lanes,
 )
 
 NAN = 0x7FC00000
@@ -333,6 +337,71 @@ class JobTest(unittest.TestCase):
             grad[0][3] = 0x3C
         beats = job(3, *pack_job(blocks))
         self.assertEqual(result_value(beats, 3, 70), 0x4B800000)
+
+
+class NonFiniteTest(unittest.TestCase):
+    def test_word(self):
+        for word in (0x7F800000, 0xFF800000, NAN, 0xFFC00000, 0x7F800001, 0xFFFFFFFF):
+            self.assertTrue(is_nonfinite(word), hex(word))
+        for word in (0x7F7FFFFF, 0xFF7FFFFF, 0x7F000000, 0x3F800000, 0xBFFFFFFF, 0x00000000, 0x80000000,
+                     0x007FFFFF):
+            self.assertFalse(is_nonfinite(word), hex(word))
+
+    def test_lanes(self):
+        self.assertEqual(nonfinite_lanes(0x7F800000 << 64), 0b0100)
+        self.assertEqual(nonfinite_lanes(NAN << 96 | 0xFF800000), 0b1001)
+        self.assertEqual(nonfinite_lanes(0x3F800000 << 96 | 0xBF800000 << 64 | 0x3FFFFFFF << 32 | 0x7F7FFFFF), 0)
+
+    def test_flag(self):
+        beats = [0] * 512
+        beats[511] = 0xFF800000 << 96
+        self.assertEqual(nonfinite_beats(beats), [511])
+        self.assertTrue(nonfinite_flag(beats))
+        self.assertTrue(nonfinite_flag(beats, cleared=511))
+        beats = [0] * 512
+        beats[0] = NAN
+        self.assertTrue(nonfinite_flag(beats))
+        self.assertFalse(nonfinite_flag(beats, cleared=1))
+        self.assertFalse(nonfinite_flag([0x3F800000] * 512))
+
+    def test_nan_activation_column(self):
+        # a NaN activation reaches its column in every channel, so once in each group
+        for column, code in ((127, 0x7F), (0, 0xFF)):
+            act, grad = empty_block()
+            act[45][column] = code
+            beats = job(1, *pack_job([(act, grad)]))
+            self.assertEqual(nonfinite_beats(beats), [column + 128 * group for group in range(4)])
+            self.assertEqual({nonfinite_lanes(beats[column + 128 * group]) for group in range(4)}, {0b1111})
+
+    def test_infinite_gradient_channel(self):
+        # an infinite gradient reaches every column of its channel, as NaN where it meets a zero activation
+        act, grad = empty_block()
+        for column in range(128):
+            act[9][column] = 0x38 if column % 2 else 0xB8
+        act[9][3] = 0x00
+        grad[9][15] = 0x7C
+        beats = job(1, *pack_job([(act, grad)]))
+        self.assertEqual(nonfinite_beats(beats), list(range(384, 512)))
+        self.assertEqual({nonfinite_lanes(beat) for beat in beats[384:]}, {0b1000})
+        self.assertEqual(result_value(beats, 15, 127), 0x7F800000)
+        self.assertEqual(result_value(beats, 15, 126), 0xFF800000)
+        self.assertEqual(result_value(beats, 15, 3), NAN)
+
+    def test_opposite_infinities_across_blocks(self):
+        blocks = [empty_block() for _ in range(2)]
+        blocks[0][0][0][70] = blocks[1][0][0][70] = 0x38
+        blocks[0][1][0][5] = 0x7C
+        blocks[1][1][0][5] = 0xFC
+        beats = job(2, *pack_job(blocks))
+        self.assertEqual(result_value(beats, 5, 70), NAN)
+        self.assertEqual(nonfinite_beats(beats), list(range(128, 256)))
+
+    def test_largest_finite_sum(self):
+        act = [[0x7E] * 128 for _ in range(128)]
+        grad = [[0x7B] * 16 for _ in range(128)]
+        beats = job(1, *pack_job([(act, grad)]))
+        self.assertEqual(result_value(beats, 0, 0), 0x4F440000)
+        self.assertFalse(nonfinite_flag(beats))
 
 
 if __name__ == "__main__":

@@ -328,3 +328,24 @@ def result_beats(result):
 
 def job(num_blocks, act_beats, grad_beats):
     return result_beats(job_matrix(num_blocks, act_beats, grad_beats))
+
+
+def is_nonfinite(word):
+    return (word >> 23) & 0xFF == 0xFF
+
+
+def nonfinite_lanes(beat):
+    mask = 0
+    for lane in range(4):
+        if is_nonfinite((beat >> (32 * lane)) & 0xFFFFFFFF):
+            mask |= 1 << lane
+    return mask
+
+
+def nonfinite_beats(beats):
+    return [index for index, beat in enumerate(beats) if nonfinite_lanes(beat)]
+
+
+def nonfinite_flag(beats, cleared=0):
+    # STATUS.NONFINITE when DONE reads 1, the flag having last been cleared before beat `cleared` was taken
+    return any(nonfinite_lanes(beat) for beat in beats[cleared:])
