@@ -169,6 +169,194 @@ Runs
        accepted one and by W1C, ``ERROR`` W1C per bit and per strobe.
      - register map, R6
 
+Non-finite results (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds the sticky flag ``STATUS.NONFINITE`` and ``CONFIG.REVISION`` (*Specification*, section Non-finite
+results). The released ``rtl/`` and ``tb/`` are kept as they are, and the ECO is carried by two patches, applied in
+this order with ``patch -p1``: ``eco/eco1_rtl.patch`` for the design and ``eco/eco1_tb.patch`` for ``tb/wge_tb.sv``.
+With the bench patch applied, every run expects ``CONFIG`` to read 0x00011034, and the job-end read of ``STATUS``
+expects ``NONFINITE`` set exactly when a beat taken since the flag was last cleared holds a word with an exponent
+field of all ones. The ``registers`` run also checks that a write of 1 to ``NONFINITE`` leaves ``DONE`` set.
+
+``model/gen_cases.py`` writes ``NAME.nonfinite.hex`` for every case. Each line belongs to one result beat and holds
+the mask of its non-finite lanes, as ``nonfinite_lanes`` in the model gives it, and the bench reads the file beside
+the results. ``gen_cases.py --check`` compares these files too, and the files of the five earlier cases are
+unchanged. The new cases are one block each, drawn as ``workload_a`` is, with the changes below.
+
+.. list-table:: Cases of the non-finite runs
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Non-finite beats
+   * - ``nan_last``
+     - NaN activation (0x7F) at one entry of column 127
+     - 127, 255, 383 and 511, in all lanes
+   * - ``nan_first``
+     - NaN activation (0xFF) at one entry of column 0
+     - 0, 128, 256 and 384, in all lanes
+   * - ``inf_last``
+     - +inf gradient at one entry of channel 15
+     - 384 to 511, in lane 3 alone, infinities of the activation's sign (-inf in beat 511)
+   * - ``inf_lanes``
+     - one infinite gradient in each of channels 0, 5, 10 and 15
+     - all, the beats of group g in lane g alone
+   * - ``finite``
+     - columns 0 and 127 hold one product of magnitude 1.0 to 1.75 per channel, column 64 the largest finite codes
+       in one tile
+     - none. Every word of beats 0, 127, 128, 255, 256, 383, 384 and 511 has the exponent field 0x7F.
+
+The arithmetic limits what a case can hold. An infinite gradient reaches every column of its channel (as NaN where
+it meets a zero activation), and a NaN activation reaches its column in all four groups. E4M3 has no infinity, and
+no sum of finite products comes near the FP32 range. A job whose only non-finite beat is its last, or its first,
+therefore cannot be made through the streams, and ``nan_last``, ``inf_last`` and ``nan_first`` are the nearest
+cases. The bench isolates such a beat with ``m_res_ready`` instead. It holds the result stream before the beat,
+clears ``NONFINITE`` with a write of 1, reads it back as 0, and then lets that one beat through.
+
+The sign-off takes at most 12 runs of a bench, so the sequences below run as two: ``+test=nonfinite`` runs
+``nonfinite_last``, ``nonfinite_first``, ``nonfinite_lanes``, ``nonfinite_jobs`` and ``nonfinite_clear`` in that
+order, and ``+test=nonfinite_resets`` runs ``nonfinite_core_reset`` and then ``nonfinite_axi_reset``. Each sequence
+starts from the closed job that the one before it left, and each can also be run alone as ``+test=NAME``
+(``nonfinite_start`` is the first part of ``nonfinite_clear``).
+
+.. list-table:: Sequences of ECO 1
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - Sequence
+     - Case
+     - Drives
+     - Checks
+   * - ``nonfinite_last``
+     - ``inf_last``, ``nan_last``, ``finite``
+     - Each non-finite job is held before beat 511. ``STATUS`` is written with 0x4 under strobe 1110, with 0x2, and
+       with 0x4. The last beat is held for 160 cycles and then released, the second job one ``clk`` cycle later
+       against ``s_axi_aclk`` than the first. A ``finite`` job follows.
+     - ``NONFINITE`` set before the last beat, kept by the first two writes and cleared by the third. Four reads of
+       0x1 while the non-finite last beat is held. Back-to-back reads after the release never show ``DONE``
+       without ``NONFINITE`` or the reverse, and end at 0x6. The ``finite`` job ends with ``DONE`` alone.
+   * - ``nonfinite_first``
+     - ``nan_first``
+     - ``m_res_ready`` low from the start, then beat 0 alone, then beats 1 to 127, then the rest.
+     - Three reads of 0x1 while beat 0 is held, 0x5 after beat 0 alone, 0x1 after beats 1 to 127 once the flag is
+       cleared, 0x6 at the end.
+   * - ``nonfinite_lanes``
+     - ``inf_lanes``
+     - Beats 100, 228, 356 and 484 released one at a time, each after a clear.
+     - 0x5 after each beat, so that an infinity in each lane alone sets the flag.
+   * - ``nonfinite_jobs``
+     - ``nan_last``, ``finite``, ``inf_last``, ``finite``, ``nan_first``
+     - Five jobs back to back, with and without non-finite results.
+     - ``CONFIG`` 0x00011034. 0x1 right after each ``START``, so that the previous job's flag is cleared, and
+       ``DONE`` with ``NONFINITE`` as the case gives at each end.
+   * - ``nonfinite_start``
+     - ``nan_last``
+     - The ``START`` sweep below.
+     - The accepted ``START`` clears the flag that the NaN last beat set (0x1 after it), and the refused one leaves
+       0x6 and sets ``ERROR.START_BUSY``.
+   * - ``nonfinite_clear``
+     - ``nan_last``, ``inf_last``
+     - The ``START`` sweep, then the W1C sweep below on beats 384 to 388 and on beat 511 of two more jobs.
+     - ``NONFINITE`` cleared only by a write performed after the set edge. A write of 0x6 at the edge that sets
+       ``DONE`` and ``NONFINITE`` leaves 0x6, and one edge later leaves 0.
+   * - ``nonfinite_core_reset``
+     - ``nan_first``, ``nan_last``, ``finite``
+     - 4-cycle ``rst_n`` pulses with the flag set, one cycle after NaN beat 0 and one cycle after a NaN
+       ``m_res_last``, with the sets on their way.
+     - ``STATUS`` 0 after each pulse and 100 cycles later, with no job running. The ``finite`` job that follows
+       ends with ``DONE`` alone.
+   * - ``nonfinite_axi_reset``
+     - ``nan_first``
+     - 3-cycle ``s_axi_aresetn`` pulses with the flag set, with it clear, and right after NaN beat 128 is taken.
+     - ``STATUS`` reads 0x5, 0x1 and 0x5 after them, ``ERROR`` stays clear, and the job runs on to an exact end
+       with 0x6.
+
+The bench cannot see the edge at which a write is performed, so it finds that edge first. The ``START`` sweep ends
+each ``nan_last`` job by releasing the held last beat at a chosen offset, in ``clk`` edges, from the rising edge
+that takes a ``START`` write, and measures the offset at the ports. ``BUSY`` falls 5 edges after the last beat, and
+a ``START`` is accepted only at a later edge. A ``START`` that is accepted at one offset, beside one that is refused
+when the beat is taken a single edge later, was therefore performed at the first edge at which ``BUSY`` is low. On
+the patched RTL the ``START`` was refused with the last beat taken 2 edges before the write and accepted with it
+taken 3 edges before, so a write is performed 3 edges after it is taken, and ``NONFINITE`` read 0 after that
+``START``.
+
+The W1C sweep takes one non-finite beat of ``inf_last`` at a time, with a write of 1 to ``NONFINITE`` timed so that
+it is performed 2 edges after to 2 edges before the beat's set, and reads the flag back. The bench takes the
+write's edge from the ``START`` sweep, because every register write takes the same path from the AXI side. One step
+of the sweep, and the write of 0x6 on the last beat of the first extra job, are performed at the set edge itself.
+
+Results
+^^^^^^^
+
+Each of the ten earlier runs and the eight sequences, one run each, were run in Verilator 5.046 (``--binary
+--timing``) on three scratch copies of ``rtl/``, ``tb/`` and ``tests/``, each with the bench patch and each built
+with at most two threads. Grouped into ``nonfinite`` and ``nonfinite_resets`` on the patched RTL, the sequences pass
+as well (16,987 and 5,060 ``clk`` cycles); the figures below are from the separate runs. The first holds the
+released RTL, the second the RTL with ``eco/eco1_rtl.patch``, and the third a copy of the second with 14 mutants
+made by hand, one of them selected by ``+mutant=N``. The patched RTL passes every run (``BENCH PASS``, 0.3 to 2.5 s
+for each run, the longest new run about 6,000 ``clk`` cycles). With no mutant selected, the third copy passes every
+run as well.
+
+.. list-table:: Runs on the released RTL with the bench patch
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``workload``, ``backpressure``, ``bursty``, ``slow_gradient``, ``reset_stall``, ``axi_reset``
+     - pass
+   * - ``one_block``, ``core_reset``, ``registers``
+     - fail, ``CONFIG`` reads 0x00001034
+   * - ``specials``
+     - fail, ``STATUS`` reads 0x2 at the end of the job, 0x6 expected
+   * - the eight sequences of ECO 1, each run alone
+     - fail, ``NONFINITE`` never set (``nonfinite_core_reset`` fails only on the read before its first pulse)
+
+.. list-table:: Mutants of the patched RTL
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Runs that fail
+   * - 1: a set takes priority over a ``START``
+     - none. A set and an accepted ``START`` never meet at one edge, because the last set of a job arrives with
+       ``DONE`` (*Specification*, section Non-finite results).
+   * - 2: one rank fewer, the set one edge early
+     - ``nonfinite_clear`` (the write at the set edge clears the flag, and the write of 0x6 there leaves 0x2)
+   * - 3: one rank more, the set one edge late
+     - ``nonfinite_clear`` (a write one edge after the set leaves the flag set)
+   * - 4: the detector reads exponent bits 0 to 6 (``m_res_data[32 j + 23 +: 7]``)
+     - ``workload``, ``nonfinite_last``, ``nonfinite_first``, ``nonfinite_jobs``, ``nonfinite_core_reset`` (finite
+       words with the exponent field 0x7F set the flag)
+   * - 5: the detector reads exponent bits 1 to 7
+     - none. It differs only on the exponent field 0xFE, and no job reaches 2\ :sup:`127`.
+   * - 6: a write of 1 takes priority over a set
+     - ``nonfinite_clear`` (the write at the set edge clears the flag)
+   * - 7: a ``START`` does not clear the flag
+     - ``nonfinite_last``, ``nonfinite_jobs``, ``nonfinite_start``, ``nonfinite_clear``
+   * - 8: the ranks of the set have no reset
+     - none. The flag read 0 after both pulses of ``nonfinite_core_reset`` that catch a set on its way. No pulse
+       was timed to let a set arrive just after the register file leaves reset.
+   * - 9: the flag set by ``m_res_valid`` without ``m_res_ready``
+     - ``nonfinite_last``, ``nonfinite_first``, ``nonfinite_lanes``, ``nonfinite_start``, ``nonfinite_clear``
+   * - 10: lane 3 not read
+     - ``nonfinite_last``, ``nonfinite_lanes``, ``nonfinite_jobs``, ``nonfinite_clear``
+   * - 11: lane 0 not read
+     - ``nonfinite_lanes``
+   * - 12: the flag not cleared by ``rst_n``
+     - ``nonfinite_core_reset``
+   * - 13: the write of 1 ignores ``s_axi_wstrb``
+     - ``nonfinite_last``
+   * - 14: the flag cleared by a write of 1 to bit 1 instead of bit 2
+     - ``nonfinite_last``, ``nonfinite_first``, ``nonfinite_lanes``, ``nonfinite_start``, ``nonfinite_clear``,
+       ``nonfinite_axi_reset``
+
+Mutants 2, 3 and 6 are caught by ``nonfinite_clear`` alone. The back-to-back reads of ``nonfinite_last`` did not
+land on the one edge at which an early or a late set would show, and no run reads ``STATUS`` at a chosen edge except
+through the two sweeps. The sweeps rest on the write to ``STATUS`` taking as many edges as the write to ``CTRL``,
+which the ports cannot show. The ``START`` sweep covers offsets from -7 to -1 and fails if the boundary lies
+outside them. A set and a ``START`` at one edge, and a write of 1 while ``s_axi_aresetn`` falls, were not run.
+
 Throughput
 ----------
 
@@ -202,16 +390,38 @@ The specification gives no exact latency from a reset edge to the ports. The ben
 edge after ``rst_n`` falls for the stream ready signals and ``m_res_valid``, six ``clk`` edges for the AXI ready
 signals, one ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls, and two ``s_axi_aclk`` edges for the first access
 after ``s_axi_aresetn`` rises. The AXI ready signals are not checked during the 4-cycle ``rst_n`` pulses, which are
-shorter than that allowance. A ``STATUS.DONE`` write in the very cycle in which a job ends, and the saturation of
-``CYCLES``, are not reached at the ports in a short run and are not tested. Scan is not exercised by this bench.
+shorter than that allowance. The saturation of ``CYCLES`` is not reached at the ports in a short run and is not
+tested. A ``STATUS.DONE`` write in the very cycle in which a job ends is run only by ``nonfinite_clear`` of ECO 1.
+Scan is not exercised by this bench.
 
 The top ties the tile's ``act_valid`` high and makes its bubbles by sending no ``act_load``, so the low path of
-``act_valid`` is not used at the top and no committed bench tests it. The tile's sign-off runs this bench on tile 0
-and does not reach it either. The path was simulated once in Verilator with a scratch bench that is not kept. One
-tile took 128 words with ``act_valid`` low on 37 of them, beside a second tile with ``act_valid`` high and the same
-other inputs, with ``adv`` held high. The 148 slices of those words left with ``psum_out_valid`` low, and the other
-364 slices were valid and equal to the second tile's. With ``act_valid`` forced high in a copy of the tile, the same
-bench reported all 148 slices as wrongly valid.
+``act_valid`` is not used at the top and ``wge_tb`` does not test it. The tile's sign-off runs this bench on tile 0
+and does not reach it either. The path is simulated by ``make sim-act-valid`` (sources in ``sim/act_valid/``, build
+in ``build/sims/act_valid``, report ``runs/sim-act-valid.txt``) in Verilator (``--binary --timing --assert``). A
+copy of the tile takes 128 words with ``act_valid`` low on 37 of them, beside the unchanged tile with ``act_valid``
+high and the same other inputs, with ``adv`` held high. A second copy, with ``act_valid`` forced high by
+``forced_high.patch``, takes the same inputs as the first as a control. The target fails when any figure below
+differs.
+
+.. list-table:: ``make sim-act-valid``, 512 slices, 148 of them from words with ``act_valid`` low
+   :header-rows: 1
+
+   * - Tile
+     - ``psum_out_valid`` low
+     - Wrongly valid
+     - Valid and equal to the unchanged tile's
+   * - Under test (``rtl/``)
+     - 148
+     - 0
+     - 364
+   * - ``act_valid`` forced high
+     - 0
+     - 148
+     - 364
+
+These are the figures of the earlier scratch bench. With the forced copy as the tile under test
+(``SIM_ACT_VALID_PATCHES=sim/act_valid/forced_high.patch``), the target reported the 148 slices as wrongly valid
+and ended with SIM_ACT_VALID FAIL. Build and run take 41 s.
 
 Mutants and coverage
 --------------------
@@ -224,8 +434,9 @@ every subnormal code and every lane sees an infinity. After the stream handshake
 the draw changed, and two survivors on the job ranks led to the last part of ``core_reset`` (a core reset one cycle
 after ``m_res_last`` and right after a ``START``), which they also survive. The draw of the top's sign-off run on
 run D (commit 0f89a86, *Sign-off of wge_top*), which mutates the frozen RTL, leaves four survivors: numbers 9, 12
-and 25 of the 30 and number 103 of the control draw. Each was built by hand and simulated beside the unchanged RTL
-(see below). None of them changed a port, so no test was added for them, and the table gives the reason for each.
+and 25 of the 30 and number 103 of the control draw. Each is built into a copy of the RTL and simulated beside the
+unchanged RTL by ``make sim-lockstep`` (see below). None of them changes a port, so no test was added for them, and
+the table gives the reason for each.
 
 The tile's own draw, which mutates tile 0 only, left three survivors on the rebuilt tile (``signoff run
 signoff/wge_tile.toml``, runs record *Rebuild of wge_tile*). Two of them, an infinity's sign in one column's sum and
@@ -253,7 +464,7 @@ caught both. The third survivor is in the table with the top's four.
        wait is never needed. The beats of bank 1 follow the 64 beats of bank 0 of the same set, whose flag still
        works, so the first write into bank 1 comes at least 64 cycles after the release of bank 0. Pair 1 releases
        bank 1 six advancing cycles after pair 0 releases bank 0, and ``adv`` falls only in the last block of a job,
-       which no block b + 2 follows. In the lockstep runs flag 3 differed in 89,945 cycles and the FIFO pop in none.
+       which no block b + 2 follows. In the lockstep runs flag 3 differed in 91,388 cycles and the FIFO pop in none.
        Simulated from the RTL with assertions enabled (Verilator ``--assert``), the mutant trips the ingress's
        assertion (a release of a free bank) in every job of two blocks or more, in 6 of the 10 bench runs. The
        sign-off reads its mutants without assertions.
@@ -263,9 +474,9 @@ caught both. The third survivor is in the table with the top's four.
        from them, because issue also needs a block of accepted activations, which needs a job, and the next job's
        start clears ``loading`` and ``loaded``. That start also ends the stale reads before the job's first gradient
        beat is written, and the job's own first load, which waits for a full gradient bank, replaces every shadow
-       word before the first group swaps them in. In the lockstep runs ``loading`` differed in 416 cycles and 286
-       stale shadow words were sent, and the gradient banks' assertion against a read and a write in one cycle
-       never fired.
+       word before the first group swaps them in. In the lockstep runs ``loading`` differed in 463 cycles, the
+       mutant alone read a stale shadow word from a gradient bank in 463 cycles, and the gradient banks' assertion
+       against a read and a write in one cycle never fired.
    * - 103: the reset condition of ``job_start_rank[2]`` stuck at 1 (``wge_top``, line 264, control draw)
      - The mutant disables the reset write, so during a core reset the rank keeps its value (it does not take its
        neighbour's, because the load write is off in reset too). A reset that falls within a few cycles of a
@@ -283,16 +494,23 @@ caught both. The third survivor is in the table with the top's four.
 Lockstep simulation of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four survivors of the top were built by hand into one copy of the RTL, selected by a plusarg, in the form in
-which the sign-off mutates them. Mutants 9 and 103 act on the reset write of the rank alone, as described in the
-table. The copy drove the ports of a copy of ``wge_tb``, and the unchanged RTL ran beside it on the same inputs in
-the same Verilator 5.046 simulation (``--binary --timing --assert``). All 14 output ports (182 bits) of the two were
-compared at every rising and falling ``clk`` edge. The copies of the RTL and of the bench were scratch files and are
-not kept in the repository.
+``make sim-lockstep`` builds the four survivors of the top into one copy of the RTL, in the form in which the
+sign-off mutates them, and selects one with the plusarg ``+mutant=N``. Mutants 9 and 103 act on the reset write of
+the rank alone, as described in the table, and ``+as_written`` gives their reading as written, with if and else.
+The copy is made in ``build/sims/lockstep`` from ``rtl/`` by the patches ``sim/lockstep/mutant-*.patch``, and its
+modules are renamed with the suffix ``_mutant``. It drives the ports of a copy of ``wge_tb`` made by
+``sim/lockstep/bench.patch``, and the unchanged RTL runs beside it on the same inputs in the same Verilator 5.046
+simulation (``--binary --timing --assert``). All 14 output ports (182 bits) of the two are compared at every rising
+and falling ``clk`` edge. Assertion failures are counted and do not stop a run.
 
-Each mutant ran the ten runs of the bench and two directed runs that were added to the copy of the bench. In the
+Each variant runs the ten runs of the bench and two directed runs, which the copy of the bench adds. In the
 random-data jobs of the second run the bench checks everything but the result data, which only the comparison
-judges.
+judges. The target writes ``runs/sim-lockstep.txt`` and fails when the ports differ for a survivor or for the
+unchanged copy, when one of their runs does not end with ``BENCH PASS``, when an assertion other than the ingress's
+under mutant 12 fails, when the state that the table names behaves otherwise (rank 1 ever different under mutant
+9, flag 3 never or the pop ever different under mutant 12, ``loading`` never different under mutant 25, no stale
+start at ``u_rmw`` under mutant 103), or when the reading of mutant 9 as written leaves the ports equal in any run.
+It took 222 s to build and 363 s to run with four jobs.
 
 .. list-table:: Directed runs of the lockstep simulation
    :header-rows: 1
@@ -300,20 +518,22 @@ judges.
    * - Run
      - Drives
    * - Reset sweep
-     - Core resets of 4, 5, 6, 7, 8, 11, 16 and 37 cycles that start 0 to 14 cycles after the ``START`` write was
-       taken, and 0 to 14 cycles after ``m_res_last`` was taken, each followed at once by a ``one_block`` job run to
-       its end (240 resets). Resets of 4 to 16 cycles after every seventh count from 240 to 520 activation and result
-       beats of ``one_block``, which covers the shadow loads of all four groups, after 1 to 482 result beats, in
-       ``mixed`` with one gradient beat every 4 cycles after 300 to 971 activation beats, and in a last block
-       stalled by ``m_res_ready`` (71 resets). Then a ``one_block`` and a ``workload_b`` job.
+     - Core resets of 4, 5, 6, 7, 8, 11, 16 and 37 cycles that start 0 to 14 cycles after the edge that takes the
+       ``START`` write, and 0 to 14 cycles after the edge that takes ``m_res_last``, each followed at once by a
+       ``one_block`` job run to its end (240 resets). Resets of 4 to 16 cycles after every seventh count from 240 to
+       506 activation beats of ``one_block``, which covers the shadow loads of all four groups, after 1 to 481
+       result beats in steps of 40, in ``mixed`` with one gradient beat every 4 cycles after 300 to 965 activation
+       beats, and in a last block of ``mixed`` stalled by ``m_res_ready`` for 300 cycles (66 resets). Then a
+       ``one_block`` and a ``workload_b`` job.
    * - Ingress sweep
      - Jobs of 4 and 6 blocks of random data with activations always valid and one gradient beat every 2, 4, 6 or
        8 cycles, so that the activations run up to two blocks ahead of the loads. Six jobs of 4 to 6 blocks with
        random flows on all three streams, a 5-block job with ``m_res_ready`` held low for 400 cycles in its last
        block, a 6-block job with every stream always valid, and a 4-block job with one activation beat every 2
-       cycles.
+       cycles (17 jobs). The top exponent bit of every input byte is cleared, so that no input is an infinity or a
+       NaN.
 
-.. list-table:: Lockstep results, 317,168 ``clk`` cycles for each mutant over the 12 runs
+.. list-table:: ``make sim-lockstep``, 452,304 ``clk`` cycles for each variant over the 12 runs
    :header-rows: 1
 
    * - Mutant
@@ -327,17 +547,30 @@ judges.
      - every run passes
    * - 12
      - 0
-     - every run ends with ``BENCH PASS``, and the ingress's assertion fails in 8 of them
+     - every run ends with ``BENCH PASS``, and the ingress's assertion fails in 8 of them (48 times)
    * - 25
      - 0
      - every run passes
    * - 103
      - 0
      - every run passes
+   * - 103 as written
+     - 0
+     - every run passes
+   * - 9 as written
+     - 109,208
+     - every run fails
 
-The comparison was checked on mutant 9 read as it is written, with if and else, which holds rank 1 of the job-end
-chain in reset. Every one of the 12 runs failed on it and showed the ports different. The same reading of mutant
-103, in which rank 2 of the job-start chain loads its neighbour during reset, changed no port in any run.
+Mutant 9 read as it is written holds rank 1 of the job-end chain in reset. Every one of the 12 runs fails on it and
+shows the ports different, at least ``s_axi_rdata`` in each, so every run of the target checks the comparison. The
+same reading of mutant 103, in which rank 2 of the job-start chain loads its neighbour during reset, changes no port
+in any run. Given that reading of mutant 9 as the only survivor (``make sim-lockstep SIM_LOCKSTEP_EQUAL=9-written
+SIM_LOCKSTEP_DIFFER=``), the target listed the differing ports and the failed bench of each of the 12 runs and
+ended with SIM_LOCKSTEP FAIL.
+
+The earlier scratch runs gave the same verdicts. The cycle count, the 48 assertion failures, the 109,208 edges and
+the counts of flag 3 and ``loading`` in the table of survivors are new, because the directed runs were written
+again. The scratch runs took 317,168 cycles for each mutant.
 
 Scan, reset and floorplan checks
 --------------------------------
