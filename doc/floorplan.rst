@@ -381,7 +381,7 @@ flip-flop.
      - 137.3 to 164.5
      - 27.1
 
-``make tile-final`` writes the extracted figures to ``build/wge_tile/views/wge_tile.clock.json``. They count the
+The final stage of ``make tile-final`` reports the extracted figures in ``build/wge_tile/reports/``. They count the
 SDC's driving cell on ``clk`` (BUFx2 into the clock root's 13.6 fF), which the top does not have. The top's clock
 tree therefore reads ``build/wge_tile/views/wge_tile.pin_clock.json``, which the SS and FF view sessions write from
 the tile's extraction with no driving cell, and delivers each tile's ``clk`` pin earlier by that mean insertion

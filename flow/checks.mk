@@ -4,14 +4,13 @@ CHECK_JOBS ?= 3
 CHECK_OPENROAD ?= openroad -no_init -threads 1
 CHECK_PYTHON ?= python3
 
-# databases: the final one of each level, else the latest that a stage saved
-check_latest = $(or $(wildcard $(1)/6_final.odb),$(lastword $(sort $(filter-out %.failed.odb,$(wildcard $(1)/[1-6]_*.odb)))))
-CHECK_TILE_DB ?= $(call check_latest,build/wge_tile)
-CHECK_TOP_DB ?= $(call check_latest,build/wge_top)
-
-# netlists: the final ones, else written from the databases above by the scan targets
-CHECK_TILE_NETLIST ?= $(wildcard build/wge_tile/6_final.v)
-CHECK_TOP_NETLIST ?= $(wildcard build/wge_top/6_final.v)
+# The final database and netlist of each level, by name: a check fails when one is missing, never falls back to an
+# earlier stage. An earlier database can be named on the command line, with its netlist set empty, which the scan
+# targets then write from it and name in their reports.
+CHECK_TILE_DB ?= build/wge_tile/6_final.odb
+CHECK_TOP_DB ?= build/wge_top/6_final.odb
+CHECK_TILE_NETLIST ?= build/wge_tile/6_final.v
+CHECK_TOP_NETLIST ?= build/wge_top/6_final.v
 check_tile_netlist = $(or $(CHECK_TILE_NETLIST),$(CHECK_BUILD)/wge_tile.v)
 check_top_netlist = $(or $(CHECK_TOP_NETLIST),$(CHECK_BUILD)/wge_top.v)
 CHECK_TILE_STITCH ?= build/wge_tile/reports/3_1_scan_chains.txt

@@ -32,6 +32,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FUNC)
-tile_clock_write [tile_clock_insertion] $::env(TILE_BUILD)/reports/4_1_cts.clock.txt ""
+tile_clock_write [tile_clock_insertion] $::env(TILE_BUILD)/reports/4_1_cts.clock.txt
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

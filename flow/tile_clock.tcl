@@ -19,10 +19,9 @@ proc tile_clock_insertion {} {
   return $found
 }
 
-# one line for each corner, and the JSON that the top's clock tree reads
-proc tile_clock_write {insertion text json} {
+# one line for each corner
+proc tile_clock_write {insertion text} {
   set lines {}
-  set entries {}
   foreach corner {ss ff} {
     set values [dict get $insertion $corner]
     set mean [dict get $values mean_ps]
@@ -30,16 +29,9 @@ proc tile_clock_write {insertion text json} {
     set high [dict get $values max_ps]
     lappend lines [format "%s insertion mean %.1f ps, min %.1f ps, max %.1f ps, skew %.1f ps, %d sinks" \
       $corner $mean $low $high [expr {$high - $low}] [dict get $values sinks]]
-    lappend entries [format "\"%s\": {\"mean_ps\": %.1f, \"min_ps\": %.1f, \"max_ps\": %.1f}" $corner $mean $low $high]
   }
   set channel [open $text w]
   puts $channel [join $lines "\n"]
   close $channel
   puts [join $lines "\n"]
-  if {$json ne ""} {
-    file mkdir [file dirname $json]
-    set channel [open $json w]
-    puts $channel "{[join $entries {, }]}"
-    close $channel
-  }
 }

@@ -83,11 +83,7 @@ foreach corner {ss ff} {
   lappend lines [format "clock_%s_skew_ps %.1f" $corner \
     [expr {[dict get $insertion $corner max_ps] - [dict get $insertion $corner min_ps]}]]
 }
-if {$mode eq "func" && [info exists ::env(TILE_TIMING_CLOCK_JSON)]} {
-  tile_clock_write $insertion $prefix.clock.txt $::env(TILE_TIMING_CLOCK_JSON)
-} else {
-  tile_clock_write $insertion $prefix.clock.txt ""
-}
+tile_clock_write $insertion $prefix.clock.txt
 
 set channel [open $prefix.summary w]
 puts $channel [join $lines "\n"]

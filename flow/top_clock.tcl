@@ -1,4 +1,4 @@
-# the tile's insertion delay from the tile flow's clock file: mean ps at each corner
+# the tile's insertion delay from the tile views' pin clock file: mean ps at each corner
 proc read_tile_insertion {path} {
   set channel [open $path]
   set text [read $channel]

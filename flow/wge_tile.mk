@@ -118,7 +118,6 @@ export TILE_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASA
 export TILE_RCX_RULES := $(TILE_PLATFORM)/rcx_patterns.rules
 export TILE_KLAYOUT_TECH := $(TILE_PLATFORM)/KLayout/asap7.lyt
 export TILE_CELL_GDS := $(foreach vt,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-export TILE_CLOCK_JSON := $(TILE_BUILD)/views/wge_tile.clock.json
 export TILE_HANDOFF := build/handoff/wge_tile
 TILE_FINAL_SETTINGS := $(TILE_FILL_CELLS) $(TILE_RCX_RULES) $(TILE_CELL_GDS)
 
@@ -323,7 +322,7 @@ $(call tile_timing_stamp,5_1_grt,$(TILE_KEY_GRT)): | $(call tile_stamp,5_1_grt,$
 
 $(call tile_timing_stamp,6_final,$(TILE_KEY_FINAL)): | $(call tile_stamp,6_final,$(TILE_KEY_FINAL))
 	@rm -f $(TILE_BUILD)/stamps/6_final.timing.*
-	$(call tile_timing,6_final,$(TILE_BUILD)/6_final.spef,TILE_TIMING_CLOCK_JSON=$(TILE_CLOCK_JSON))
+	$(call tile_timing,6_final,$(TILE_BUILD)/6_final.spef)
 	@touch $@
 
 # picture of the placed tile: cells coloured by band, flip-flops darker, M5 and M6 straps, pins
