@@ -119,3 +119,69 @@ Points that were checked and held: the memory capacities, the read slots of a pa
 a write on one bank in one cycle, the free flags, the chain alignment of slice and partial in every tile, the gradient
 bank windows, the reuse distance of the partial banks, the tile outline and pins, the 26 macros in the strip, the
 channel width, the neighbour hop and SRAM read budgets, the top's port budgets and the IR split.
+
+ECO 1
+-----
+
+The functional ECO that adds ``STATUS.NONFINITE`` and ``CONFIG.REVISION`` (*Specification*, section Non-finite
+results) was given, with the requirements and the plan, to a reviewer who had no part in it and worked cases through
+the change and the released layout. The plan was fixed as below before the patch was written.
+
+.. list-table:: Findings on ECO 1
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Fill. The ECO opened the released final database, in which every free site holds a filler, so no new cell or
+       repair buffer has a free site, and removing fillers fails the frozen placement check.
+     - medium
+     - The ECO starts from the released routed database before fill (``6_2_eco2.odb``), and fill follows the ECO.
+       The ``[frozen]`` table compares with that database.
+     - ECO sign-off ``frozen`` and ``placement`` (*Closure of wge_top*, section ECO 1)
+   * - E2
+     - Clock leaves. Each new flip-flop joins the clock leaf of its neighbour, which may be a port register or a
+       register-file leaf matched to ``s_axi_aclk``, and rerouting that leaf moves every sink on it. A frozen clock
+       tree then fails, or a loosened table says nothing.
+     - medium
+     - New flip-flops join the leaves of the job-end registers as added branches, with the leaves' wires kept. The
+       ``[frozen]`` table keeps the clock tree and names the leaves that gain a sink. Port-register skew and
+       ``clk`` to ``s_axi_aclk`` hold are reported before and after at SS and FF.
+     - ECO sign-off ``clocks`` and ``slack`` at SS and FF; before-and-after table (*Closure of wge_top*, section
+       ECO 1)
+   * - E3
+     - Frozen reference. Routed databases are not committed, so the ECO patches, and is compared with, a rebuild of
+       1.0. After a tool update that rebuild can differ from the shipped layout in nearly every cell, and the ECO
+       still passes.
+     - medium
+     - A fingerprint of release 1.0's top (``eco/wge_top_1.0.fingerprint``: instances with master, place and
+       orientation, connections, tool versions), written from a clean rebuild at the release commit, is committed
+       as text, and the ECO stops before its first step on a mismatch.
+     - ``make eco1-fingerprint`` on the clean rebuild; seen to fail on a database of another stage (*Closure of
+       wge_top*, section ECO 1)
+   * - E4
+     - Revision. A driver for 1.1 on an engine of release 1.0 reads ``STATUS[2]`` as 0 and takes an infinity for a
+       finite result.
+     - medium
+     - ``CONFIG[19:16]`` is ``REVISION``: 0 in release 1.0, 1 from ECO 1 on.
+     - bench ``registers`` and ``nonfinite`` (``CONFIG`` 0x00011034) on the ECO's RTL, and ``gatesim`` on its
+       netlist
+   * - E5
+     - START against a set. A set that meets a ``START`` at one edge can only come from the previous job, and set
+       priority would carry it into the new job.
+     - low
+     - A ``START`` clears ``NONFINITE`` whatever arrives at the same edge, and a set wins only against a write of 1.
+       With every set of a job arriving no later than its ``DONE`` and a ``START`` refused while ``BUSY``, the case
+       does not arise.
+     - bench ``nonfinite``: a NaN in the last beat and a ``START`` swept onto the first edge at which it is accepted
+       (the flag reads 0 after it); the hand mutant with set priority survives, as the case does not arise
+
+Points that were checked and held: setting only on accepted beats with ``m_res_ready`` held low, unused lanes, a
+NaN in the first beat and an infinity in the last, back-to-back jobs, a write of 1 meeting a set, ``rst_n`` alone
+and ``s_axi_aresetn`` alone in mid-job, the ``STATUS`` paths at half the core clock, scan stitching on ``clk``, the
+``m_res_ready`` port budget through the detector, hold on the new paths, the untouched tile and the top's cell
+ceiling.

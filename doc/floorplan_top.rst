@@ -455,6 +455,51 @@ cell as an instance, fills the standard cells from the kit's LVT and SLVT GDS an
 ``build/wge_tile/6_final.gds``. The SRAMs have no layout and stay empty cells. Until the tile flow has written its
 GDS, the tile is an empty cell too, and any other empty cell fails the stage.
 
+ECO 1
+-----
+
+Release 1.1 adds the non-finite result flag (*Specification*, section Non-finite results) as a functional ECO on
+release 1.0's layout. The released RTL, benches and flow stay as they are, so ``make top-final`` still builds release
+1.0. The RTL and bench changes are the patches ``eco/eco1_rtl.patch`` and ``eco/eco1_tb.patch``, which make applies to
+a copy in ``build/wge_top_eco1/src/``. The copy is synthesised with the released top's script and settings, and that
+netlist is the equivalence reference of the ECO's sign-off. The tile is not touched and keeps its release 1.0
+sign-off and views.
+
+The ECO starts from the released top's routed database before fill (``6_2_eco2.odb``), because in the final database
+every free site holds a filler. Routed databases are not committed, so ``eco/wge_top_1.0.fingerprint`` holds release
+1.0's top as text: every instance with its master, place and orientation, every net with its connections, and the
+tool versions. It was written by ``scripts/fingerprint.py`` from a clean rebuild at the release commit. The ECO
+stops before its first step when the rebuilt database differs from it (``make eco1-fingerprint``).
+
+``scripts/eco1_edit.py`` makes the change by query, in one session on OpenDB:
+
+* the new registers are the registers of the patched netlist that the layout lacks (the egress flag, one rank
+  beside each of the four job-end ranks, and ``u_regs.nonfinite_reg``), and the changed ones are the read-data
+  registers of ``STATUS[2]`` and ``CONFIG[16]``;
+* the logic in front of each of them is copied from the patched netlist, gate for gate, back to registers, clock
+  gates, macros and the ports' own buffers, whose outputs are found in the layout by name;
+* the gates that fed only the two read-data bits are removed, and no other cell;
+* each new register is a scan flip-flop (``SDFHx1``) in a free site beside the job-end register that it joins, and
+  each gate goes into the free site nearest the mean of the cells that it connects; no released cell moves;
+* each new register joins the clock leaf of the job-end register beside it as an added branch, and takes its scan
+  enable from the same net;
+* each new register is stitched into the scan chain of its clock nearest to it, ahead of the chain register nearest
+  to it, and the chain lengths are written for the scan simulation.
+
+The repair session (``flow/eco1.tcl``, step ``repair``) marks every released cell and net, and the clock leaves that
+gain a register, as dont_touch, so that repair can act only on the new and changed nets. Released nets are timed on
+the extraction of the released route, and the new and changed nets, which ``scripts/spef_drop.py`` removes from that
+SPEF, on placement estimates. It repairs slew, setup with a 20 ps margin and hold in capture and shift with a 10 ps
+margin (``ECO1_SETUP_MARGIN_PS``, ``ECO1_HOLD_MARGIN_PS``), legalizes the new cells with every released cell locked,
+and takes up the wires of the changed nets. The clock leaves keep their wires. The guides and route sessions then
+route only the nets without wires, as after the release's own repair, and the stage fails on any router violation
+or unrouted net. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
+
+The ECO has its own sign-off configuration, ``signoff/wge_top_eco1.toml``, with the same locked limits as
+``wge_top``, a ``[frozen]`` table on the released routed database before fill (ports, pins, pin order, outline,
+placement and clock tree kept, with the clock leaves that gain a register and the removed gates named as exceptions)
+and the ECO's own targets as goals.
+
 Results
 -------
 

@@ -17,7 +17,9 @@ LANES = {
     ],
     "bench": [
         ("lock", "signoff lock"),
-        ("top design, bench, coverage and mutants", "signoff run signoff/wge_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top"),
+        ("ECO 1 sources", "make eco1-src"),
+        ("ECO 1 top design, bench, coverage and mutants", "signoff run signoff/wge_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_eco1"),
+        ("release 1.0 top design and bench", "signoff run signoff/wge_top.toml --only lock,design,bench --out build/signoff/ci_top"),
         ("tile design and bench", "signoff run signoff/wge_tile.toml --only lock,design,bench --out build/signoff/ci_tile"),
     ],
     "flow": [

@@ -1,0 +1,336 @@
+source flow/top_corners.tcl
+source flow/top_checks.tcl
+package require json
+
+set build $::env(ECO1_BUILD)
+set reports $build/reports
+file mkdir $reports
+set step $::env(ECO1_STEP)
+
+proc read_plan {} {
+  set channel [open $::build/6_eco1_1_edit.json]
+  set plan [json::json2dict [read $channel]]
+  close $channel
+  return $plan
+}
+
+# worst slack in ps of the ECO's own endpoints: the new registers' data and scan inputs, the changed registers' data
+# inputs and the scan inputs behind the new registers
+proc endpoint_slack {ends corner side} {
+  set worst 1e9
+  foreach pin $ends {
+    set path [find_timing_paths -to $pin -corner $corner -path_delay $side]
+    if {[llength $path]} {
+      set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+proc report_endpoints {stage ends} {
+  foreach corner {ss ff} {
+    puts [format "%s %s ECO endpoints: setup %.1f ps, hold %.1f ps" $stage $corner \
+      [endpoint_slack $ends $corner max] [endpoint_slack $ends $corner min]]
+  }
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc unguided_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Repair of the new and changed nets only. Every other cell and net is marked dont_touch, and the clock leaves that
+# gain a register too, so that the repair can neither size a released cell nor buffer a leaf. The released nets are
+# timed on the extraction of the released route; the new and changed nets, which that SPEF leaves out, are estimated
+# from placement.
+if {$step eq "repair"} {
+  read_db $build/6_eco1_1_edit.odb
+  top_parasitics_setup
+  set block [ord::get_db_block]
+  set plan [read_plan]
+  proc read_extraction {} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $::build/6_eco1_1_base.spef
+    }
+  }
+  read_extraction
+  set ::clock_tree_built 1
+  set errors [read_constraints $::env(TOP_SDC_FUNC)]
+  set_propagated_clock [all_clocks]
+  read_extraction
+  top_report_slack "eco1 edit" "extracted, new and changed nets estimated"
+
+  set open_cells [dict create]
+  foreach name [dict get $plan cells_added] {
+    dict set open_cells $name 1
+  }
+  set open_nets [dict create]
+  foreach name [concat [dict get $plan nets_added] [dict get $plan nets_changed]] {
+    dict set open_nets $name 1
+  }
+  set kept_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $open_cells [regsub -all {\\} [$inst getName] ""]]} {
+      $inst setDoNotTouch 1
+      incr kept_cells
+    }
+  }
+  set kept_nets 0
+  foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      incr kept_nets
+    }
+  }
+  puts "eco1 repair: $kept_cells cells and $kept_nets nets kept, [dict size $open_cells] cells and\
+    [dict size $open_nets] nets open to the repair"
+
+  # cells and connections before the repair
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  set ends [lmap name [dict get $plan endpoints] { get_pins $name }]
+  report_endpoints "eco1 edit" $ends
+  repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)
+  top_report_slack "eco1 design" "extracted, new and changed nets estimated"
+  report_endpoints "eco1 design" $ends
+
+  # Setup is repaired only when an ECO endpoint lacks its margin. The released paths meet on the extraction, so the
+  # repair then works on the new ones.
+  if {[endpoint_slack $ends ss max] < $::env(ECO1_SETUP_MARGIN_PS)} {
+    repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN_PS)
+    report_endpoints "eco1 setup" $ends
+  }
+
+  # Hold: a delay cell in front of each ECO endpoint under the margin at FF, in capture and in shift, up to four
+  # deep. The resizer's own hold repair works on every violating path and stopped on a released driver that it may
+  # not buffer (RSZ-3009), so it is not used here.
+  set mended 0
+  foreach mode {capture shift} {
+    if {$mode eq "shift"} {
+      set_case_analysis 1 [get_ports scan_en]
+    }
+    for {set round 0} {$round < 4} {incr round} {
+      set pins {}
+      foreach pin $ends {
+        foreach corner {ff ss} {
+          set path [find_timing_paths -to $pin -corner $corner -path_delay min]
+          if {[llength $path] && [get_property [lindex $path 0] slack] < $::env(ECO1_HOLD_MARGIN_PS)} {
+            lappend pins $pin
+            break
+          }
+        }
+      }
+      if {![llength $pins]} break
+      unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+      foreach pin $pins {
+        insert_buffer -buffer_cell [lindex $::env(TOP_HOLD_CELLS) 1] -load_pins [list [get_full_name $pin]] \
+          -buffer_name eco1_hold_$mended -net_name eco1_hold_net
+        incr mended
+      }
+      set_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+      estimate_parasitics -placement
+      foreach corner {ss ff} {
+        read_spef -corner $corner $::build/6_eco1_1_base.spef
+      }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  puts "eco1 hold: $mended delay cells in front of ECO endpoints"
+  report_endpoints "eco1 repaired" $ends
+  report_checks -path_delay max -to $ends -group_path_count [llength $ends] -endpoint_path_count 1 -corner ss \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_eco1_2_repair.setup.rpt
+  report_checks -path_delay min -to $ends -group_path_count [llength $ends] -endpoint_path_count 1 -corner ff \
+    -format full_clock_expanded -digits 1 > $reports/6_eco1_2_repair.hold.rpt
+
+  # Only the new cells are legalized; every released cell is locked where it stands.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose -report_file_name $reports/6_eco1_2_repair.placement.rpt} message]} {
+    puts "check_placement: $message"
+    incr errors
+  }
+
+  # cells that the repair added, moved or resized
+  set repaired {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      lappend repaired $name
+    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {![dict exists $open_cells [regsub -all {\\} $name ""]]} {
+        lappend moved $name
+      }
+    }
+  }
+  puts "eco1 repair: [llength $repaired] cells added by the repair, [llength $moved] released cells changed"
+  if {[llength $moved]} {
+    puts "eco1 repair: released cells changed: [lrange $moved 0 9]"
+    incr errors
+  }
+
+  # Nets to route: those whose pins changed since the release, except the clock leaves, which keep their wires and
+  # gain a branch.
+  set leaves [dict create]
+  foreach name [dict get $plan clock_leaves] {
+    dict set leaves $name 1
+  }
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {[dict exists $open_nets $name] || ![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} continue
+    if {[dict exists $leaves $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set channel [open $build/6_eco1_2_repair.nets w]
+  puts $channel [join $rerouted \n]
+  close $channel
+  puts "eco1 repair: [llength $rerouted] nets to route, [dict size $leaves] clock leaves keep their wires"
+  top_report_cells "eco1"
+
+  global_route -start_incremental
+  foreach name [concat $rerouted [dict keys $leaves]] {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_connect
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/6_eco1_2_repair.congestion.rpt} message]} {
+    puts "grt: $message"
+    write_db $build/6_eco1_2_repair.failed.odb
+    exit 1
+  }
+  puts "eco1 nets without wires or guides: [llength [unguided_nets]]"
+  incr errors [check_supplies]
+  puts "eco1 repair checks: $errors errors"
+  if {$errors} {
+    write_db $build/6_eco1_2_repair.failed.odb
+    exit 1
+  }
+  write_db $build/6_eco1_2_repair.odb
+  exit
+}
+
+# Guides for the nets that the edit created, which the incremental global route leaves without any on a routed
+# database. A wireless copy is routed globally from the start, and only those nets' guides are kept.
+if {$step eq "guides"} {
+  read_db $build/6_eco1_2_repair.odb
+  top_parasitics_setup
+  set block [ord::get_db_block]
+  set targets [lmap net [unguided_nets] { $net getName }]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment $::env(TOP_ROUTING_LAYERS) 0.25
+  global_route -congestion_report_file $reports/6_eco1_3_guides.congestion.rpt
+  set channel [open $build/6_eco1_3_guides.txt w]
+  set missing 0
+  foreach name $targets {
+    set guides [[$block findNet $name] getGuides]
+    if {![llength $guides]} {
+      incr missing
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
+    }
+  }
+  close $channel
+  puts "eco1 guides: [llength $targets] nets without guides, $missing left without"
+  exit [expr {$missing > 0}]
+}
+
+# Route of the changed nets; every other wire stays. The stage fails on any violation in the router's report and on
+# any signal net left without wires.
+if {$step eq "route"} {
+  read_db $build/6_eco1_2_repair.odb
+  top_parasitics_setup
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $build/6_eco1_3_guides.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line name layer via_layer x_min y_min x_max y_max
+    odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $x_min $y_min $x_max $y_max] 0
+  }
+  close $channel
+  set unguided [llength [unguided_nets]]
+  puts "eco1 nets without wires or guides before the route: $unguided"
+  if {$unguided} {
+    exit 1
+  }
+  if {[catch {detailed_route -output_drc $reports/6_eco1_4_route.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "route: $message"
+    write_db $build/6_eco1_4_route.failed.odb
+    exit 1
+  }
+  set violations 0
+  if {[file exists $reports/6_eco1_4_route.drc.rpt]} {
+    set channel [open $reports/6_eco1_4_route.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  puts "eco1 route violations: $violations"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    puts "eco1: [$net getName] has no wires"
+    incr unrouted
+  }
+  puts "eco1 unrouted nets: $unrouted"
+  if {$violations || $unrouted} {
+    write_db $build/6_eco1_4_route.failed.odb
+    exit 1
+  }
+  write_db $build/6_eco1_4_route.odb
+  exit
+}
+
+puts "eco1: unknown step $step"
+exit 1

@@ -1,0 +1,71 @@
+include = "signoff/wge_top_eco1.limits.toml"
+design = "designs/wge_top_eco1.json"
+# s_axi_aclk is clk divided by two outside the block, rising on every other clk edge, and both are timed together
+# (Scup-WGE specification, section Clocks), so the paths between them are single-cycle paths, not crossings
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/wge_top_eco1/synth/1_synth.v"
+odb = "build/wge_top_eco1/6_final.odb"
+gds = "build/wge_top_eco1/6_final.gds"
+
+# ECO 1 is made on release 1.0's routed database before fill (Floorplan of wge_top, section ECO 1). It adds cells in
+# free sites and removes only the gates of the two read-data bits that it replaces, and the clock leaves of the
+# job-end registers each gain the new register beside them as a branch.
+[frozen]
+start = "build/wge_top/6_2_eco2.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the clock leaves named gain one register each, and the gates named fed only the read data bits 2 and 16, whose logic the ECO replaces"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wge_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wge_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "wge_tile"
+lef = "build/wge_tile/views/wge_tile.lef"
+gds = "build/wge_tile/6_final.gds"
+lib = { slow = "build/wge_tile/views/wge_tile_ss.lib", typical = "build/wge_tile/views/wge_tile_tt.lib", fast = "build/wge_tile/views/wge_tile_ff.lib" }
+
+[[timing.offset]]
+name = ["reset_request_n_reg", "reset_request_west_n_reg", "reset_request_east_n_reg"]
+reason = "the reset input's request registers may take their clock up to six pads late, so that rst_n's lines of up to 480 um meet its budget, which counts from the register nearest the mean; the repair on the routed database adds a pad only while the paths that the register launches keep 40 ps and one pad's delay (Floorplan of wge_top, section Repair on the routed database)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits [1:0] are ignored and no register field lies above bit 15, so the upper two byte lanes of a write carry nothing that is kept (Interface, section Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECERR, so bit 0 of a response is always 0"
+
+# the ECO's own targets (Floorplan of wge_top, section ECO 1)
+[[goal]]
+figure = "cells_moved"
+max = 0
