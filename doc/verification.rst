@@ -218,7 +218,8 @@ The sign-off takes at most 12 runs of a bench, so the sequences below run as two
 ``nonfinite_last``, ``nonfinite_first``, ``nonfinite_lanes``, ``nonfinite_jobs`` and ``nonfinite_clear`` in that
 order, and ``+test=nonfinite_resets`` runs ``nonfinite_core_reset`` and then ``nonfinite_axi_reset``. Each sequence
 starts from the closed job that the one before it left, and each can also be run alone as ``+test=NAME``
-(``nonfinite_start`` is the first part of ``nonfinite_clear``).
+(``nonfinite_start`` is the first part of ``nonfinite_clear``). With the bench patch the watchdog is 30,000 ``clk``
+cycles for ``nonfinite`` and 12,000 for ``nonfinite_core_reset`` and ``nonfinite_resets``.
 
 .. list-table:: Sequences of ECO 1
    :header-rows: 1
@@ -262,10 +263,10 @@ starts from the closed job that the one before it left, and each can also be run
        ``DONE`` and ``NONFINITE`` leaves 0x6, and one edge later leaves 0.
    * - ``nonfinite_core_reset``
      - ``nan_first``, ``nan_last``, ``finite``
-     - 4-cycle ``rst_n`` pulses with the flag set, one cycle after NaN beat 0 and one cycle after a NaN
-       ``m_res_last``, with the sets on their way.
-     - ``STATUS`` 0 after each pulse and 100 cycles later, with no job running. The ``finite`` job that follows
-       ends with ``DONE`` alone.
+     - 4-cycle ``rst_n`` pulses with the flag set, in the reset sweep below on NaN beat 0 and one cycle after a
+       NaN ``m_res_last``, with the sets on their way.
+     - ``STATUS`` 0 after each pulse and 100 cycles later, with no job running. Beat 0 taken at every offset of
+       the sweep but 0. The ``finite`` job that follows ends with ``DONE`` alone.
    * - ``nonfinite_axi_reset``
      - ``nan_first``
      - 3-cycle ``s_axi_aresetn`` pulses with the flag set, with it clear, and right after NaN beat 128 is taken.
@@ -286,17 +287,28 @@ it is performed 2 edges after to 2 edges before the beat's set, and reads the fl
 write's edge from the ``START`` sweep, because every register write takes the same path from the AXI side. One step
 of the sweep, and the write of 0x6 on the last beat of the first extra job, are performed at the set edge itself.
 
+The reset sweep runs seven ``nan_first`` jobs. Each holds the result stream before beat 0, lets that beat go at a
+falling ``clk`` edge, and lowers ``rst_n`` for 4 cycles from the falling edge 0 to 6 cycles later (the offset). The
+beat is taken at the second rising edge after its release. ``rst_n`` passes two ranks of the reset tree, so the
+ranks of the set, the egress and the register file enter reset at the third rising edge after ``rst_n`` falls. The
+reset therefore finds the set in ``job_nonfinite_rank[3]`` to ``job_nonfinite_rank[0]`` at offsets 1 to 4, and in
+``STATUS`` one and two edges after it was set at offsets 5 and 6. At offset 0 the reset would find the set in the
+egress's own register, but the beat is not taken there, because the egress gates ``m_res_valid`` with the first rank
+of the reset tree. The bench checks at the ports that the beat was taken at every other offset. The offsets follow
+from the depth of the reset tree and of the ranks of the set, and a change to either moves the rank that each offset
+reaches.
+
 Results
 ^^^^^^^
 
 Each of the ten earlier runs and the eight sequences, one run each, were run in Verilator 5.046 (``--binary
 --timing``) on three scratch copies of ``rtl/``, ``tb/`` and ``tests/``, each with the bench patch and each built
 with at most two threads. Grouped into ``nonfinite`` and ``nonfinite_resets`` on the patched RTL, the sequences pass
-as well (16,987 and 5,060 ``clk`` cycles); the figures below are from the separate runs. The first holds the
-released RTL, the second the RTL with ``eco/eco1_rtl.patch``, and the third a copy of the second with 14 mutants
-made by hand, one of them selected by ``+mutant=N``. The patched RTL passes every run (``BENCH PASS``, 0.3 to 2.5 s
-for each run, the longest new run about 6,000 ``clk`` cycles). With no mutant selected, the third copy passes every
-run as well.
+as well (16,987 and 9,424 ``clk`` cycles to the end of the last job, the second with the reset sweep); the figures
+below are from the separate runs. The first holds the released RTL, the second the RTL with ``eco/eco1_rtl.patch``,
+and the third a copy of the second with 14 mutants made by hand, one of them selected by ``+mutant=N``. The patched
+RTL passes every run (``BENCH PASS``, 0.3 to 2.5 s for each run, the longest new run ``nonfinite_core_reset`` with
+8,192 ``clk`` cycles). With no mutant selected, the third copy passes every run as well.
 
 .. list-table:: Runs on the released RTL with the bench patch
    :header-rows: 1
@@ -335,8 +347,9 @@ run as well.
    * - 7: a ``START`` does not clear the flag
      - ``nonfinite_last``, ``nonfinite_jobs``, ``nonfinite_start``, ``nonfinite_clear``
    * - 8: the ranks of the set have no reset
-     - none. The flag read 0 after both pulses of ``nonfinite_core_reset`` that catch a set on its way. No pulse
-       was timed to let a set arrive just after the register file leaves reset.
+     - none. A set that is on its way when the ranks enter reset moves on and reaches the register file by the
+       fourth edge of the reset, while the register file is still in reset, so no pulse of 4 cycles or more can show
+       the mutant. The reset sweep confirms it at every offset.
    * - 9: the flag set by ``m_res_valid`` without ``m_res_ready``
      - ``nonfinite_last``, ``nonfinite_first``, ``nonfinite_lanes``, ``nonfinite_start``, ``nonfinite_clear``
    * - 10: lane 3 not read
@@ -356,6 +369,50 @@ land on the one edge at which an early or a late set would show, and no run read
 through the two sweeps. The sweeps rest on the write to ``STATUS`` taking as many edges as the write to ``CTRL``,
 which the ports cannot show. The ``START`` sweep covers offsets from -7 to -1 and fails if the boundary lies
 outside them. A set and a ``START`` at one edge, and a write of 1 while ``s_axi_aresetn`` falls, were not run.
+
+The sign-off's mutation run on the patched RTL left survivor 96 of the control draw, the reset write of
+``job_nonfinite_rank[3]`` disabled (``wge_top``, line 275), the rank nearest the egress. Like survivor 103 of the
+release (section Mutants and coverage), the rank then keeps its value through a core reset and passes a stale set
+west after the release, which sets ``NONFINITE`` with no beat taken. The two pulses of ``nonfinite_core_reset`` with
+a set on its way both met the set in rank 2, and the reset sweep was added for this survivor. The mutant was built
+by hand into a copy of the patched RTL, beside the same change on ranks 2, 1 and 0 and on the egress's
+``job_nonfinite`` (its reset removed), each selected by ``+mutant=N``. The ten earlier runs, ``nonfinite``,
+``nonfinite_resets`` and ``nonfinite_core_reset`` were run on each with the bench before and after the sweep, and on
+mutant 8 with the sweep, in Verilator 5.046 built with at most four threads. With the sweep, the patched RTL passes
+the ten earlier runs, the two grouped runs and the eight sequences run alone, and the released RTL fails the same runs
+as in the table of the released RTL above.
+
+.. list-table:: Reset mutants of the non-finite flag
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Mutant
+     - Fails before the sweep
+     - Fails with the sweep
+   * - ``job_nonfinite_rank[3]`` keeps its value in reset (survivor 96)
+     - none
+     - ``nonfinite_core_reset``, ``nonfinite_resets``: ``STATUS`` reads 0x4 after the pulse at offset 1 and
+       100 cycles later
+   * - ``job_nonfinite_rank[2]`` keeps its value in reset
+     - ``nonfinite_core_reset``, ``nonfinite_resets``
+     - the same, at offset 2 and after the pulse one cycle after the NaN ``m_res_last``
+   * - ``job_nonfinite_rank[1]`` keeps its value in reset
+     - none
+     - ``nonfinite_core_reset``, ``nonfinite_resets``, at offset 3
+   * - ``job_nonfinite_rank[0]`` keeps its value in reset
+     - none
+     - ``nonfinite_core_reset``, ``nonfinite_resets``, at offset 4
+   * - the egress's ``job_nonfinite`` keeps its value in reset
+     - none
+     - none
+   * - 8: the ranks of the set have no reset
+     - none (table above)
+     - none
+
+Each rank mutant fails at the one offset at which the reset finds the set in its rank, and the runs not listed pass,
+as do all runs with no mutant selected. The egress's register mutant is equal to the RTL in every cycle. The
+register loads the handshake, and ``m_res_valid`` is gated low from the edge before the egress enters reset, so the
+register always holds 0 when its reset begins.
 
 Throughput
 ----------

@@ -1,5 +1,5 @@
 diff --git a/tb/wge_tb.sv b/tb/wge_tb.sv
-index 887d3be..e3f2331 100644
+index 887d3be..672a0a8 100644
 --- a/tb/wge_tb.sv
 +++ b/tb/wge_tb.sv
 @@ -9,9 +9,10 @@ module wge_tb;
@@ -162,7 +162,7 @@ index 887d3be..e3f2331 100644
      write_register(ADDRESS_NUM_BLOCKS, 32'h0);
      write_register(ADDRESS_CTRL, 32'h1);
      check_register(ADDRESS_STATUS, STATUS_DONE, "DONE after a refused START");
-@@ -1303,6 +1335,373 @@ module wge_tb;
+@@ -1303,6 +1335,390 @@ module wge_tb;
      check_register(ADDRESS_ERROR, 32'h0, "ERROR after the second job");
    endtask
  
@@ -475,16 +475,33 @@ index 887d3be..e3f2331 100644
 +    check_register(ADDRESS_STATUS, 32'h0, "after a core reset with NONFINITE set");
 +    check_idle(100, "after a core reset with NONFINITE set");
 +
-+    // rst_n alone one cycle after a NaN beat and one cycle after a NaN last beat, with the sets on their way
-+    start_job("nan_first");
-+    hold_before(0, 4000);
-+    result_stop = 1;
-+    wait_result_beats(1, 100);
-+    note("core reset of 4 cycles one cycle after the first beat");
-+    core_reset_pulse(4);
-+    check_register(ADDRESS_STATUS, 32'h0, "after a core reset with a set on its way");
-+    check_idle(100, "after a core reset with a set on its way");
-+    check_register(ADDRESS_STATUS, 32'h0, "100 cycles after a core reset with a set on its way");
++    // rst_n alone with the set of NaN beat 0 on its way
++    // The beat is taken at the second rising edge after its release, and the ranks reset from the third rising edge
++    // after rst_n falls, so a fall offset cycles after the release finds the set in rank 3 to rank 0 at offsets 1 to
++    // 4 and in STATUS from 5 on. Offset 0 is the egress register's turn, but the beat is not taken there, because
++    // m_res_valid is gated one edge before the egress enters reset.
++    for (int offset = 0; offset <= 6; offset++) begin
++      bit taken;
++      start_job("nan_first");
++      hold_before(0, 4000);
++      result_stop = 1;
++      taken = 1'b0;
++      repeat (offset) begin
++        clocks(1);
++        taken |= m_res_valid && m_res_ready;
++      end
++      note($sformatf("core reset of 4 cycles at offset %0d from the release of NaN beat 0", offset));
++      core_reset_pulse(4);
++      if (offset > 0 && !taken) begin
++        fail($sformatf("NaN beat 0 not taken before a core reset at offset %0d", offset));
++      end
++      check_register(ADDRESS_STATUS, 32'h0, $sformatf("after a core reset at offset %0d from a NaN beat", offset));
++      clocks(100);
++      check_register(ADDRESS_STATUS, 32'h0, $sformatf("100 cycles after a core reset at offset %0d from a NaN beat",
++                                                      offset));
++    end
++
++    // rst_n alone one cycle after a NaN last beat, with DONE and the set on their way
 +    start_job("nan_last");
 +    wait_job(4000);
 +    note("core reset of 4 cycles one cycle after a NaN m_res_last");
@@ -536,7 +553,7 @@ index 887d3be..e3f2331 100644
    initial begin
      // The design's assertions are held off until the first reset has defined its state, because a gate-level
      // run starts every register at random.
-@@ -1325,12 +1724,15 @@ module wge_tb;
+@@ -1325,12 +1741,15 @@ module wge_tb;
      result_flow = FLOW_ALWAYS;
      result_ready_percent = 100;
      result_hold = 1'b0;
@@ -552,19 +569,18 @@ index 887d3be..e3f2331 100644
      rst_low_edges = 0;
      act_epoch_seen = 0;
      grad_epoch_seen = 0;
-@@ -1400,8 +1802,9 @@ module wge_tb;
-     checks_on = 1'b1;
+@@ -1401,7 +1820,9 @@ module wge_tb;
  
      case (test_name)
--      "workload", "core_reset", "axi_reset", "registers": watchdog_cycles = 9000;
+       "workload", "core_reset", "axi_reset", "registers": watchdog_cycles = 9000;
 -      "one_block", "specials": watchdog_cycles = 4000;
-+      "workload", "core_reset", "axi_reset", "registers", "nonfinite_resets": watchdog_cycles = 9000;
++      "nonfinite_core_reset", "nonfinite_resets": watchdog_cycles = 12000;
 +      "nonfinite": watchdog_cycles = 30000;
 +      "one_block", "specials", "nonfinite_first", "nonfinite_lanes", "nonfinite_axi_reset": watchdog_cycles = 4000;
        default: watchdog_cycles = 8000;
      endcase
  
-@@ -1416,6 +1819,16 @@ module wge_tb;
+@@ -1416,6 +1837,16 @@ module wge_tb;
        "reset_stall": test_reset_stall();
        "axi_reset": test_axi_reset();
        "registers": test_registers();
