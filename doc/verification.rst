@@ -409,6 +409,12 @@ as in the table of the released RTL above.
      - none (table above)
      - none
 
+The same mutation run, ``signoff run signoff/wge_top_eco1.toml --only lock,design,bench,coverage,mutants`` on the
+patched RTL with the bench before the sweep, passed bench, coverage and mutants. Its other survivors are the
+release's: 9, 12 and 25 are the same statements as the release's 9, 12 and 25, and 104 (the reset write of
+``job_start_rank`` for the region of pair 4 disabled) is the release's 103 on another rank. The reasons in the table
+of surviving mutants hold for them, and the lockstep runs were not repeated on the patched RTL.
+
 Each rank mutant fails at the one offset at which the reset finds the set in its rank, and the runs not listed pass,
 as do all runs with no mutant selected. The egress's register mutant is equal to the RTL in every cycle. The
 register loads the handshake, and ``m_res_valid`` is gated low from the edge before the egress enters reset, so the

@@ -4,7 +4,11 @@ HANDOFF_CHECKS := build/handoff/read_back
 HANDOFF_LOGS := build/handoff/logs
 # a level's signed-off database, the views that the top was built on, and the sign-off's functional timing
 HANDOFF_TILE_DB := $(TILE_BUILD)/6_final.odb
-HANDOFF_TOP_DB := $(TOP_BUILD)/6_final.odb
+# The top handed off is ECO 1's (release 1.1); HANDOFF_TOP_LEVEL=wge_top HANDOFF_TOP_BUILD=$(TOP_BUILD) gives release
+# 1.0's.
+HANDOFF_TOP_LEVEL ?= wge_top_eco1
+HANDOFF_TOP_BUILD ?= $(ECO1_BUILD)
+HANDOFF_TOP_DB = $(HANDOFF_TOP_BUILD)/6_final.odb
 HANDOFF_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_CLOCK)
 handoff_timing = $(SIGNOFF_OUT)/$(1)/timing/func
 handoff_tile_libs = $(foreach vt,LVT RVT SLVT,$(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -43,7 +47,7 @@ endef
 
 handoff-signed:
 	$(call handoff_signed,wge_tile)
-	$(call handoff_signed,wge_top)
+	$(call handoff_signed,$(HANDOFF_TOP_LEVEL))
 
 # tile: layout, abstract and timing views as the top reads them, netlist, parasitics, constraints and stage balance
 handoff-tile: handoff-signed
@@ -64,7 +68,7 @@ handoff-tile: handoff-signed
 	@grep -h '^database:\|^wires:' $(BALANCE_REPORT) | sed 's/^/$@: stage balance /'
 
 # top: the Liberty of each corner is timed on the extraction, one session a corner
-TOP_VIEW_INPUTS = $(HANDOFF_TOP_DB) $(TOP_BUILD)/6_final.ss.spef $(TOP_BUILD)/6_final.ff.spef scripts/top_views.tcl \
+TOP_VIEW_INPUTS = $(HANDOFF_TOP_DB) $(HANDOFF_TOP_BUILD)/6_final.ss.spef $(HANDOFF_TOP_BUILD)/6_final.ff.spef scripts/top_views.tcl \
   flow/top_checks.tcl $(TOP_SDC_FUNC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PATCHED_LIBS)
 $(HANDOFF_LOGS)/wge_top.views.digest: handoff-force | handoff-signed
 	$(call handoff_need,$(TOP_VIEW_INPUTS))
@@ -75,33 +79,33 @@ $(HANDOFF_LOGS)/wge_top.views.digest: handoff-force | handoff-signed
 $(TOP_HANDOFF)/wge_top_ss.lib $(TOP_HANDOFF)/wge_top_ff.lib &: $(HANDOFF_LOGS)/wge_top.views.digest
 	@mkdir -p $(HANDOFF_LOGS)
 	for view in ss ff; do \
-	  env TOP_VIEW=$$view TOP_THREADS=$(HANDOFF_THREADS) openroad -no_init -exit scripts/top_views.tcl \
+	  env TOP_VIEW=$$view TOP_THREADS=$(HANDOFF_THREADS) TOP_BUILD=$(HANDOFF_TOP_BUILD) openroad -no_init -exit scripts/top_views.tcl \
 	    > $(HANDOFF_LOGS)/top_views_$$view.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/top_views_$$view.log; exit 1; }; \
 	done
 
 handoff-top: handoff-signed $(TOP_HANDOFF)/wge_top_ss.lib $(TOP_HANDOFF)/wge_top_ff.lib
-	$(call handoff_need,$(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.lef $(TOP_BUILD)/6_final.v)
-	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/wge_top.gds
-	cp $(TOP_BUILD)/6_final.lef $(TOP_HANDOFF)/wge_top.lef
-	cp $(TOP_BUILD)/6_final.v $(TOP_HANDOFF)/wge_top.v
-	cp $(TOP_BUILD)/6_final.ss.spef $(TOP_HANDOFF)/wge_top.ss.spef
-	cp $(TOP_BUILD)/6_final.ff.spef $(TOP_HANDOFF)/wge_top.ff.spef
+	$(call handoff_need,$(HANDOFF_TOP_BUILD)/6_final.gds $(HANDOFF_TOP_BUILD)/6_final.lef $(HANDOFF_TOP_BUILD)/6_final.v)
+	cp $(HANDOFF_TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/wge_top.gds
+	cp $(HANDOFF_TOP_BUILD)/6_final.lef $(TOP_HANDOFF)/wge_top.lef
+	cp $(HANDOFF_TOP_BUILD)/6_final.v $(TOP_HANDOFF)/wge_top.v
+	cp $(HANDOFF_TOP_BUILD)/6_final.ss.spef $(TOP_HANDOFF)/wge_top.ss.spef
+	cp $(HANDOFF_TOP_BUILD)/6_final.ff.spef $(TOP_HANDOFF)/wge_top.ff.spef
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_sdcs,wge_top,$(TOP_HANDOFF),$(TOP_LIBS_SS) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SS),\
-	  $(TOP_LIBS_FF) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_FF),$(HANDOFF_TOP_DB),$(TOP_BUILD)/6_final.CORNER.spef,\
+	  $(TOP_LIBS_FF) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_FF),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_BUILD)/6_final.CORNER.spef,\
 	  $(TOP_SDC_FUNC),$(TOP_SDC_SHIFT))
 
 # each level's views read back as the chip team reads them; both levels run before the target fails
 handoff_read_back = $(HANDOFF_PYTHON) scripts/read_back.py --cell $(1) --views $(2) --design $(3) \
-  --tech-lef $(TOP_TECH_LEF) --signoff-timing $(call handoff_timing,$(1)) \
+  --tech-lef $(TOP_TECH_LEF) --signoff-timing $(call handoff_timing,$(4)) \
   --driver-libs-ss $(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(TOP_LIBS_SS)) \
   --driver-libs-ff $(filter %INVBUF_RVT_FF_nldm_220122.lib.gz,$(TOP_LIBS_FF)) \
   --work $(HANDOFF_CHECKS)/$(1) --report $(HANDOFF_CHECKS)/$(1).txt
 
 handoff-read-back: handoff-tile handoff-top
 	@status=0; \
-	  $(call handoff_read_back,wge_tile,$(TILE_HANDOFF),$(HANDOFF_TILE_DB)) || status=1; \
-	  $(call handoff_read_back,wge_top,$(TOP_HANDOFF),$(HANDOFF_TOP_DB)) || status=1; \
+	  $(call handoff_read_back,wge_tile,$(TILE_HANDOFF),$(HANDOFF_TILE_DB),wge_tile) || status=1; \
+	  $(call handoff_read_back,wge_top,$(TOP_HANDOFF),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_LEVEL)) || status=1; \
 	  exit $$status
 
 handoff-force:

@@ -8,23 +8,37 @@ AXI4-Lite and stream interfaces.
 
 ![wge_top after detailed routing, run U](runs/wge_top_routed.png)
 
-Both levels are signed off. In run U, `make signoff` in a clean clone on an empty build folder, `wge_tile` and
-`wge_top` each end `SIGNOFF PASS`, and every one of the project's own checks passes. The run started at 78acef6 and
-was picked up again at fada3d0, after three stale rows had been taken out of `signoff/pending`. Between the two
-commits only records, the read-back script and the pending list changed, so every flow stage and the tile's sign-off
-were kept by their content stamps, and the top's sign-off and the project's checks ran again
-(`runs/top-closure.rst`, section "Run U"). Release 1.0 (tag `v1.0`) is made from run U. The release runs of both levels
-(`signoff run signoff/NAME.toml --release`) end `SIGNOFF PASS` (`runs/release-tile.txt`, `runs/release-top.txt`),
-and `make handoff` wrote the hand-off views of both levels into `build/handoff/` from the databases that the two
-sign-off runs judged, where the read-back script passed on every view (`runs/top-closure.rst`, section "Release
-1.0"). The RTL is frozen at commit 5909037 (see below). The
-specification is `doc/specification.rst`, with the ports and registers in `doc/interface.rst`.
+## Releases
+
+Releases are named by their commit.
+
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | e93118b | both levels, from run U | `wge_tile` and `wge_top` `SIGNOFF PASS` in run U and in their release runs (28 and 30 checks, `runs/release-tile.txt`, `runs/release-top.txt`); `make handoff` read back with READ_BACK PASS at both levels |
+| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results) | not signed off yet, see below |
+
+Release 1.0 is signed off at both levels. In run U, `make signoff` in a clean clone on an empty build folder,
+`wge_tile` and `wge_top` each ended `SIGNOFF PASS`, and every one of the project's own checks passed. The run started
+at 78acef6 and was picked up again at fada3d0, after three stale rows had been taken out of `signoff/pending`. Between
+the two commits only records, the read-back script and the pending list changed, so every flow stage and the tile's
+sign-off were kept by their content stamps, and the top's sign-off and the project's checks ran again
+(`runs/top-closure.rst`, section "Run U"). `make handoff` wrote the hand-off views of both levels into
+`build/handoff/` from the databases that the two sign-off runs judged, and the read-back script passed on every view
+(`runs/top-closure.rst`, section "Release 1.0"). The specification is `doc/specification.rst`, with the ports and
+registers in `doc/interface.rst`.
+
+ECO 1 is the state of this repository and is not yet signed off. Its RTL and bench are patches in `eco/` that make
+applies to a copy, so `rtl/`, `tb/`, `constraints/` and the flow's stages are still those of release 1.0, and
+`make top-final` rebuilds release 1.0's top. The ECO runs on the released top's routed database before fill, after a
+check against the committed fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), and has its own sign-off
+configuration, `signoff/wge_top_eco1.toml`. Its state is in the section ECO 1 below and in `runs/eco1.rst`.
 
 ## Status
 
-Figures that rest on the SRAM views are estimates, because those views are typical only. Timing is at SS for setup
-and at FF for hold, in `func` unless named, with 5% derate and 27 ps (setup) and 8 ps (hold) uncertainty. Every figure
-is from run U (fada3d0, flows of 78acef6); earlier runs are in `runs/index.rst`.
+The table gives release 1.0 (commit e93118b). Figures that rest on the SRAM views are estimates, because those views
+are typical only. Timing is at SS for setup and at FF for hold, in `func` unless named, with 5% derate and 27 ps
+(setup) and 8 ps (hold) uncertainty. Every figure is from run U (fada3d0, flows of 78acef6); earlier runs are in
+`runs/index.rst`.
 
 | Target | Specification | Measured, run U | Source |
 |---|---|---|---|
