@@ -18,7 +18,6 @@ ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL_FILES))
 
 .PHONY: eco1-src eco1-synth eco1-fingerprint eco1-fingerprint-write eco1-route eco1-final
 eco1-src: $(ECO1_SRC)/patched
-eco1-synth: $(ECO1_BUILD)/synth/1_synth.v
 eco1-fingerprint: $(ECO1_STAMPS)/fingerprint
 eco1-route: $(ECO1_BUILD)/6_eco1_4_route.odb
 eco1-final: $(ECO1_BUILD)/6_final.gds
@@ -39,9 +38,11 @@ $(ECO1_SRC)/patched: $(ECO1_STAMPS)/src
 	@touch $@
 	@echo "[wge_top_eco1] $(ECO1_SRC): rtl and tb with $(ECO1_PATCHES)"
 
-# synthesis of the patched copy, with the released top's synthesis script and settings
-$(ECO1_BUILD)/synth/1_synth.v: $(ECO1_SRC)/patched
-	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(ECO1_BUILD)/synth TOP_RTL_FILES="$(ECO1_RTL_FILES)"
+# Synthesis of the patched copy, with the released top's synthesis script and settings, in a make of its own
+# whose stamps decide whether it runs again. Its netlist is no target here, because within that make it is the
+# top's own synthesis target.
+eco1-synth: $(ECO1_SRC)/patched
+	@$(MAKE) --no-print-directory top-synth TOP_BUILD=$(ECO1_BUILD)/synth TOP_RTL_FILES="$(ECO1_RTL_FILES)"
 
 # The routed database before fill must be release 1.0's, instance for instance and net for net.
 $(ECO1_STAMPS)/fingerprint: $(ECO1_BASE) $(ECO1_FINGERPRINT) scripts/fingerprint.py
@@ -56,7 +57,7 @@ eco1-fingerprint-write: $(ECO1_BASE)
 
 # new registers and their logic, copied from the patched netlist, placed in free sites and stitched into scan
 ECO1_EDIT_INPUTS = $(ECO1_BASE) $(ECO1_BUILD)/synth/1_synth.v $(TOP_LOGS)/3_place.log scripts/eco1_edit.py scripts/spef_drop.py flow/top_extract.tcl
-$(ECO1_STAMPS)/edit: $(ECO1_STAMPS)/fingerprint $(ECO1_BUILD)/synth/1_synth.v top-force
+$(ECO1_STAMPS)/edit: $(ECO1_STAMPS)/fingerprint eco1-synth top-force
 	$(call top_digest,$(ECO1_EDIT_INPUTS),,openroad -version)
 
 $(ECO1_BUILD)/6_eco1_1_edit.odb: $(ECO1_STAMPS)/edit
@@ -70,7 +71,7 @@ $(ECO1_BUILD)/6_eco1_1_edit.odb: $(ECO1_STAMPS)/edit
 	  --plan $(ECO1_BUILD)/6_eco1_1_edit.json --out $(ECO1_BUILD)/6_eco1_1_base.spef,6_eco1_1_spef)
 
 # repair of the new nets, their guides and their route, each in a session of its own
-ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb flow/eco1.tcl $(TOP_LATE_SETUP)
+ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb flow/eco1.tcl scripts/eco1_wires.py $(TOP_LATE_SETUP)
 $(ECO1_STAMPS)/route: $(ECO1_BUILD)/6_eco1_1_edit.odb $(TOP_PATCHED_LIBS) top-force
 	$(call top_digest,$(ECO1_ROUTE_INPUTS),"$(ECO1_SETUP_MARGIN_PS)" "$(ECO1_HOLD_MARGIN_PS)" $(TOP_ECO_SETTINGS),openroad -version)
 
@@ -78,7 +79,10 @@ $(ECO1_BUILD)/6_eco1_4_route.odb: $(ECO1_STAMPS)/route
 	$(call eco1_run,env ECO1_STEP=repair $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_2_repair)
 	$(call eco1_run,env ECO1_STEP=guides $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_3_guides)
 	$(call eco1_run,env ECO1_STEP=route TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_4_route)
+	$(call eco1_run,openroad -python -exit scripts/eco1_wires.py --base $(ECO1_BASE) --routed $@ \
+	  --plan $(ECO1_BUILD)/6_eco1_1_edit.json --report $(ECO1_BUILD)/6_eco1_4_wires.txt,6_eco1_4_wires)
 	@grep -h '^eco1' $(ECO1_LOGS)/6_eco1_2_repair.log $(ECO1_LOGS)/6_eco1_3_guides.log $(ECO1_LOGS)/6_eco1_4_route.log
+	@grep -h '^clock leaf\|^nets with\|^ECO1_WIRES' $(ECO1_BUILD)/6_eco1_4_wires.txt
 
 # fill, final views, GDS and own timing, by the released top's stages
 ECO1_FINAL_INPUTS = $(ECO1_BUILD)/6_eco1_4_route.odb flow/top_fill.tcl flow/top_slew.tcl flow/port_nets.tcl \

@@ -123,6 +123,16 @@ if {$step eq "repair"} {
   # Hold: a delay cell in front of each ECO endpoint under the margin at FF, in capture and in shift, up to four
   # deep. The resizer's own hold repair works on every violating path and stopped on a released driver that it may
   # not buffer (RSZ-3009), so it is not used here.
+  # The delay cell goes in front of a released register's pin in some cases, which the resizer refuses on a
+  # dont_touch cell (RSZ-3017), so the endpoints' own cells are released for this step only.
+  set endpoint_cells {}
+  foreach name [dict get $plan endpoints] {
+    set inst [$block findInst [file dirname $name]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend endpoint_cells $inst
+    }
+  }
   set mended 0
   foreach mode {capture shift} {
     if {$mode eq "shift"} {
@@ -153,6 +163,9 @@ if {$step eq "repair"} {
       }
     }
     set_case_analysis 0 [get_ports scan_en]
+  }
+  foreach inst $endpoint_cells {
+    $inst setDoNotTouch 1
   }
   puts "eco1 hold: $mended delay cells in front of ECO endpoints"
   report_endpoints "eco1 repaired" $ends

@@ -339,3 +339,27 @@ only. The records give the report lines, the cause and the fix.
      - top detailed route and both repair passes 0 router markers, 0 nets open; DRC and LVS pass
      - tile 4,555.9; top 4,934.3 (32,661 top cells)
      - *Closure of wge_top*, section "Run U: make signoff with every kept net of a reached SRAM taken up"
+   * - Clean rebuild of release 1.0 (``make tile-final top-synth``, then ``make top-final``) in a clone of e93118b
+       on an empty build folder, for the fingerprint of ECO 1
+     - e93118b
+     - wge_tile, wge_top
+     - tile: GDS and timing reports; top: detailed route, repair passes still running at the end of the session
+     - not read
+     - not read
+     - not read
+     - not read
+     - top detailed route 0 violations
+     - not read
+     - *ECO 1 on wge_top*, section "Clean rebuild of release 1.0"
+   * - Trial of ``make eco1-route`` on that rebuild's ``6_2_route.odb`` (the route before the release's repair
+       passes), fingerprint step skipped
+     - 1e7bf2d and later (flow/eco1.tcl with the targeted hold loop)
+     - wge_top (ECO 1)
+     - edit, repair and guides; detailed route of the changed nets still running at the end of the session
+     - ECO endpoints +187.1 (estimated)
+     - not read
+     - ECO endpoints +15.2 at FF (estimated)
+     - not read
+     - route not finished
+     - 83 cells added, 5 removed, 23 repair cells
+     - *ECO 1 on wge_top*, section "Trial of the ECO flow"

@@ -30,8 +30,10 @@ registers in `doc/interface.rst`.
 ECO 1 is the state of this repository and is not yet signed off. Its RTL and bench are patches in `eco/` that make
 applies to a copy, so `rtl/`, `tb/`, `constraints/` and the flow's stages are still those of release 1.0, and
 `make top-final` rebuilds release 1.0's top. The ECO runs on the released top's routed database before fill, after a
-check against the committed fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), and has its own sign-off
-configuration, `signoff/wge_top_eco1.toml`. Its state is in the section ECO 1 below and in `runs/eco1.rst`.
+check against the fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), and has its own sign-off
+configuration, `signoff/wge_top_eco1.toml`. The fingerprint is not committed yet: the clean rebuild at e93118b that
+it is to be written from had not reached that database when this commit was made, so `make eco1-fingerprint`, and
+with it `make eco1-final` and `make signoff`, fail until it is. Its state is in the section ECO 1 below and in `runs/eco1.rst`.
 
 ## Status
 
@@ -82,11 +84,17 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model tests, test-case check, `signoff run --only lock,design,bench` at both levels with coverage and mutants at the top, the tile flow through detailed placement and its floorplan check, the top's synthesis and floorplan, and `signoff run --early` at both levels |
+| `make test` | the CI checks: model tests, test-case check, `signoff run --only lock,design,bench` on the tile, release 1.0's top and ECO 1's top, with coverage and mutants on ECO 1's, the tile flow through detailed placement and its floorplan check, the top's synthesis and floorplan, and `signoff run --early` at both levels |
 | `make tile-final`, `make top-final` | each level to GDS, one database per stage in `build/wge_tile/` and `build/wge_top/` (earlier stages: `tile-dplace`, `tile-cts`, `tile-route`, `top-dplace`, `top-cts`, `top-route`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`signoff-tile` beside the top's flow, then `signoff-top`), then the project's own checks side by side; a stage or sign-off run whose inputs are unchanged is not repeated, so a stopped run picks up where it ended; hours, outside CI |
+| `make signoff` | both levels from a clean checkout to GDS, release 1.0's top and ECO 1 on it, `signoff run` on `wge_tile` (beside the top's flow) and on `wge_top_eco1`, each compared with the committed record `runs/signoff.csv`, then the project's own checks on the tile and the ECO's top side by side; a stage or sign-off run whose inputs are unchanged is not repeated, so a stopped run picks up where it ended; hours, outside CI |
+| `make signoff-top` | release 1.0's top sign-off (`signoff/wge_top.toml`) |
+| `make signoff-record` | sign-off of `wge_tile` and `wge_top_eco1` again with `--record`, which writes their figures into `runs/signoff.csv` |
+| `make eco1-src`, `make eco1-synth` | the patched copy of the RTL and bench in `build/wge_top_eco1/src/`, and its synthesis, the ECO's equivalence reference |
+| `make eco1-fingerprint` | compares release 1.0's routed top before fill with `eco/wge_top_1.0.fingerprint` (`make eco1-fingerprint-write` writes it) |
+| `make eco1-route`, `make eco1-final` | ECO 1 on release 1.0's routed top: edit, repair of the ECO's nets, guides and route, then fill, final views, GDS and timing in `build/wge_top_eco1/` (`doc/floorplan_top.rst`, section ECO 1) |
+| `make sims` | the lockstep runs of the top's surviving mutants (`sim-lockstep`) and a tile with `act_valid` low (`sim-act-valid`), with reports in `runs/` |
 | `make top-eco` | repair on the routed top, part of `make top-final` (`TOP_ECO=0` leaves it out): extraction in a session of its own, clock trims, clock slew, the reset input's lines, driver upsizing for slew and repairs on the extraction, route guides for the new nets from a global route of a wireless copy, then the detailed route of the changed nets (`runs/top-closure.rst`) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view; on run U both levels read back with READ_BACK PASS (`doc/verification.rst`) |
+| `make handoff` | for `wge_tile` and the ECO's top (`HANDOFF_TOP_LEVEL=wge_top HANDOFF_TOP_BUILD=build/wge_top` for release 1.0's), GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view; on run U both levels read back with READ_BACK PASS (`doc/verification.rst`) |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, floorplan checks (`doc/verification.rst`) |
 | `make flat-timing`, `make stage-balance`, `make clock-report` | flat timing across both levels, stage balance of the routed tile, clock insertion across the levels (`doc/timing_checks.rst`) |
 | `make cases` | writes `tests/cases/` again from the reference model |
@@ -112,6 +120,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Nothing of the kit is cop
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | Yosys and OpenROAD stages, OpenDB scripts and the project's own checks |
 | `signoff/` | sign-off configurations and the specification's limits |
+| `eco/` | the RTL and bench patches of ECO 1 (and, once written, the fingerprint of release 1.0's top) |
+| `sim/` | simulations outside sign-off: lockstep runs of surviving mutants, a tile with `act_valid` low |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, numerics, datapath, bank schedule, floorplans, constraints, verification, design review, integration |
 | `runs/` | run table and records, report excerpts and layout pictures |
