@@ -353,7 +353,7 @@ only. The records give the report lines, the cause and the fix.
      - *ECO 1 on wge_top*, section "Clean rebuild of release 1.0"
    * - Trial of ``make eco1-route`` on that rebuild's ``6_2_route.odb`` (the route before the release's repair
        passes), fingerprint step skipped
-     - 1e7bf2d and later (flow/eco1.tcl with the targeted hold loop)
+     - 3faf230 (flow/eco1.tcl with the targeted hold loop)
      - wge_top (ECO 1)
      - edit, repair and guides; detailed route of the changed nets still running at the end of the session
      - ECO endpoints +187.1 (estimated)
