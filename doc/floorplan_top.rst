@@ -466,10 +466,11 @@ netlist is the equivalence reference of the ECO's sign-off. The tile is not touc
 sign-off and views.
 
 The ECO starts from the released top's routed database before fill (``6_2_eco2.odb``), because in the final database
-every free site holds a filler. Routed databases are not committed, so ``eco/wge_top_1.0.fingerprint`` holds release
-1.0's top as text: every instance with its master, place and orientation, every net with its connections, and the
-tool versions. It was written by ``scripts/fingerprint.py`` from a clean rebuild at the release commit. The ECO
-stops before its first step when the rebuilt database differs from it (``make eco1-fingerprint``).
+every free site holds a filler. Routed databases are not committed, so ``eco/wge_top_1.0.fingerprint`` is to hold
+release 1.0's top as text: every instance with its master, place and orientation, every net with its connections,
+and the tool versions, written by ``scripts/fingerprint.py`` from a clean rebuild at the release commit
+(``make eco1-fingerprint-write``). The ECO stops before its first step when the rebuilt database differs from it, or
+when it is missing (``make eco1-fingerprint``). The file is not committed yet (*ECO 1 on wge_top*).
 
 ``scripts/eco1_edit.py`` makes the change by query, in one session on OpenDB:
 
@@ -489,11 +490,18 @@ stops before its first step when the rebuilt database differs from it (``make ec
 The repair session (``flow/eco1.tcl``, step ``repair``) marks every released cell and net, and the clock leaves that
 gain a register, as dont_touch, so that repair can act only on the new and changed nets. Released nets are timed on
 the extraction of the released route, and the new and changed nets, which ``scripts/spef_drop.py`` removes from that
-SPEF, on placement estimates. It repairs slew, setup with a 20 ps margin and hold in capture and shift with a 10 ps
-margin (``ECO1_SETUP_MARGIN_PS``, ``ECO1_HOLD_MARGIN_PS``), legalizes the new cells with every released cell locked,
+SPEF, on placement estimates. It repairs slew, then setup only when an ECO endpoint (a new register's data or scan input, a changed register's
+data input, or the scan input behind a new register) has less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay
+cells in front of each ECO endpoint with less than 10 ps of hold at FF or SS, in capture and in shift
+(``ECO1_HOLD_MARGIN_PS``). The resizer's own hold repair is not used, because it works on every violating path and
+stops on a released driver that it may not buffer. The session then legalizes the new cells with every released cell locked,
 and takes up the wires of the changed nets. The clock leaves keep their wires. The guides and route sessions then
 route only the nets without wires, as after the release's own repair, and the stage fails on any router violation
 or unrouted net. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
+
+After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves that gained a
+register with the released route and fails when one is missing, and counts the nets whose wires differ from the
+released route.
 
 The ECO has its own sign-off configuration, ``signoff/wge_top_eco1.toml``, with the same locked limits as
 ``wge_top``, a ``[frozen]`` table on the released routed database before fill (ports, pins, pin order, outline,
