@@ -41,8 +41,8 @@ Clean rebuild of release 1.0
 A clone of e93118b with an empty build folder ran ``make tile-final top-synth`` and then ``make top-final``, at
 the release's thread counts, from 21:52. The tile took 84 minutes to its timing reports, 58 of them in detailed
 routing (the machine also ran the benches above). The top reached its detailed route in 45 minutes, and the route
-took 76 minutes with 0 violations. Its two repair passes on the routed database were still running when this record
-was written, so the routed database before fill, ``6_2_eco2.odb``, and with it the fingerprint
+took 76 minutes with 0 violations. The first repair pass routed clean (67 minutes for its route), and the second
+pass's route was still running when this record was written, so the routed database before fill, ``6_2_eco2.odb``, and with it the fingerprint
 ``eco/wge_top_1.0.fingerprint``, do not exist yet. ``make eco1-fingerprint`` and everything after it in ``make
 signoff`` fail until the fingerprint is written from that database (``make eco1-fingerprint-write``) and committed.
 
@@ -95,9 +95,11 @@ replaced by the targeted loop in ``flow/eco1.tcl``:
      - +187.1
      - +15.2
 
-The guides session found guides for all 106 nets without wires. The detailed route of the 213 changed nets was still
-in its first pass (702 markers at 70%, 33 minutes in) when this record was written; whether the six clock leaves keep
-their wires (``scripts/eco1_wires.py``) was therefore not seen.
+The guides session found guides for all 106 nets without wires. The detailed route of the 213 changed nets took
+47 minutes for its first pass over the whole die, as the release's own repair routes do, and was stopped in its
+second pass (467 markers at 60%, 83 minutes in) to free the machine for the release's second repair pass, which the
+fingerprint waits for. Whether the six clock leaves keep their wires (``scripts/eco1_wires.py``) was therefore not
+seen.
 
 Open
 ----

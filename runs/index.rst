@@ -343,19 +343,19 @@ only. The records give the report lines, the cause and the fix.
        on an empty build folder, for the fingerprint of ECO 1
      - e93118b
      - wge_tile, wge_top
-     - tile: GDS and timing reports; top: detailed route, repair passes still running at the end of the session
+     - tile: GDS and timing reports; top: detailed route and first repair pass routed clean, second pass's route running at the end of the session
      - not read
      - not read
      - not read
      - not read
-     - top detailed route 0 violations
+     - top detailed route and first repair pass 0 violations
      - not read
      - *ECO 1 on wge_top*, section "Clean rebuild of release 1.0"
    * - Trial of ``make eco1-route`` on that rebuild's ``6_2_route.odb`` (the route before the release's repair
        passes), fingerprint step skipped
      - 3faf230 (flow/eco1.tcl with the targeted hold loop)
      - wge_top (ECO 1)
-     - edit, repair and guides; detailed route of the changed nets still running at the end of the session
+     - edit, repair and guides; detailed route of the changed nets stopped in its second pass (467 markers at 60%)
      - ECO endpoints +187.1 (estimated)
      - not read
      - ECO endpoints +15.2 at FF (estimated)
