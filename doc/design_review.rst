@@ -161,8 +161,8 @@ the change and the released layout. The plan was fixed as below before the patch
      - A fingerprint of release 1.0's top (``eco/wge_top_1.0.fingerprint``: instances with master, place and
        orientation, connections, tool versions), written from a clean rebuild at the release commit, is committed
        as text, and the ECO stops before its first step on a mismatch.
-     - ``make eco1-fingerprint`` on the clean rebuild, and its failure on a database of another run (not run yet
-       on the top, *ECO 1 on wge_top*)
+     - ``make eco1-fingerprint`` on the clean rebuild, and its failure on the databases of the rebuild's detailed
+       route and first repair pass (``runs/eco1-fingerprint.txt``)
    * - E4
      - Revision. A driver for 1.1 on an engine of release 1.0 reads ``STATUS[2]`` as 0 and takes an infinity for a
        finite result.

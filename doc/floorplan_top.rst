@@ -466,11 +466,11 @@ netlist is the equivalence reference of the ECO's sign-off. The tile is not touc
 sign-off and views.
 
 The ECO starts from the released top's routed database before fill (``6_2_eco2.odb``), because in the final database
-every free site holds a filler. Routed databases are not committed, so ``eco/wge_top_1.0.fingerprint`` is to hold
+every free site holds a filler. Routed databases are not committed, so ``eco/wge_top_1.0.fingerprint`` holds
 release 1.0's top as text: every instance with its master, place and orientation, every net with its connections,
 and the tool versions, written by ``scripts/fingerprint.py`` from a clean rebuild at the release commit
 (``make eco1-fingerprint-write``). The ECO stops before its first step when the rebuilt database differs from it, or
-when it is missing (``make eco1-fingerprint``). The file is not committed yet (*ECO 1 on wge_top*).
+when it is missing (``make eco1-fingerprint``).
 
 ``scripts/eco1_edit.py`` makes the change by query, in one session on OpenDB:
 

@@ -31,9 +31,8 @@ ECO 1 is the state of this repository and is not yet signed off. Its RTL and ben
 applies to a copy, so `rtl/`, `tb/`, `constraints/` and the flow's stages are still those of release 1.0, and
 `make top-final` rebuilds release 1.0's top. The ECO runs on the released top's routed database before fill, after a
 check against the fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), and has its own sign-off
-configuration, `signoff/wge_top_eco1.toml`. The fingerprint is not committed yet: the clean rebuild at e93118b that
-it is to be written from had not reached that database when this commit was made, so `make eco1-fingerprint`, and
-with it `make eco1-final` and `make signoff`, fail until it is. Its state is in the section ECO 1 below and in `runs/eco1.rst`.
+configuration, `signoff/wge_top_eco1.toml`. The fingerprint was written from a clean rebuild at e93118b and was seen
+to fail on the databases of that rebuild's earlier stages. Its state is in the section ECO 1 below and in `runs/eco1.rst`.
 
 ## Status
 
@@ -120,7 +119,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Nothing of the kit is cop
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | Yosys and OpenROAD stages, OpenDB scripts and the project's own checks |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `eco/` | the RTL and bench patches of ECO 1 (and, once written, the fingerprint of release 1.0's top) |
+| `eco/` | the RTL and bench patches of ECO 1 and the fingerprint of release 1.0's top |
 | `sim/` | simulations outside sign-off: lockstep runs of surviving mutants, a tile with `act_valid` low |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, numerics, datapath, bank schedule, floorplans, constraints, verification, design review, integration |
