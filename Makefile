@@ -16,7 +16,7 @@ include sim/sims.mk
 help:
 	@echo "targets: test signoff handoff cases model-test tile-synth tile-place tile-dplace tile-cts tile-route tile-final"
 	@echo "         top-synth top-place top-dplace top-cts top-route top-final checks flat-timing stage-balance clock-report"
-	@echo "         eco1-src eco1-synth eco1-fingerprint eco1-route eco1-final signoff-top-eco1 signoff-record"
+	@echo "         eco1-src eco1-synth eco1-fingerprint eco1-route eco1-final eco1-compare signoff-top-eco1 signoff-record"
 
 # continuous integration
 test:
@@ -36,7 +36,8 @@ cases-check:
 # Both levels are built to GDS, the released top and ECO 1 on it, each signed-off level (wge_tile and wge_top_eco1)
 # is judged by signoff run against the committed record, and the project's own checks run on the tile and on the
 # ECO's top. The top's synthesis and the ECO's, which read no tile view, run beside the tile's flow, the tile's
-# sign-off beside the top's flow and the ECO, and the last checks beside each other. Each flow stage keeps a stamp of
+# sign-off beside the top's flow and the ECO, the project's checks and stage balance beside the top's sign-off, and
+# flat timing and the clock report, which read both sign-offs' extractions, last. Each flow stage keeps a stamp of
 # its inputs' content, and each sign-off run one of what it reads, so that a restart picks up where a stopped run
 # ended. Every phase runs, so that one miss does not hide the others, and the target fails when any step failed.
 # The tile database that the top's views are written from is found when a phase starts, not taken from this make's
@@ -45,8 +46,8 @@ SIGNOFF_OUT := build/signoff
 # the tile's run shares the machine with the top's flow; the top's runs alone
 SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 12
-SIGNOFF_PHASES := tile-final+top-synth+eco1-synth,top-final+eco1-final+signoff-tile,signoff-top-eco1,\
-  checks+stage-balance,flat-timing+clock-report
+SIGNOFF_PHASES := tile-final+top-synth+eco1-synth,top-final+eco1-final+signoff-tile,\
+  signoff-top-eco1+checks+stage-balance+eco1-compare,flat-timing+clock-report
 # the project's checks read the ECO's top, by name
 SIGNOFF_CHECK_VARS := CHECK_TOP_DB=$(ECO1_BUILD)/6_final.odb CHECK_TOP_NETLIST=$(ECO1_BUILD)/6_final.v \
   CHECK_TOP_STITCH=$(ECO1_BUILD)/6_eco1_1_edit.stitch CHECK_RESET_RTL=$(ECO1_SRC)/rtl \

@@ -482,8 +482,10 @@ when it is missing (``make eco1-fingerprint``).
 * the gates that fed only the two read-data bits are removed, and no other cell;
 * each new register is a scan flip-flop (``SDFHx1``) in a free site beside the job-end register that it joins, and
   each gate goes into the free site nearest the mean of the cells that it connects; no released cell moves;
+* a site is taken only where no released M1 or V1 shape of another net lies over the cell, and each M2 track taken
+  above it counts as 0.5 um of distance, so that the new pins can be reached without moving a released wire;
 * each new register joins the clock leaf of the job-end register beside it as an added branch, and takes its scan
-  enable from the same net;
+  enable from the same net; a leaf may take it only up to the largest fanout of any leaf of the released tree (19);
 * each new register is stitched into the scan chain of its clock nearest to it, ahead of the chain register nearest
   to it, and the chain lengths are written for the scan simulation.
 
@@ -494,14 +496,27 @@ SPEF, on placement estimates. It repairs slew, then setup only when an ECO endpo
 data input, or the scan input behind a new register) has less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay
 cells in front of each ECO endpoint with less than 10 ps of hold at FF or SS, in capture and in shift
 (``ECO1_HOLD_MARGIN_PS``). The resizer's own hold repair is not used, because it works on every violating path and
-stops on a released driver that it may not buffer. The session then legalizes the new cells with every released cell locked,
-and takes up the wires of the changed nets. The clock leaves keep their wires. The guides and route sessions then
-route only the nets without wires, as after the release's own repair, and the stage fails on any router violation
-or unrouted net. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
+stops on a released driver that it may not buffer. Each leaf that gains a register must then show no slew or
+capacitance violation on its driver or sinks. The session legalizes the new cells with every released cell locked,
+and takes up the wires of the changed nets. The clock leaves keep their wires.
+
+The router has no branch mode: a routed net that gains a pin is not routed again in its first iterations, and its
+new pin would stay open. For the route, the new register's clock pin and that of the register beside it (the
+anchor) are therefore put on a net of their own, which the router draws from the anchor's pin. The leaf's wire
+still lands on the anchor's pin, and the router reports that as a short that it cannot clear. Before the route,
+``scripts/eco1_wire_type.py`` rewrites every released wire as FIXED, which the router neither reroutes nor rips up
+to clear a marker, and checks that each wire's encoding is otherwise unchanged. The router then draws only the new,
+changed and branch nets, in its own 64 iterations (``ECO1_ROUTE_ITERATIONS``). The ``join`` session accepts only
+the anchor shorts, fails on any other marker, appends each branch's wire to its leaf and puts both clock pins back on
+the leaf, so that every wire of the leaf stays and the branch meets it at the anchor's pin. The released wires are
+then written back as ROUTED. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
 
 After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves that gained a
-register with the released route and fails when one is missing, and counts the nets whose wires differ from the
-released route.
+register with the released route and fails when one is missing, and fails when a net outside the repair's list and
+the leaves has wires other than the released route's. ``make eco1-compare`` (``flow/eco1_compare.tcl``) times the
+released database before fill on its own extraction and the ECO's final database on its extraction, and reports the
+top's worst slack, the paths between ``clk`` and ``s_axi_aclk``, and the clock arrival at the port registers of each
+port group (latest at SS, earliest at FF) before and after.
 
 The ECO has its own sign-off configuration, ``signoff/wge_top_eco1.toml``, with the same locked limits as
 ``wge_top``, a ``[frozen]`` table on the released routed database before fill (ports, pins, pin order, outline,

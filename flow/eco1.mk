@@ -12,7 +12,10 @@ ECO1_LOGS := $(ECO1_BUILD)/logs
 # Margins of the repair: the new paths are timed on placement estimates until they are routed.
 ECO1_SETUP_MARGIN_PS ?= 20
 ECO1_HOLD_MARGIN_PS ?= 10
-export ECO1_BUILD ECO1_SETUP_MARGIN_PS ECO1_HOLD_MARGIN_PS
+# Router iterations, the router's own default. With every released wire fixed, the iterations after the first two
+# reroute only new nets near a marker, and the six shorts of the branches' anchors stay to the end.
+ECO1_ROUTE_ITERATIONS ?= 64
+export ECO1_BUILD ECO1_SETUP_MARGIN_PS ECO1_HOLD_MARGIN_PS ECO1_ROUTE_ITERATIONS
 
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL_FILES))
 
@@ -71,18 +74,27 @@ $(ECO1_BUILD)/6_eco1_1_edit.odb: $(ECO1_STAMPS)/edit
 	  --plan $(ECO1_BUILD)/6_eco1_1_edit.json --out $(ECO1_BUILD)/6_eco1_1_base.spef,6_eco1_1_spef)
 
 # repair of the new nets, their guides and their route, each in a session of its own
-ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb flow/eco1.tcl scripts/eco1_wires.py $(TOP_LATE_SETUP)
+ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb flow/eco1.tcl scripts/eco1_wire_type.py scripts/eco1_wires.py \
+  $(TOP_LATE_SETUP)
 $(ECO1_STAMPS)/route: $(ECO1_BUILD)/6_eco1_1_edit.odb $(TOP_PATCHED_LIBS) top-force
-	$(call top_digest,$(ECO1_ROUTE_INPUTS),"$(ECO1_SETUP_MARGIN_PS)" "$(ECO1_HOLD_MARGIN_PS)" $(TOP_ECO_SETTINGS),openroad -version)
+	$(call top_digest,$(ECO1_ROUTE_INPUTS),"$(ECO1_SETUP_MARGIN_PS)" "$(ECO1_HOLD_MARGIN_PS)" "$(ECO1_ROUTE_ITERATIONS)" \
+	  $(TOP_ECO_SETTINGS),openroad -version)
 
 $(ECO1_BUILD)/6_eco1_4_route.odb: $(ECO1_STAMPS)/route
 	$(call eco1_run,env ECO1_STEP=repair $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_2_repair)
 	$(call eco1_run,env ECO1_STEP=guides $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_3_guides)
+	$(call eco1_run,openroad -python -exit scripts/eco1_wire_type.py --db $(ECO1_BUILD)/6_eco1_2_repair.odb \
+	  --out $(ECO1_BUILD)/6_eco1_3_fixed.odb --type FIXED --skip $(ECO1_BUILD)/6_eco1_2_repair.nets,6_eco1_3_fixed)
 	$(call eco1_run,env ECO1_STEP=route TOP_THREADS=$(TOP_ROUTE_THREADS) $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_4_route)
+	$(call eco1_run,env ECO1_STEP=join $(TOP_OPENROAD) flow/eco1.tcl,6_eco1_4_join)
+	$(call eco1_run,openroad -python -exit scripts/eco1_wire_type.py --db $(ECO1_BUILD)/6_eco1_4_joined.odb \
+	  --out $@ --type ROUTED,6_eco1_4_routed)
 	$(call eco1_run,openroad -python -exit scripts/eco1_wires.py --base $(ECO1_BASE) --routed $@ \
-	  --plan $(ECO1_BUILD)/6_eco1_1_edit.json --report $(ECO1_BUILD)/6_eco1_4_wires.txt,6_eco1_4_wires)
-	@grep -h '^eco1' $(ECO1_LOGS)/6_eco1_2_repair.log $(ECO1_LOGS)/6_eco1_3_guides.log $(ECO1_LOGS)/6_eco1_4_route.log
-	@grep -h '^clock leaf\|^nets with\|^ECO1_WIRES' $(ECO1_BUILD)/6_eco1_4_wires.txt
+	  --plan $(ECO1_BUILD)/6_eco1_1_edit.json --nets $(ECO1_BUILD)/6_eco1_2_repair.nets \
+	  --report $(ECO1_BUILD)/6_eco1_4_wires.txt,6_eco1_4_wires)
+	@grep -h '^eco1' $(ECO1_LOGS)/6_eco1_2_repair.log $(ECO1_LOGS)/6_eco1_3_guides.log $(ECO1_LOGS)/6_eco1_4_route.log \
+	  $(ECO1_LOGS)/6_eco1_4_join.log
+	@grep -h '^clock leaf\|^nets with\|^released nets\|^ECO1_WIRES' $(ECO1_BUILD)/6_eco1_4_wires.txt
 
 # fill, final views, GDS and own timing, by the released top's stages
 ECO1_FINAL_INPUTS = $(ECO1_BUILD)/6_eco1_4_route.odb flow/top_fill.tcl flow/top_slew.tcl flow/port_nets.tcl \
@@ -100,3 +112,11 @@ $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.gds &: $(ECO1_STAMPS)/final
 	$(call eco1_run,env $(ECO1_ENV) TOP_TIMING_MODE=shift $(TOP_OPENROAD) flow/top_timing.tcl,6_7_timing_shift)
 	@grep -h '^fill\|^final\|^gds' $(ECO1_LOGS)/6_3_fill.log $(ECO1_LOGS)/6_4_final.log $(ECO1_LOGS)/6_5_gds.log \
 	  $(ECO1_LOGS)/6_6_timing_func.log $(ECO1_LOGS)/6_7_timing_shift.log
+
+# port-register clock arrival, paths between clk and s_axi_aclk and the top's worst slack, before and after the ECO
+.PHONY: eco1-compare
+eco1-compare: $(ECO1_BUILD)/reports/6_eco1_compare.after.txt
+
+$(ECO1_BUILD)/reports/6_eco1_compare.after.txt: $(ECO1_BUILD)/6_final.odb flow/eco1_compare.tcl
+	$(call eco1_run,env ECO1_COMPARE=before $(TOP_OPENROAD) flow/eco1_compare.tcl,6_eco1_5_compare_before)
+	$(call eco1_run,env ECO1_COMPARE=after $(TOP_OPENROAD) flow/eco1_compare.tcl,6_eco1_5_compare_after)

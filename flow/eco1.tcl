@@ -34,6 +34,30 @@ proc report_endpoints {stage ends} {
   }
 }
 
+# Each new register joins its leaf as a branch: for the route, the register's clock pin and that of the register
+# beside it (the anchor) are put on a net of their own, so that the router draws only the branch from the anchor's
+# pin and every wire of the leaf stays. The leaf's wire still reaches the anchor's pin, which the router reports as
+# the one short that it cannot clear; the branch's wire is then joined to the leaf and both pins go back to it.
+proc make_branches {block plan} {
+  set branches {}
+  set index 0
+  foreach branch [dict get $plan clock_branches] {
+    set leaf [$block findNet [dict get $branch leaf]]
+    set register [$block findInst [dict get $branch register]]
+    set anchor [$block findInst [dict get $branch anchor]]
+    set net [odb::dbNet_create $block eco1_branch_$index]
+    $net setSigType CLOCK
+    foreach inst [list $register $anchor] {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend branches [list $net $leaf $register $anchor]
+    incr index
+  }
+  return $branches
+}
+
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
@@ -174,6 +198,29 @@ if {$step eq "repair"} {
   report_checks -path_delay min -to $ends -group_path_count [llength $ends] -endpoint_path_count 1 -corner ff \
     -format full_clock_expanded -digits 1 > $reports/6_eco1_2_repair.hold.rpt
 
+  # Headroom of each leaf that gains a register: no slew or capacitance violation on its driver or sinks, timed on
+  # the released extraction with the branch estimated.
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/6_eco1_2_repair.limits.rpt
+  file delete $reports/6_eco1_2_repair.leaves.rpt
+  set channel [open $reports/6_eco1_2_repair.limits.rpt]
+  set limits [regexp -all -inline {\S+} [string map {\\ ""} [read $channel]]]
+  close $channel
+  foreach name [dict get $plan clock_leaves] {
+    set net [$block findNet $name]
+    set pins [string map {\\ ""} [net_pins $net]]
+    set found 0
+    foreach pin $pins {
+      if {[lsearch -exact $limits $pin] >= 0} {
+        incr found
+      }
+    }
+    report_net -digits 1 $name >> $reports/6_eco1_2_repair.leaves.rpt
+    puts "eco1 leaf $name: [llength $pins] pins, $found over a slew or capacitance limit"
+    if {$found} {
+      incr errors
+    }
+  }
+
   # Only the new cells are legalized; every released cell is locked where it stands.
   set locked {}
   foreach inst [$block getInsts] {
@@ -272,6 +319,7 @@ if {$step eq "guides"} {
   read_db $build/6_eco1_2_repair.odb
   top_parasitics_setup
   set block [ord::get_db_block]
+  make_branches $block [read_plan]
   set targets [lmap net [unguided_nets] { $net getName }]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -301,10 +349,11 @@ if {$step eq "guides"} {
 # Route of the changed nets; every other wire stays. The stage fails on any violation in the router's report and on
 # any signal net left without wires.
 if {$step eq "route"} {
-  read_db $build/6_eco1_2_repair.odb
+  read_db $build/6_eco1_3_fixed.odb
   top_parasitics_setup
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set branches [make_branches $block [read_plan]]
   set channel [open $build/6_eco1_3_guides.txt]
   while {[gets $channel line] >= 0} {
     lassign $line name layer via_layer x_min y_min x_max y_max
@@ -317,16 +366,92 @@ if {$step eq "route"} {
   if {$unguided} {
     exit 1
   }
-  if {[catch {detailed_route -output_drc $reports/6_eco1_4_route.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  # Every released wire is FIXED in this database, so that the router draws only the nets without wires and can rip
+  # up no released net to clear a marker; a marker that only a released wire could clear fails the join.
+  if {[catch {detailed_route -output_drc $reports/6_eco1_4_route.drc.rpt \
+    -droute_end_iter $::env(ECO1_ROUTE_ITERATIONS) -verbose 1} message]} {
     puts "route: $message"
     write_db $build/6_eco1_4_route.failed.odb
     exit 1
   }
+  write_db $build/6_eco1_4_routed.odb
+  exit
+}
+
+# The router's markers are checked and the branches joined to their leaves in a session of its own, on the routed
+# database with the branch nets still apart.
+if {$step eq "join"} {
+  read_db $build/6_eco1_4_routed.odb
+  set block [ord::get_db_block]
+  set branches {}
+  set index 0
+  foreach branch [dict get [read_plan] clock_branches] {
+    lappend branches [list [$block findNet eco1_branch_$index] [$block findNet [dict get $branch leaf]] \
+      [$block findInst [dict get $branch register]] [$block findInst [dict get $branch anchor]]]
+    incr index
+  }
+
+  # markers: each must be the short of a leaf's wire on its branch's anchor pin
+  set expected {}
+  foreach branch $branches {
+    lassign $branch net leaf register anchor
+    set own [string map {\\ ""} [list net:[$net getName] net:[$leaf getName] iterm:[$anchor getName]/CLK \
+      iterm:[$register getName]/CLK]]
+    lappend expected [list $own [$leaf getName] [[$anchor findITerm CLK] getBBox]]
+  }
   set violations 0
+  set anchored 0
+  set text ""
   if {[file exists $reports/6_eco1_4_route.drc.rpt]} {
     set channel [open $reports/6_eco1_4_route.drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    set text [string map {\\ ""} [read $channel]]
     close $channel
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set number {\s*([-0-9.]+)\s*}
+  foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)} $marker -> sources] ||
+        ![regexp "bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" $marker -> \
+          x_min y_min x_max y_max layer]} {
+      puts "eco1: marker not understood: [string map {\n " "} [string range $marker 0 300]]"
+      incr violations
+      continue
+    }
+    set known 0
+    foreach item $expected {
+      lassign $item own leaf_name box
+      if {"net:$leaf_name" ni $sources} continue
+      if {[llength [lmap source $sources { if {$source in $own} continue; set source }]]} continue
+      if {$x_max * $dbu < [$box xMin] - $dbu || $x_min * $dbu > [$box xMax] + $dbu} continue
+      if {$y_max * $dbu < [$box yMin] - $dbu || $y_min * $dbu > [$box yMax] + $dbu} continue
+      set known 1
+    }
+    if {$known} {
+      incr anchored
+    } else {
+      puts "eco1 marker:[string map {\n " "} [string range $marker 0 300]]"
+      incr violations
+    }
+  }
+  puts "eco1 route markers: $anchored on branch anchors, $violations others"
+
+  # branches joined to their leaves
+  foreach branch $branches {
+    lassign $branch net leaf register anchor
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      puts "eco1: [$net getName] to [$register getName] has no wires"
+      incr violations
+      continue
+    }
+    [$leaf getWire] append $wire
+    odb::dbWire_destroy $wire
+    foreach inst [list $register $anchor] {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $leaf
+    }
+    odb::dbNet_destroy $net
   }
   puts "eco1 route violations: $violations"
   set unrouted 0
@@ -341,7 +466,7 @@ if {$step eq "route"} {
     write_db $build/6_eco1_4_route.failed.odb
     exit 1
   }
-  write_db $build/6_eco1_4_route.odb
+  write_db $build/6_eco1_4_joined.odb
   exit
 }
 

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import json
 import re
 import sys
@@ -13,6 +14,11 @@ BOUNDARY_PREFIXES = ("DFF", "SDF", "ICG", "fake", "wge_tile")
 # and bit 16 returns CONFIG.REVISION. Every other register of the released netlist keeps its next-state function,
 # which the sign-off's equivalence check proves against the patched netlist.
 CHANGED_REGISTERS = ("read_data[2]_reg", "read_data[16]_reg")
+
+# Site search for a new cell: within SEARCH_UM of its target, each M2 track taken above the cell costing as much as
+# TRACK_PENALTY_UM of distance.
+SEARCH_UM = 12
+TRACK_PENALTY_UM = 0.5
 
 # the register that each new one joins: the job-end register beside it
 NEIGHBOUR = (("nonfinite_in_reg", "done_in_reg"), ("job_nonfinite_reg", "job_done_reg"), ("nonfinite_reg", "done_reg"))
@@ -174,10 +180,86 @@ class Layout:
         return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
+class Wires:
+    """Shapes of the released signal routes on the layers that a new cell's pins use (M1, V1, M2), in buckets of
+    one micron. A new cell goes where no other net's M1 or V1 shape lies over it and few M2 tracks above it are taken,
+    so that its pins can be reached without moving a released wire."""
+
+    LAYERS = ("M1", "V1", "M2")
+
+    def __init__(self, block, skip):
+        self.bucket = block.getDbUnitsPerMicron()
+        self.widths = {layer.getName(): layer.getWidth() for layer in block.getTech().getLayers()}
+        self.buckets = collections.defaultdict(list)
+        via_boxes = {}
+        count = 0
+        for net in block.getNets():
+            if net.isSpecial() or net.getWire() is None or net.getName() in skip:
+                continue
+            for layer, box in self.net_boxes(net, via_boxes):
+                if layer in self.LAYERS:
+                    self.add(layer, box)
+                    count += 1
+        print(f"eco1_edit: {count} released wire shapes on {', '.join(self.LAYERS)} indexed")
+
+    def net_boxes(self, net, via_boxes):
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        layer = None
+        last = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                return
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer().getName()
+                last = None
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = tuple(decoder.getPoint()[:2])
+                if last is not None and point != last:
+                    half = self.widths[layer] // 2
+                    yield layer, (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                                  max(last[0], point[0]) + half, max(last[1], point[1]) + half)
+                last = point
+            elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+                via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+                if via.getName() not in via_boxes:
+                    via_boxes[via.getName()] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(),
+                                                 box.yMax()) for box in via.getBoxes()]
+                if last is not None:
+                    for name, x_min, y_min, x_max, y_max in via_boxes[via.getName()]:
+                        yield name, (last[0] + x_min, last[1] + y_min, last[0] + x_max, last[1] + y_max)
+                bottom = via.getBottomLayer().getName()
+                top = via.getTopLayer().getName()
+                layer = top if layer == bottom else bottom
+
+    def add(self, layer, box):
+        for bucket_x in range(box[0] // self.bucket, box[2] // self.bucket + 1):
+            for bucket_y in range(box[1] // self.bucket, box[3] // self.bucket + 1):
+                self.buckets[(bucket_x, bucket_y)].append((layer, box))
+
+    def over(self, x_min, y_min, x_max, y_max):
+        """Shapes over a box: the number on M1 and V1, and the M2 tracks (centre lines) that cross it."""
+        blocked = 0
+        tracks = set()
+        for bucket_x in range(x_min // self.bucket, x_max // self.bucket + 1):
+            for bucket_y in range(y_min // self.bucket, y_max // self.bucket + 1):
+                for layer, box in self.buckets.get((bucket_x, bucket_y), ()):
+                    if box[0] >= x_max or box[2] <= x_min or box[1] >= y_max or box[3] <= y_min:
+                        continue
+                    if layer == "M2":
+                        tracks.add((box[1] + box[3]) // 2)
+                    else:
+                        blocked += 1
+        return blocked, len(tracks)
+
+
 class Sites:
     """Free sites of the rows, from every placed instance, its halo and the placement blockages."""
 
     def __init__(self, block):
+        self.dbu = block.getDbUnitsPerMicron()
         self.rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
         self.ys = [row.getOrigin()[1] for row in self.rows]
         site = self.rows[0].getSite()
@@ -202,17 +284,20 @@ class Sites:
             if y < y_max and y + self.height > y_min:
                 self.used[index].append((x_min, x_max))
 
-    def place(self, inst, target_x, target_y):
+    def place(self, inst, target_x, target_y, wires):
+        """Nearest free site to the target whose box no released M1 or V1 shape crosses, each M2 track taken above
+        it counting as a penalty of TRACK_PENALTY_UM."""
         width = inst.getMaster().getWidth()
-        best = None
+        penalty = TRACK_PENALTY_UM * self.dbu
+        candidates = []
         for index, row in enumerate(self.rows):
             distance_y = abs(self.ys[index] + self.height // 2 - target_y)
-            if best is not None and distance_y >= best[0]:
+            if distance_y > SEARCH_UM * self.dbu:
                 continue
             origin_x = row.getOrigin()[0]
             end_x = origin_x + row.getSiteCount() * self.width
             spans = sorted(self.used[index])
-            # free gaps of the row, tried nearest to the target first
+            # free gaps of the row
             gaps = []
             cursor = origin_x
             for x_min, x_max in spans:
@@ -225,24 +310,31 @@ class Sites:
                 low = origin_x + -(-(low - origin_x) // self.width) * self.width
                 if high - low < width:
                     continue
-                x = min(max(target_x - width // 2, low), high - width)
-                x = origin_x + (x - origin_x) // self.width * self.width
-                if x < low:
-                    x += self.width
-                if x + width > high:
-                    continue
-                cost = distance_y + abs(x + width // 2 - target_x)
-                if best is None or cost < best[0]:
-                    best = (cost, index, x)
+                for x in range(low, high - width + 1, self.width):
+                    distance = distance_y + abs(x + width // 2 - target_x)
+                    if distance <= SEARCH_UM * self.dbu:
+                        candidates.append((distance, index, x))
+        candidates.sort()
+        best = None
+        for distance, index, x in candidates:
+            if best is not None and distance >= best[0]:
+                break
+            blocked, tracks = wires.over(x, self.ys[index], x + width, self.ys[index] + self.height)
+            if blocked:
+                continue
+            cost = distance + tracks * penalty
+            if best is None or cost < best[0]:
+                best = (cost, index, x, distance, tracks)
         if best is None:
-            raise SystemExit(f"eco1_edit: no free site for {plain(inst.getName())}")
-        _, index, x = best
+            raise SystemExit(f"eco1_edit: no free site clear of released wires within {SEARCH_UM} um of the"
+                             f" target of {plain(inst.getName())}")
+        _, index, x, distance, tracks = best
         row = self.rows[index]
         inst.setOrient(row.getOrient())
         inst.setLocation(x, self.ys[index])
         inst.setPlacementStatus("PLACED")
         self.used[index].append((x, x + width))
-        return best[0]
+        return distance, tracks
 
 
 def main():
@@ -394,6 +486,7 @@ def main():
 
     # place: each new register beside its neighbour, each gate at the mean of what it joins
     sites = Sites(block)
+    wires = Wires(block, changed_nets)
     positions = {}
     for name in new_registers:
         positions[name] = layout.center(neighbours[name])
@@ -432,8 +525,8 @@ def main():
     placed = []
     for name in new_registers + [f"eco1_gate_{index}" for index in range(len(copied))]:
         x, y = positions[name]
-        distance = sites.place(new_insts[name], x, y)
-        placed.append((name, distance))
+        distance, tracks = sites.place(new_insts[name], x, y, wires)
+        placed.append((name, distance, tracks))
 
     # clock and scan enable of each new register from its neighbour, scan input by insertion into the nearest chain
     # of the same clock, ahead of the chain register nearest to it
@@ -451,11 +544,26 @@ def main():
         raise SystemExit(f"eco1_edit: no chain lengths in {args.stitch_in}")
     chain_registers = [inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_CELL
                        and inst.getName() not in new_insts]
+    # Headroom of the leaves: a leaf may take a new register only up to the largest fanout that the released tree
+    # gives any clock leaf; its capacitance and slew are checked by the repair step.
+    def fanout(net):
+        return sum(1 for term in net.getITerms() if term.isInputSignal())
+
+    released_fanout = max(fanout(net) for net in block.getNets() if net.getSigType() == "CLOCK" and
+                          any(term.getMTerm().getName() == "CLK" for term in net.getITerms()))
+    branches = []
     for name in new_registers:
         inst = new_insts[name]
         neighbour = neighbours[name]
         clock = neighbour.findITerm("CLK").getNet()
+        before = fanout(clock)
         inst.findITerm("CLK").connect(clock)
+        branches.append({"leaf": clock.getName(), "register": inst.getName(), "anchor": neighbour.getName(),
+                         "fanout_before": before, "fanout_after": fanout(clock)})
+        print(f"eco1_edit: clock leaf {clock.getName()}: fanout {before} to {fanout(clock)} with"
+              f" {plain(name)} (largest released leaf {released_fanout})")
+        if fanout(clock) > released_fanout:
+            raise SystemExit(f"eco1_edit: clock leaf {clock.getName()} has no fanout to spare")
         inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
         leaf_nets.append(clock.getName())
         root = layout.clock_root(clock)
@@ -477,11 +585,11 @@ def main():
         print(f"eco1_edit: scan {insertions[-1]}")
 
     dbu = layout.dbu
-    for name, distance in placed:
+    for name, distance, tracks in placed:
         inst = new_insts[name]
         x, y = inst.getLocation()
         print(f"eco1_edit: placed {plain(name)} {inst.getMaster().getName()} at {x / dbu:.3f} {y / dbu:.3f}"
-              f" ({distance / dbu:.1f} um from its target)")
+              f" ({distance / dbu:.1f} um from its target, {tracks} M2 tracks taken above it)")
     changed_nets -= set(leaf_nets)
     plan = {
         "registers_added": [plain(name) for name in new_registers],
@@ -492,6 +600,7 @@ def main():
         "nets_changed": sorted(changed_nets),
         "nets_removed": sorted(removed_nets),
         "clock_leaves": sorted(set(leaf_nets)),
+        "clock_branches": branches,
         "scan_insertions": insertions,
         "endpoints": endpoints,
     }

@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--base", required=True, help="released routed database before fill")
     parser.add_argument("--routed", required=True, help="the ECO's routed database")
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--nets", required=True, help="the nets that the repair step left to route")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -63,17 +64,26 @@ def main():
         failures += bool(lost)
         lines.append(f"clock leaf {name}: {len(before)} shapes before, {len(lost)} lost, {len(added)} added: {state}")
 
-    # nets whose wires differ from the released route
+    # nets whose wires differ from the released route, each of which must be one that the ECO routes
+    with open(args.nets) as handle:
+        planned = set(handle.read().split()) | set(plan["clock_leaves"])
     rerouted = []
+    unplanned = []
     for net in routed.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         old = base.findNet(net.getName())
         if old is None or shapes(old) != shapes(net):
             rerouted.append(net.getName())
+            if net.getName() not in planned:
+                unplanned.append(net.getName())
     lines.append("")
-    lines.append(f"nets with wires other than the released route's: {len(rerouted)}")
+    for name in unplanned:
+        lines.append(f"rerouted without being planned: {name}")
+    lines.append(f"nets with wires other than the released route's: {len(rerouted)} ({len(planned)} planned)")
+    lines.append(f"released nets rerouted without being planned: {len(unplanned)}")
     lines.append(f"clock leaf branches failing to keep their wires: {failures}")
+    failures += len(unplanned)
     lines.append("ECO1_WIRES " + ("PASS" if not failures else "FAIL"))
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -16,7 +16,7 @@ gds = "build/wge_top_eco1/6_final.gds"
 start = "build/wge_top/6_2_eco2.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["clknet_1_1__leaf_clock_tap_12_net", "clknet_2_0__leaf_clock_tap_5_net", "clknet_2_2__leaf_clock_tap_5_net", "clknet_3_7__leaf_clock_tap_9_net", "clknet_leaf_38_clock_tap_0_net", "clknet_leaf_4_clock_tap_0_net", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
-reason = "the clock leaves named (clknet_*) gain one register each, beside the job-end register on them, and the gates named (_NNNNN_) fed only the read data bits 2 and 16, whose logic the ECO replaces; the names are those that the trial of the ECO found on the same rebuild and are checked by the first sign-off run"
+reason = "the clock leaves named (clknet_*) gain one register each, beside the job-end register on them, as a branch that meets the leaf at that register's clock pin, and the gates named (_NNNNN_) fed only the read data bits 2 and 16, whose logic the ECO replaces (scripts/eco1_edit.py lists both in build/wge_top_eco1/6_eco1_1_edit.json)"
 
 [[mode]]
 name = "func"
