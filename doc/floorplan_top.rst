@@ -490,10 +490,11 @@ when it is missing (``make eco1-fingerprint``).
   to it, and the chain lengths are written for the scan simulation.
 
 The repair session (``flow/eco1.tcl``, step ``repair``) marks every released cell and net, and the clock leaves that
-gain a register, as dont_touch, so that repair can act only on the new and changed nets. Released nets are timed on
-the extraction of the released route, and the new and changed nets, which ``scripts/spef_drop.py`` removes from that
-SPEF, on placement estimates. It repairs slew, then setup only when an ECO endpoint (a new register's data or scan input, a changed register's
-data input, or the scan input behind a new register) has less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay
+gain a register, as dont_touch, so that repair can act only on the new and changed nets. Every net is timed on
+placement estimates, because with the released route's SPEF read, every net that the SPEF lacks, the new ones among
+them, is timed as an ideal wire (*ECO 1 on wge_top*). The session repairs slew, then setup only when an ECO endpoint
+(a new register's data or scan input, a changed register's data input, or the scan input behind a new register) has
+less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay
 cells in front of each ECO endpoint with less than 10 ps of hold at FF or SS, in capture and in shift
 (``ECO1_HOLD_MARGIN_PS``). The resizer's own hold repair is not used, because it works on every violating path and
 stops on a released driver that it may not buffer. Each leaf that gains a register must then show no slew or

@@ -59,7 +59,7 @@ eco1-fingerprint-write: $(ECO1_BASE)
 	openroad -python -exit scripts/fingerprint.py --db $(ECO1_BASE) --write $(ECO1_FINGERPRINT)
 
 # new registers and their logic, copied from the patched netlist, placed in free sites and stitched into scan
-ECO1_EDIT_INPUTS = $(ECO1_BASE) $(ECO1_BUILD)/synth/1_synth.v $(TOP_LOGS)/3_place.log scripts/eco1_edit.py scripts/spef_drop.py flow/top_extract.tcl
+ECO1_EDIT_INPUTS = $(ECO1_BASE) $(ECO1_BUILD)/synth/1_synth.v $(TOP_LOGS)/3_place.log scripts/eco1_edit.py flow/top_extract.tcl
 $(ECO1_STAMPS)/edit: $(ECO1_STAMPS)/fingerprint eco1-synth top-force
 	$(call top_digest,$(ECO1_EDIT_INPUTS),,openroad -version)
 
@@ -70,8 +70,6 @@ $(ECO1_BUILD)/6_eco1_1_edit.odb: $(ECO1_STAMPS)/edit
 	@grep -h '^eco1_edit: [0-9]' $(ECO1_LOGS)/6_eco1_1_edit.log
 	@ln -sfn $(abspath $(ECO1_BASE)) $(ECO1_BUILD)/6_eco1_0_base.odb
 	$(call eco1_run,env TOP_BUILD=$(ECO1_BUILD) TOP_ECO_IN=6_eco1_0_base $(TOP_OPENROAD) flow/top_extract.tcl,6_eco1_1_extract)
-	$(call eco1_run,python3 scripts/spef_drop.py --spef $(ECO1_BUILD)/6_eco1_0_base.spef \
-	  --plan $(ECO1_BUILD)/6_eco1_1_edit.json --out $(ECO1_BUILD)/6_eco1_1_base.spef,6_eco1_1_spef)
 
 # repair of the new nets, their guides and their route, each in a session of its own
 ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb flow/eco1.tcl scripts/eco1_wire_type.py scripts/eco1_wires.py \

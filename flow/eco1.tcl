@@ -75,26 +75,19 @@ proc unguided_nets {} {
 }
 
 # Repair of the new and changed nets only. Every other cell and net is marked dont_touch, and the clock leaves that
-# gain a register too, so that the repair can neither size a released cell nor buffer a leaf. The released nets are
-# timed on the extraction of the released route; the new and changed nets, which that SPEF leaves out, are estimated
-# from placement.
+# gain a register too, so that the repair can neither size a released cell nor buffer a leaf. Every net is timed on
+# placement estimates: with the released route's SPEF read, a net that the SPEF lacks has no wire at all, and the
+# new nets were timed as ideal wires.
 if {$step eq "repair"} {
   read_db $build/6_eco1_1_edit.odb
   top_parasitics_setup
   set block [ord::get_db_block]
   set plan [read_plan]
-  proc read_extraction {} {
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-      read_spef -corner $corner $::build/6_eco1_1_base.spef
-    }
-  }
-  read_extraction
   set ::clock_tree_built 1
   set errors [read_constraints $::env(TOP_SDC_FUNC)]
   set_propagated_clock [all_clocks]
-  read_extraction
-  top_report_slack "eco1 edit" "extracted, new and changed nets estimated"
+  estimate_parasitics -placement
+  top_report_slack "eco1 edit" "placement estimates"
 
   set open_cells [dict create]
   foreach name [dict get $plan cells_added] {
@@ -134,7 +127,7 @@ if {$step eq "repair"} {
   set ends [lmap name [dict get $plan endpoints] { get_pins $name }]
   report_endpoints "eco1 edit" $ends
   repair_design -slew_margin 5 -max_wire_length $::env(TOP_MAX_WIRE_UM)
-  top_report_slack "eco1 design" "extracted, new and changed nets estimated"
+  top_report_slack "eco1 design" "placement estimates"
   report_endpoints "eco1 design" $ends
 
   # Setup is repaired only when an ECO endpoint lacks its margin. The released paths meet on the extraction, so the
@@ -182,9 +175,6 @@ if {$step eq "repair"} {
       }
       set_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
       estimate_parasitics -placement
-      foreach corner {ss ff} {
-        read_spef -corner $corner $::build/6_eco1_1_base.spef
-      }
     }
     set_case_analysis 0 [get_ports scan_en]
   }
@@ -288,8 +278,10 @@ if {$step eq "repair"} {
   puts "eco1 repair: [llength $rerouted] nets to route, [dict size $leaves] clock leaves keep their wires"
   top_report_cells "eco1"
 
+  # Only the nets to route are marked for the incremental global route, which takes up the wires of every net that it
+  # routes again; the clock leaves are left out so that their wires stay.
   global_route -start_incremental
-  foreach name [concat $rerouted [dict keys $leaves]] {
+  foreach name $rerouted {
     set net [$block findNet $name]
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} continue

@@ -3,8 +3,8 @@ ECO 1 on wge_top
 
 ECO 1 adds ``STATUS.NONFINITE`` and ``CONFIG.REVISION`` to release 1.0 (commit e93118b) as a functional ECO on
 the released top's routed database before fill (*Floorplan of wge_top*, section ECO 1). This record covers the
-first session of the work: the patches and their benches, the clean rebuild of release 1.0 that the fingerprint is
-to be written from, and a trial of the ECO flow on an earlier database of that rebuild. The ECO is not signed off,
+patches and their benches, the clean rebuild of release 1.0 and its fingerprint, a trial of the ECO flow, and the
+ECO runs on the rebuilt database with the sign-off of the first one that reached GDS. The ECO is not signed off yet,
 and release 1.1 is not made.
 
 Patches and bench
@@ -39,21 +39,35 @@ Clean rebuild of release 1.0
 ----------------------------
 
 A clone of e93118b with an empty build folder ran ``make tile-final top-synth`` and then ``make top-final``, at
-the release's thread counts, from 21:52. The tile took 84 minutes to its timing reports, 58 of them in detailed
-routing (the machine also ran the benches above). The top reached its detailed route in 45 minutes, and the route
-took 76 minutes with 0 violations. The first repair pass routed clean (67 minutes for its route), and the second
-pass's route was still running when this record was written, so the routed database before fill, ``6_2_eco2.odb``, and with it the fingerprint
-``eco/wge_top_1.0.fingerprint``, do not exist yet. ``make eco1-fingerprint`` and everything after it in ``make
-signoff`` fail until the fingerprint is written from that database (``make eco1-fingerprint-write``) and committed.
+the release's thread counts. The tile took 84 minutes to its timing reports, 58 of them in detailed routing (the
+machine also ran the benches above). The top reached its detailed route in 45 minutes, and the route took 76
+minutes with 0 violations. The first repair pass routed clean (67 minutes for its route). The second pass was
+stopped by the end of a session in its route and ran again from its extraction in the next one: its route took
+60 minutes and ended clean, with the same lines as run U's second pass::
 
-``scripts/fingerprint.py`` has so far been run only on the rebuilt tile's databases, not on the top. Written from
-the detailed placement (32,045 instances, 31,039 nets), it matched that database and failed on the global placement
-before it::
+   eco macro pins: 549 changed nets reach 17 SRAMs, 6355 kept nets at their pins taken up
+   eco route violations: 0
+   eco pass 2 result: routed clean
 
-   fingerprint: build/wge_tile/3_2_dplace.odb matches /tmp/fp_tile.txt (63089 lines)
+The fingerprint was written from that ``6_2_eco2.odb`` (``runs/eco1-fingerprint.txt``)::
+
+   fingerprint: 65075 instances, 39406 nets written to eco/wge_top_1.0.fingerprint
+   fingerprint: build/wge_top/6_2_eco2.odb matches eco/wge_top_1.0.fingerprint (104486 lines)
    FINGERPRINT MATCH
-   fingerprint: 30445 inst lines changed
+
+and ``make eco1-fingerprint`` on a copy of the same rebuild's first repair pass failed before the ECO's first step
+(E3)::
+
+   fingerprint: 42 inst lines changed
+   fingerprint: 190 inst lines missing
    FINGERPRINT MISMATCH
+   make: *** [flow/eco1.mk:52: .../stamps/fingerprint] Error 1
+
+The rebuild's top was not carried on to fill and GDS: the ECO starts before fill, and the figures of release 1.0
+in the tables below are run U's (``runs/signoff.csv``), whose database up to ``6_2_eco2.odb`` the fingerprint
+matches. The tile's sign-off ran on the rebuilt tile against the committed record (``make signoff-tile``) and ended
+``SIGNOFF PASS wge_tile: 28 passed``, every figure equal to the record. Stage balance on its extraction is 68.4 ps
+against 130 ps, as in run U.
 
 Trial of the ECO flow
 ---------------------
@@ -100,6 +114,78 @@ The guides session found guides for all 106 nets without wires. The detailed rou
 second pass (467 markers at 60%, 83 minutes in) to free the machine for the release's second repair pass, which the
 fingerprint waits for. Whether the six clock leaves keep their wires (``scripts/eco1_wires.py``) was therefore not
 seen.
+
+Routing a branch onto a kept leaf
+---------------------------------
+
+Before the ECO ran on the rebuilt database, the router's sources were read for how it treats a routed net that
+gains a pin. In its first iterations on a routed database it routes only nets without wires, and it checks
+connectivity only on the nets that it changed, so a leaf that kept its wires and gained the new register's clock pin
+would have left that pin open without a word. In its later iterations it rips up any released net near a marker.
+Two changes followed (*Floorplan of wge_top*, section ECO 1):
+
+- the branch is routed as a net of its own from the clock pin of the register beside the new one (the anchor), and
+  the ``join`` session appends its wire to the leaf's;
+- every released wire is rewritten as FIXED for the route (``scripts/eco1_wire_type.py``), so that the router can
+  neither reroute nor rip up any of them, and written back as ROUTED after the join.
+
+New cells now also avoid sites under released M1 and V1 shapes and prefer sites with free M2 tracks. That did not
+change the router's first pass much: 702 markers after it, against 859 in the trial.
+
+ECO run 1: the leaves lost their wires
+--------------------------------------
+
+``make eco1-final`` on the rebuilt ``6_2_eco2.odb`` (fingerprint matched). The route ended with 0 markers, and
+``scripts/eco1_wires.py`` failed on every leaf::
+
+   clock leaf clknet_leaf_38_clock_tap_0_net: 23 shapes before, 9 lost, 6 added: changed
+   ...
+   nets with wires other than the released route's: 220 (220 planned)
+   released nets rerouted without being planned: 0
+   clock leaf branches failing to keep their wires: 6
+   ECO1_WIRES FAIL
+
+The repair session marked the leaves as well as the changed nets for its incremental global route, which takes up
+the wires of every net that it routes again, so the leaves reached the route without wires, were not FIXED, and were
+routed anew. The leaves are no longer marked (``flow/eco1.tcl``). No other released net had moved.
+
+ECO run 2
+---------
+
+The same database and commands with that fix (``build/wge_top_eco1``, 12 router threads). The edit::
+
+   eco1_edit: 6 new registers: job_nonfinite_reg, job_rank[0].nonfinite_in_reg, ..., u_regs.nonfinite_reg
+   eco1_edit: clock leaf clknet_1_1__leaf_clock_tap_12_net: fanout 14 to 15 with job_rank[3].nonfinite_in_reg (largest released leaf 19)
+   eco1_edit: scan u_regs.nonfinite_reg ahead of u_regs.done_reg on chain 4 (clk)
+   eco1_edit: 83 cells added (6 registers), 5 removed, 83 nets added, 107 changed, 6 clock leaves gain a sink
+
+The repair (24 cells, 18 of them hold delay cells, no released cell changed, no leaf over a slew or capacitance
+limit), 214 nets to route, and the route of 52 minutes (702 markers after the first pass, 16 after the second, 0
+after the sixth)::
+
+   eco1_wire_type: 39269 nets set to FIXED, 214 listed nets left as they are
+   eco1 route markers: 0 on branch anchors, 0 others
+   eco1 route violations: 0
+   eco1 unrouted nets: 0
+   clock leaf clknet_1_1__leaf_clock_tap_12_net: 69 shapes before, 0 lost, 10 added: kept
+   nets with wires other than the released route's: 220 (220 planned)
+   released nets rerouted without being planned: 0
+   ECO1_WIRES PASS
+
+The router reported no short of a leaf's wire on its anchor pin, which the join would have accepted. Fill, the
+final stage and the GDS followed. The final stage's own timing missed setup at SS on one endpoint::
+
+   final func ss setup WNS -16.5 ps, TNS -16.5 ps, hold WNS 14.1 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 120.7 ps, TNS 0.0 ps, hold WNS 5.6 ps, TNS 0.0 ps (extracted)
+
+The path runs from ``m_res_ready`` (356 ps input budget) through the port buffer, an inverter, the detector's
+``OR5x1`` and an inverter, then three hold delay cells, to ``job_rank[3].nonfinite_in_reg``. The repair had put it
+at +210.9 ps, because its two wires had no capacitance in the repair session: with the released route's SPEF read,
+every net that the SPEF lacks, the new ones among them, is timed as an ideal wire (``report_net`` gives 0.0 fF of
+wire where the placement estimate gives 16.3 fF and the extraction 15.8 fF). The ``OR5x1`` and the inverter drove
+about 70 um each with 141 and 148 ps slews, and the three delay cells were added for a hold that the ideal wires had
+made short. The repair session now times every net on placement estimates, and the SPEF and ``scripts/spef_drop.py``
+are no longer used by it.
 
 Open
 ----
