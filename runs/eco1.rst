@@ -187,6 +187,23 @@ about 70 um each with 141 and 148 ps slews, and the three delay cells were added
 made short. The repair session now times every net on placement estimates, and the SPEF and ``scripts/spef_drop.py``
 are no longer used by it.
 
+Checks of the ECO flow seen failing
+-----------------------------------
+
+``scripts/eco1_wires.py`` failed on ECO run 1 (above). The ``join`` session's marker check was run on ECO run 2's
+routed database with a router report that held one short of the leaf ``clknet_leaf_4_clock_tap_0_net`` on the clock
+pin of its anchor ``u_regs.done_reg`` and one short between two other nets; it accepted the first and failed on the
+second::
+
+   eco1 marker: Short  srcs: net:_00005_ net:eco1_net_12  bbox = (900.0000, 50.0000) - (900.1000, 50.1000) on Layer M3
+   eco1 route markers: 1 on branch anchors, 1 others
+   eco1 route violations: 1
+
+The wire decoding that ``scripts/eco1_edit.py`` and ``scripts/eco1_wires.py`` share was moved into one function after
+these runs; the edit on the rebuilt database gave the same plan and placements as before, and the wire check the
+same report on ECO run 2. The leaf fanout limit of the edit and the encoding checks of ``scripts/eco1_wire_type.py``
+have not been seen failing.
+
 Open
 ----
 

@@ -6,6 +6,8 @@ import sys
 
 import odb
 
+from eco1_wires import wire_items
+
 SCAN_CELL = "SDFHx1_ASAP7_75t_L"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BOUNDARY_PREFIXES = ("DFF", "SDF", "ICG", "fake", "wge_tile")
@@ -203,36 +205,17 @@ class Wires:
         print(f"eco1_edit: {count} released wire shapes on {', '.join(self.LAYERS)} indexed")
 
     def net_boxes(self, net, via_boxes):
-        decoder = odb.dbWireDecoder()
-        decoder.begin(net.getWire())
-        layer = None
-        last = None
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
-                return
-            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                          odb.dbWireDecoder.VWIRE):
-                layer = decoder.getLayer().getName()
-                last = None
-            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-                point = tuple(decoder.getPoint()[:2])
-                if last is not None and point != last:
-                    half = self.widths[layer] // 2
-                    yield layer, (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
-                                  max(last[0], point[0]) + half, max(last[1], point[1]) + half)
-                last = point
-            elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
-                via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-                if via.getName() not in via_boxes:
-                    via_boxes[via.getName()] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(),
-                                                 box.yMax()) for box in via.getBoxes()]
-                if last is not None:
-                    for name, x_min, y_min, x_max, y_max in via_boxes[via.getName()]:
-                        yield name, (last[0] + x_min, last[1] + y_min, last[0] + x_max, last[1] + y_max)
-                bottom = via.getBottomLayer().getName()
-                top = via.getTopLayer().getName()
-                layer = top if layer == bottom else bottom
+        for kind, item, start, *end in wire_items(net):
+            if kind == "segment":
+                half = self.widths[item] // 2
+                yield item, (min(start[0], end[0][0]) - half, min(start[1], end[0][1]) - half,
+                             max(start[0], end[0][0]) + half, max(start[1], end[0][1]) + half)
+            elif start is not None:
+                if item.getName() not in via_boxes:
+                    via_boxes[item.getName()] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(),
+                                                  box.yMax()) for box in item.getBoxes()]
+                for name, x_min, y_min, x_max, y_max in via_boxes[item.getName()]:
+                    yield name, (start[0] + x_min, start[1] + y_min, start[0] + x_max, start[1] + y_max)
 
     def add(self, layer, box):
         for bucket_x in range(box[0] // self.bucket, box[2] // self.bucket + 1):

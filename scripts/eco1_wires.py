@@ -5,12 +5,11 @@ import sys
 import odb
 
 
-def shapes(net):
-    """Wire segments (layer and end points) and vias (name and place) of a net, from its wire's encoding."""
-    found = set()
+def wire_items(net):
+    """Wire segments (layer, start, end) and vias (via, place) of a net, in the order of its wire's encoding."""
     wire = net.getWire()
     if wire is None:
-        return found
+        return
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -18,7 +17,7 @@ def shapes(net):
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
-            break
+            return
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
                       odb.dbWireDecoder.VWIRE):
             layer = decoder.getLayer().getName()
@@ -26,14 +25,24 @@ def shapes(net):
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             point = tuple(decoder.getPoint()[:2])
             if last is not None and point != last:
-                found.add((layer,) + min(last, point) + max(last, point))
+                yield "segment", layer, last, point
             last = point
         elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
             via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            found.add((via.getName(),) + (last or (0, 0)))
+            yield "via", via, last
             bottom = via.getBottomLayer().getName()
             top = via.getTopLayer().getName()
             layer = top if layer == bottom else bottom
+
+
+def shapes(net):
+    """Wire segments (layer and end points) and vias (name and place) of a net."""
+    found = set()
+    for kind, item, start, *end in wire_items(net):
+        if kind == "segment":
+            found.add((item,) + min(start, end[0]) + max(start, end[0]))
+        else:
+            found.add((item.getName(),) + (start or (0, 0)))
     return found
 
 
