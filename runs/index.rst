@@ -339,17 +339,18 @@ only. The records give the report lines, the cause and the fix.
      - top detailed route and both repair passes 0 router markers, 0 nets open; DRC and LVS pass
      - tile 4,555.9; top 4,934.3 (32,661 top cells)
      - *Closure of wge_top*, section "Run U: make signoff with every kept net of a reached SRAM taken up"
-   * - Clean rebuild of release 1.0 (``make tile-final top-synth``, then ``make top-final``) in a clone of e93118b
-       on an empty build folder, for the fingerprint of ECO 1
-     - e93118b
+   * - Clean rebuild of release 1.0 (``make tile-final top-synth``, then ``make top-final`` to ``6_2_eco2.odb``)
+       in a clone of e93118b on an empty build folder, for the fingerprint of ECO 1, and the tile's sign-off on it
+     - e93118b; tile sign-off 24423cc
      - wge_tile, wge_top
-     - tile: GDS and timing reports; top: detailed route and first repair pass routed clean, second pass's route running at the end of the session
+     - top routed database before fill, both repair passes routed clean; fingerprint written, matches it and fails
+       on the first repair pass's database; tile ``SIGNOFF PASS`` (28 checks, record compared)
+     - tile +4.5
+     - tile 0
+     - tile +4.9
      - not read
-     - not read
-     - not read
-     - not read
-     - top detailed route and first repair pass 0 violations
-     - not read
+     - top detailed route and both repair passes 0 violations
+     - tile 4,555.9
      - *ECO 1 on wge_top*, section "Clean rebuild of release 1.0"
    * - Trial of ``make eco1-route`` on that rebuild's ``6_2_route.odb`` (the route before the release's repair
        passes), fingerprint step skipped
@@ -363,3 +364,26 @@ only. The records give the report lines, the cause and the fix.
      - route not finished
      - 83 cells added, 5 removed, 23 repair cells
      - *ECO 1 on wge_top*, section "Trial of the ECO flow"
+   * - ECO run 1 on the rebuilt ``6_2_eco2.odb`` (branches from the anchor pins, released wires FIXED)
+     - 25035d0
+     - wge_top (ECO 1)
+     - route 0 markers; ``ECO1_WIRES FAIL``: the six leaves had lost their wires in the repair's global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router markers
+     - 83 cells added, 5 removed
+     - *ECO 1 on wge_top*, section "ECO run 1: the leaves lost their wires"
+   * - ECO run 2, the leaves kept out of the repair's global route
+     - 25035d0 with the repair fix of ea8798a's first part
+     - wge_top (ECO 1)
+     - GDS; 220 nets routed, every released wire and leaf wire kept (``ECO1_WIRES PASS``); own timing misses setup
+       on ``m_res_ready`` into ``job_rank[3].nonfinite_in_reg``
+     - -16.5 (own timing, SS)
+     - -16.5
+     - +5.6 (own timing, FF)
+     - not read
+     - 0 router markers
+     - 107 cells added (24 by the repair), 5 removed; 32,763 cells, 4,945 um2
+     - *ECO 1 on wge_top*, section "ECO run 2"

@@ -32,7 +32,14 @@ applies to a copy, so `rtl/`, `tb/`, `constraints/` and the flow's stages are st
 `make top-final` rebuilds release 1.0's top. The ECO runs on the released top's routed database before fill, after a
 check against the fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), and has its own sign-off
 configuration, `signoff/wge_top_eco1.toml`. The fingerprint was written from a clean rebuild at e93118b and was seen
-to fail on the databases of that rebuild's earlier stages. Its state is in the section ECO 1 below and in `runs/eco1.rst`.
+to fail on the databases of that rebuild's earlier stages.
+
+On that rebuild, ECO run 2 (flows of 25035d0 with the leaves kept out of the repair's global route) added 107 cells,
+removed 5 and routed 220 nets with 0 router violations, every released wire kept and each new register's clock a
+branch on the kept wires of its neighbour's leaf. Its own timing after fill missed setup by 16.5 ps at SS on one new
+path (`m_res_ready` into `job_rank[3].nonfinite_in_reg`), because the repair had timed the new nets as ideal wires.
+The repair now times every net on placement estimates (ea8798a), and ECO run 3 repeats the ECO with that flow.
+Release 1.1 needs one uninterrupted `make signoff` from a clean checkout. The state is in `runs/eco1.rst`.
 
 ## Status
 
@@ -90,7 +97,8 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 | `make signoff-record` | sign-off of `wge_tile` and `wge_top_eco1` again with `--record`, which writes their figures into `runs/signoff.csv` |
 | `make eco1-src`, `make eco1-synth` | the patched copy of the RTL and bench in `build/wge_top_eco1/src/`, and its synthesis, the ECO's equivalence reference |
 | `make eco1-fingerprint` | compares release 1.0's routed top before fill with `eco/wge_top_1.0.fingerprint` (`make eco1-fingerprint-write` writes it) |
-| `make eco1-route`, `make eco1-final` | ECO 1 on release 1.0's routed top: edit, repair of the ECO's nets, guides and route, then fill, final views, GDS and timing in `build/wge_top_eco1/` (`doc/floorplan_top.rst`, section ECO 1) |
+| `make eco1-route`, `make eco1-final` | ECO 1 on release 1.0's routed top: edit, repair of the ECO's nets, guides, route of the changed nets and of each new register's clock branch with every released wire fixed, the wire check, then fill, final views, GDS and timing in `build/wge_top_eco1/` (`doc/floorplan_top.rst`, section ECO 1) |
+| `make eco1-compare` | the top's worst slack, the paths between `clk` and `s_axi_aclk` and the clock arrival at the port registers, before and after the ECO, at SS and FF |
 | `make sims` | the lockstep runs of the top's surviving mutants (`sim-lockstep`) and a tile with `act_valid` low (`sim-act-valid`), with reports in `runs/` |
 | `make top-eco` | repair on the routed top, part of `make top-final` (`TOP_ECO=0` leaves it out): extraction in a session of its own, clock trims, clock slew, the reset input's lines, driver upsizing for slew and repairs on the extraction, route guides for the new nets from a global route of a wireless copy, then the detailed route of the changed nets (`runs/top-closure.rst`) |
 | `make handoff` | for `wge_tile` and the ECO's top (`HANDOFF_TOP_LEVEL=wge_top HANDOFF_TOP_BUILD=build/wge_top` for release 1.0's), GDS, LEF, Liberty at SS and FF (the top's written on its extraction), netlists, SPEF, the SDC of each level, mode and corner with every port budget's reference register named (`scripts/resolved_sdc.tcl`), and the stage-balance report in `build/handoff/`, from the databases that the last sign-off run of each level read, then `scripts/read_back.py` on every view; on run U both levels read back with READ_BACK PASS (`doc/verification.rst`) |
