@@ -502,18 +502,19 @@ capacitance violation on its driver or sinks. The session legalizes the new cell
 and takes up the wires of the changed nets. The clock leaves keep their wires.
 
 The router has no branch mode: a routed net that gains a pin is not routed again in its first iterations, and its
-new pin would stay open. For the route, the new register's clock pin and that of the register beside it (the
-anchor) are therefore put on a net of their own, which the router draws from the anchor's pin. The leaf's wire
-still lands on the anchor's pin, and the router reports that as a short that it cannot clear. Before the route,
+new pin would stay open. The clock leaf and the scan enable net that each new register joins are such nets. For the
+route, the new register's pin and that of the register beside it (the anchor) are therefore put on a net of their
+own, which the router draws from the anchor's pin. The released net's wire still lands on the anchor's pin, which
+the router may report as a short that it cannot clear. Before the route,
 ``scripts/eco1_wire_type.py`` rewrites every released wire as FIXED, which the router neither reroutes nor rips up
 to clear a marker, and checks that each wire's encoding is otherwise unchanged. The router then draws only the new,
 changed and branch nets, in its own 64 iterations (``ECO1_ROUTE_ITERATIONS``). The ``join`` session accepts only
-the anchor shorts, fails on any other marker, appends each branch's wire to its leaf and puts both clock pins back on
-the leaf, so that every wire of the leaf stays and the branch meets it at the anchor's pin. The released wires are
+the anchor shorts, fails on any other marker, appends each branch's wire to its released net and puts both pins back
+on that net, so that every wire of the net stays and the branch meets it at the anchor's pin. The released wires are
 then written back as ROUTED. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
 
-After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves that gained a
-register with the released route and fails when one is missing, and fails when a net outside the repair's list and
+After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves and scan enable
+nets that gained a register with the released route and fails when one is missing, and fails when a net outside the repair's list and
 the leaves has wires other than the released route's. ``make eco1-compare`` (``flow/eco1_compare.tcl``) times the
 released database before fill on its own extraction and the ECO's final database on its extraction, and reports the
 top's worst slack, the paths between ``clk`` and ``s_axi_aclk``, and the clock arrival at the port registers of each

@@ -92,7 +92,7 @@ $(ECO1_BUILD)/6_eco1_4_route.odb: $(ECO1_STAMPS)/route
 	  --report $(ECO1_BUILD)/6_eco1_4_wires.txt,6_eco1_4_wires)
 	@grep -h '^eco1' $(ECO1_LOGS)/6_eco1_2_repair.log $(ECO1_LOGS)/6_eco1_3_guides.log $(ECO1_LOGS)/6_eco1_4_route.log \
 	  $(ECO1_LOGS)/6_eco1_4_join.log
-	@grep -h '^clock leaf\|^nets with\|^released nets\|^ECO1_WIRES' $(ECO1_BUILD)/6_eco1_4_wires.txt
+	@grep -h '^branch net\|^nets with\|^released nets\|^ECO1_WIRES' $(ECO1_BUILD)/6_eco1_4_wires.txt
 
 # fill, final views, GDS and own timing, by the released top's stages
 ECO1_FINAL_INPUTS = $(ECO1_BUILD)/6_eco1_4_route.odb flow/top_fill.tcl flow/top_slew.tcl flow/port_nets.tcl \

@@ -34,26 +34,34 @@ proc report_endpoints {stage ends} {
   }
 }
 
-# Each new register joins its leaf as a branch: for the route, the register's clock pin and that of the register
-# beside it (the anchor) are put on a net of their own, so that the router draws only the branch from the anchor's
-# pin and every wire of the leaf stays. The leaf's wire still reaches the anchor's pin, which the router reports as
-# the one short that it cannot clear; the branch's wire is then joined to the leaf and both pins go back to it.
-proc make_branches {block plan} {
+# Each new register joins the clock leaf and the scan enable net of the register beside it (the anchor) as branches.
+# For the route, the new register's pin and the anchor's are put on a net of their own, so that the router draws
+# only the branch from the anchor's pin and every wire of the released net stays. The released net's wire still
+# reaches the anchor's pin, which the router may report as a short that it cannot clear; the branch's wire is then
+# joined to the released net and both pins go back to it.
+proc branch_list {block plan} {
   set branches {}
   set index 0
-  foreach branch [dict get $plan clock_branches] {
-    set leaf [$block findNet [dict get $branch leaf]]
-    set register [$block findInst [dict get $branch register]]
-    set anchor [$block findInst [dict get $branch anchor]]
-    set net [odb::dbNet_create $block eco1_branch_$index]
-    $net setSigType CLOCK
-    foreach inst [list $register $anchor] {
-      set pin [$inst findITerm CLK]
-      $pin disconnect
-      $pin connect $net
-    }
-    lappend branches [list $net $leaf $register $anchor]
+  foreach branch [dict get $plan branches] {
+    lappend branches [list eco1_branch_$index [$block findNet [dict get $branch net]] [dict get $branch pin] \
+      [$block findInst [dict get $branch register]] [$block findInst [dict get $branch anchor]]]
     incr index
+  }
+  return $branches
+}
+
+proc make_branches {block plan} {
+  set branches {}
+  foreach branch [branch_list $block $plan] {
+    lassign $branch name released pin register anchor
+    set net [odb::dbNet_create $block $name]
+    $net setSigType [$released getSigType]
+    foreach inst [list $register $anchor] {
+      set term [$inst findITerm $pin]
+      $term disconnect
+      $term connect $net
+    }
+    lappend branches [lreplace $branch 0 0 $net]
   }
   return $branches
 }
@@ -375,21 +383,15 @@ if {$step eq "route"} {
 if {$step eq "join"} {
   read_db $build/6_eco1_4_routed.odb
   set block [ord::get_db_block]
-  set branches {}
-  set index 0
-  foreach branch [dict get [read_plan] clock_branches] {
-    lappend branches [list [$block findNet eco1_branch_$index] [$block findNet [dict get $branch leaf]] \
-      [$block findInst [dict get $branch register]] [$block findInst [dict get $branch anchor]]]
-    incr index
-  }
+  set branches [lmap branch [branch_list $block [read_plan]] { lreplace $branch 0 0 [$block findNet [lindex $branch 0]] }]
 
-  # markers: each must be the short of a leaf's wire on its branch's anchor pin
+  # markers: each must be the short of a released net's wire on its branch's anchor pin
   set expected {}
   foreach branch $branches {
-    lassign $branch net leaf register anchor
-    set own [string map {\\ ""} [list net:[$net getName] net:[$leaf getName] iterm:[$anchor getName]/CLK \
-      iterm:[$register getName]/CLK]]
-    lappend expected [list $own [$leaf getName] [[$anchor findITerm CLK] getBBox]]
+    lassign $branch net leaf pin register anchor
+    set own [string map {\\ ""} [list net:[$net getName] net:[$leaf getName] iterm:[$anchor getName]/$pin \
+      iterm:[$register getName]/$pin]]
+    lappend expected [list $own [$leaf getName] [[$anchor findITerm $pin] getBBox]]
   }
   set violations 0
   set anchored 0
@@ -429,7 +431,7 @@ if {$step eq "join"} {
 
   # branches joined to their leaves
   foreach branch $branches {
-    lassign $branch net leaf register anchor
+    lassign $branch net leaf pin register anchor
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       puts "eco1: [$net getName] to [$register getName] has no wires"
@@ -439,9 +441,9 @@ if {$step eq "join"} {
     [$leaf getWire] append $wire
     odb::dbWire_destroy $wire
     foreach inst [list $register $anchor] {
-      set pin [$inst findITerm CLK]
-      $pin disconnect
-      $pin connect $leaf
+      set term [$inst findITerm $pin]
+      $term disconnect
+      $term connect $leaf
     }
     odb::dbNet_destroy $net
   }

@@ -187,6 +187,43 @@ about 70 um each with 141 and 148 ps slews, and the three delay cells were added
 made short. The repair session now times every net on placement estimates, and the SPEF and ``scripts/spef_drop.py``
 are no longer used by it.
 
+Sign-off of ECO run 2
+---------------------
+
+``signoff run signoff/wge_top_eco1.toml -j 12 --record`` on ECO run 2's results, with the goals of that run's plan
+(cells added at most 107, removed at most 5, nets rerouted at most 227, cells moved 0). A first run of ``frozen``
+alone had shown that the clock tree's changes are named by the new sinks, not by the leaves, so ``except`` names the
+six new registers and the five removed gates::
+
+   fail clock_tree: 6 changes: job_nonfinite_reg (added), job_rank[0].nonfinite_in_reg (added), ...
+   figures: cells_added=107 cells_removed=5 cells_resized=7 cells_moved=0 nets_rerouted=227
+
+The seven resized cells are the drivers that the released fill stage swaps to SLVT for slew, as it does in release
+1.0's own final stage. Of the 227 rerouted nets, 220 are the ECO's, 5 are the outputs of the removed gates, and the
+last two are one tie net, which carries ``scan_out[4]``'s name before fill and is renamed by the released final
+stage. The full run passed lock, size, structure, equivalence with the patched netlist, design, bench (16 of 16),
+frozen (7 of 7), coverage, gate-level simulation (24 of 24), RTL, mutants (survivors 9, 12, 25 and 104, the
+release's), placement, grid, power, electrical, corners, crossings and DRC, and failed three checks::
+
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 6 of 39483 loaded nets have no or partial parasitics (unrouted or open?): net18696, net18683, ...
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.015767 ns (at least 0), m_res_ready to job_rank[3].nonfinite_in_reg/D
+   FAIL  lvs          5 of 7 items passed
+           fail shorts: 2 shorts: _00995_ to net18578, _06185_ to the inside of job_rank[2].nonfinite_in_reg
+           fail opens: 6 of 39508 nets open: net20848 (job_rank[0].nonfinite_in_reg/SE on V1 at 339.849 49.725 um
+           does not reach wire18699/A), ...
+
+The slack miss is the one above. The six open nets are the scan enable nets that the new registers join: the edit
+connects each new register's ``SE`` to its neighbour's net, which keeps its wires and, like a clock leaf, was never
+routed to the new pin. They now get a branch from the neighbour's ``SE`` pin as the clock leaves do, and
+``scripts/eco1_wires.py`` checks their wires as the leaves'. The two shorts are released M2 wires over
+``job_rank[2].nonfinite_in_reg``, which was placed under two taken M2 tracks: the scan flip-flop draws M2 and V1 in
+its own layout, which the site search had not counted, and the router did not report the overlap. A cell that draws
+M2 or V1 now goes only where no released M2 wire runs over it, and no released M1 or V1 shape may lie within one
+site of any new cell. On the rebuilt database the edit then placed every new register under free M2 tracks, within
+1.8 um of its target. Neither fix has been through a route yet.
+
 Checks of the ECO flow seen failing
 -----------------------------------
 

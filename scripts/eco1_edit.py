@@ -238,6 +238,17 @@ class Wires:
         return blocked, len(tracks)
 
 
+def uses_m2(master):
+    """Whether a master draws M2 or V1 itself, in a pin or an obstruction, as the scan flip-flops do: such a cell
+    can go only where no released M2 wire runs over it."""
+    layers = set()
+    for term in master.getMTerms():
+        for pin in term.getMPins():
+            layers.update(box.getTechLayer().getName() for box in pin.getGeometry())
+    layers.update(box.getTechLayer().getName() for box in master.getObstructions())
+    return bool(layers & {"M2", "V1"})
+
+
 class Sites:
     """Free sites of the rows, from every placed instance, its halo and the placement blockages."""
 
@@ -268,8 +279,9 @@ class Sites:
                 self.used[index].append((x_min, x_max))
 
     def place(self, inst, target_x, target_y, wires):
-        """Nearest free site to the target whose box no released M1 or V1 shape crosses, each M2 track taken above
-        it counting as a penalty of TRACK_PENALTY_UM."""
+        """Nearest free site to the target whose box, a site wider on each side, no released M1 or V1 shape crosses,
+        each M2 track taken above it counting as a penalty of TRACK_PENALTY_UM, and none allowed over a cell that
+        draws M2 itself."""
         width = inst.getMaster().getWidth()
         penalty = TRACK_PENALTY_UM * self.dbu
         candidates = []
@@ -302,8 +314,9 @@ class Sites:
         for distance, index, x in candidates:
             if best is not None and distance >= best[0]:
                 break
-            blocked, tracks = wires.over(x, self.ys[index], x + width, self.ys[index] + self.height)
-            if blocked:
+            blocked, tracks = wires.over(x - self.width, self.ys[index], x + width + self.width,
+                                         self.ys[index] + self.height)
+            if blocked or (tracks and uses_m2(inst.getMaster())):
                 continue
             cost = distance + tracks * penalty
             if best is None or cost < best[0]:
@@ -535,19 +548,24 @@ def main():
     released_fanout = max(fanout(net) for net in block.getNets() if net.getSigType() == "CLOCK" and
                           any(term.getMTerm().getName() == "CLK" for term in net.getITerms()))
     branches = []
+    scan_enable_nets = []
     for name in new_registers:
         inst = new_insts[name]
         neighbour = neighbours[name]
         clock = neighbour.findITerm("CLK").getNet()
         before = fanout(clock)
         inst.findITerm("CLK").connect(clock)
-        branches.append({"leaf": clock.getName(), "register": inst.getName(), "anchor": neighbour.getName(),
-                         "fanout_before": before, "fanout_after": fanout(clock)})
+        branches.append({"net": clock.getName(), "pin": "CLK", "register": inst.getName(),
+                         "anchor": neighbour.getName(), "fanout_before": before, "fanout_after": fanout(clock)})
         print(f"eco1_edit: clock leaf {clock.getName()}: fanout {before} to {fanout(clock)} with"
               f" {plain(name)} (largest released leaf {released_fanout})")
         if fanout(clock) > released_fanout:
             raise SystemExit(f"eco1_edit: clock leaf {clock.getName()} has no fanout to spare")
-        inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
+        scan_enable = neighbour.findITerm("SE").getNet()
+        inst.findITerm("SE").connect(scan_enable)
+        branches.append({"net": scan_enable.getName(), "pin": "SE", "register": inst.getName(),
+                         "anchor": neighbour.getName()})
+        scan_enable_nets.append(scan_enable.getName())
         leaf_nets.append(clock.getName())
         root = layout.clock_root(clock)
         x, y = layout.center(inst)
@@ -573,7 +591,7 @@ def main():
         x, y = inst.getLocation()
         print(f"eco1_edit: placed {plain(name)} {inst.getMaster().getName()} at {x / dbu:.3f} {y / dbu:.3f}"
               f" ({distance / dbu:.1f} um from its target, {tracks} M2 tracks taken above it)")
-    changed_nets -= set(leaf_nets)
+    changed_nets -= set(leaf_nets) | set(scan_enable_nets)
     plan = {
         "registers_added": [plain(name) for name in new_registers],
         "registers_changed": [plain(name) for name in changed_registers],
@@ -583,7 +601,8 @@ def main():
         "nets_changed": sorted(changed_nets),
         "nets_removed": sorted(removed_nets),
         "clock_leaves": sorted(set(leaf_nets)),
-        "clock_branches": branches,
+        "scan_enable_nets": sorted(set(scan_enable_nets)),
+        "branches": branches,
         "scan_insertions": insertions,
         "endpoints": endpoints,
     }
