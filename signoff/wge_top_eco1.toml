@@ -15,8 +15,8 @@ gds = "build/wge_top_eco1/6_final.gds"
 [frozen]
 start = "build/wge_top/6_2_eco2.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clknet_1_1__leaf_clock_tap_12_net", "clknet_2_0__leaf_clock_tap_5_net", "clknet_2_2__leaf_clock_tap_5_net", "clknet_3_7__leaf_clock_tap_9_net", "clknet_leaf_38_clock_tap_0_net", "clknet_leaf_4_clock_tap_0_net", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
-reason = "the clock leaves named (clknet_*) gain one register each, beside the job-end register on them, as a branch that meets the leaf at that register's clock pin, and the gates named (_NNNNN_) fed only the read data bits 2 and 16, whose logic the ECO replaces (scripts/eco1_edit.py lists both in build/wge_top_eco1/6_eco1_1_edit.json)"
+except = ["job_nonfinite_reg", "job_rank[0].nonfinite_in_reg", "job_rank[1].nonfinite_in_reg", "job_rank[2].nonfinite_in_reg", "job_rank[3].nonfinite_in_reg", "u_regs.nonfinite_reg", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
+reason = "the registers named (*nonfinite*) are the new sinks of the clock tree, each on the leaf of the job-end register beside it as a branch that meets the leaf at that register's clock pin, and the gates named (_NNNNN_) fed only the read data bits 2 and 16, whose logic the ECO replaces (scripts/eco1_edit.py lists both in build/wge_top_eco1/6_eco1_1_edit.json)"
 
 [[mode]]
 name = "func"
@@ -69,3 +69,20 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Plan of ECO run 2 (runs/eco1.rst): 83 cells of the edit (6 registers, 77 gates) and 24 of the repair (18 of them
+# hold delay cells); 5 gates removed
+[[goal]]
+figure = "cells_added"
+max = 107
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+# nets of ECO run 2: 214 new and changed nets routed and 6 clock leaves with a branch, the 5 outputs of the removed
+# gates, and the tie net that carries scan_out[4]'s name before fill, which the released final stage renames, counted
+# under both names
+[[goal]]
+figure = "nets_rerouted"
+max = 227

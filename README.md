@@ -15,7 +15,7 @@ Releases are named by their commit.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | e93118b | both levels, from run U | `wge_tile` and `wge_top` `SIGNOFF PASS` in run U and in their release runs (28 and 30 checks, `runs/release-tile.txt`, `runs/release-top.txt`); `make handoff` read back with READ_BACK PASS at both levels |
-| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results) | not signed off yet, see below |
+| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results) | not signed off: ECO run 2's sign-off failed `slack`, `parasitics` and `lvs`, see below |
 
 Release 1.0 is signed off at both levels. In run U, `make signoff` in a clean clone on an empty build folder,
 `wge_tile` and `wge_top` each ended `SIGNOFF PASS`, and every one of the project's own checks passed. The run started
@@ -35,11 +35,14 @@ configuration, `signoff/wge_top_eco1.toml`. The fingerprint was written from a c
 to fail on the databases of that rebuild's earlier stages.
 
 On that rebuild, ECO run 2 (flows of 25035d0 with the leaves kept out of the repair's global route) added 107 cells,
-removed 5 and routed 220 nets with 0 router violations, every released wire kept and each new register's clock a
-branch on the kept wires of its neighbour's leaf. Its own timing after fill missed setup by 16.5 ps at SS on one new
-path (`m_res_ready` into `job_rank[3].nonfinite_in_reg`), because the repair had timed the new nets as ideal wires.
-The repair now times every net on placement estimates (ea8798a), and ECO run 3 repeats the ECO with that flow.
-Release 1.1 needs one uninterrupted `make signoff` from a clean checkout. The state is in `runs/eco1.rst`.
+removed 5 and routed 220 nets with 0 router violations, every released wire and every wire of the six clock leaves
+kept. Its sign-off (`signoff/wge_top_eco1.toml`, `runs/eco1.rst`, section "Sign-off of ECO run 2") failed three
+checks. `slack`: setup -15.8 ps at SS on one new path (`m_res_ready` into `job_rank[3].nonfinite_in_reg`), because
+the repair had timed the new nets as ideal wires; the repair now uses placement estimates (ea8798a). `parasitics` and
+`lvs`: the new registers' scan enable pins were left open, and two released M2 wires ran over one new flip-flop, which
+draws M2 itself; the scan enables are now routed as branches like the clocks, and such a cell goes only under free M2
+tracks (d51e3f5). Neither later fix has been through the route and sign-off yet. Release 1.1 needs them to pass in
+one uninterrupted `make signoff` from a clean checkout.
 
 ## Status
 
