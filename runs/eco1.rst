@@ -224,6 +224,22 @@ M2 or V1 now goes only where no released M2 wire runs over it, and no released M
 site of any new cell. On the rebuilt database the edit then placed every new register under free M2 tracks, within
 1.8 um of its target. Neither fix has been through a route yet.
 
+ECO run 3: repair on placement estimates
+----------------------------------------
+
+ECO run 3 (``build/wge_top_eco1_b``, flows of ea8798a, so still without the scan enable branches and the M2 rule)
+repaired on placement estimates: 13 cells (no hold delay cell), 203 nets to route, 0 router violations, every
+released wire kept. Its own timing after fill::
+
+   final func ss setup WNS 2.4 ps, TNS 0.0 ps, hold WNS 14.1 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 122.0 ps, TNS 0.0 ps, hold WNS -18.5 ps, TNS -37.2 ps (extracted)
+
+Setup now meets, and hold at FF misses by 18.5 ps on two endpoints (``build/wge_top_eco1_b/reports/
+6_final.func.hold_ff.rpt``): the estimates gave +15.5 ps at FF, so the hold margin of the repair
+(``ECO1_HOLD_MARGIN_PS``, 10 ps) is too small against the routed wires and clock of these paths. It was not run
+through sign-off. The join of this run ran with the flow of a6ac323, because its routed database predates the
+scan enable branches.
+
 Checks of the ECO flow seen failing
 -----------------------------------
 
@@ -243,6 +259,10 @@ have not been seen failing.
 
 Open
 ----
+
+- ECO run 3's hold miss at FF (-18.5 ps, two endpoints): a larger hold margin or hold repair on the routed ECO nets.
+- The scan enable branches and the M2 rule (d51e3f5) have not been routed or signed off.
+- The goals of ``signoff/wge_top_eco1.toml`` are ECO run 2's plan; the run that signs off must state its own.
 
 - The fingerprint of release 1.0, its check, and its failure on a database of another run (E3).
 - The ECO on ``6_2_eco2.odb``, fill, final stage, its sign-off and the project's checks on its top.
