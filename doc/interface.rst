@@ -189,6 +189,8 @@ Outcomes where requests meet
        read.
    * - ``START`` while ``BUSY``
      - Refused. ``ERROR.START_BUSY`` is set, the running job is unchanged, and the write is answered OKAY.
+   * - ``START`` at the edge at which ``BUSY`` falls
+     - Refused as while ``BUSY``, and ``ERROR.START_BUSY`` is set.
    * - ``START`` with ``NUM_BLOCKS`` zero
      - Refused. ``ERROR.START_ZERO`` is set and the write is answered OKAY.
    * - ``NUM_BLOCKS`` written while ``BUSY``
@@ -211,8 +213,9 @@ Outcomes where requests meet
        accepted either.
    * - ``rst_n`` low in mid-transfer
      - The job is aborted and ``NONFINITE`` is cleared. ``s_act_ready``, ``s_grad_ready`` and ``m_res_valid`` are
-       low from the first cycle of the reset until a new job starts. An AXI transaction that was already accepted completes with SLVERR. The AXI
-       ready signals are low while the core is in reset.
+       low from the first cycle of the reset until a new job starts. An AXI transaction that was already accepted
+       completes with SLVERR. A write of which only AW or W had been accepted is answered SLVERR when the other part
+       arrives, and is not performed. The AXI ready signals are low while the core is in reset.
    * - ``s_axi_aresetn`` low in mid-transfer
      - The AXI transaction in progress is dropped without a response. The job and the registers, ``NONFINITE``
        included, are unchanged, and the streams run on.

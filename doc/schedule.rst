@@ -105,9 +105,10 @@ Block handover
 
 The sequencer decides the start of block b in cycle D, at the earliest 128 advancing cycles after the decision for
 the previous group, once the gradient shadow of group 0 is loaded and the ingress has accepted all 512 beats of block b
-(the count of accepted beats, not of landed ones). The activation port accepts beats whenever its FIFO has room and
-the job has beats left, so block b + 1 streams in while block b is decided and computed. The table gives the steady
-state with both streams always valid and the result stream always ready.
+(the count of accepted beats, not of landed ones). The shadow loader takes a gradient bank only once all 256 beats of
+its block have been written, so a block also waits for all its gradient beats. The activation port accepts beats
+whenever its FIFO has room and the job has beats left, so block b + 1 streams in while block b is decided and
+computed. The table gives the steady state with both streams always valid and the result stream always ready.
 
 .. list-table:: Handover of block b to block b + 1
    :header-rows: 1
@@ -146,11 +147,11 @@ registered, so the port would lose a cycle only if that wait reached 6 cycles. E
 read: beat 511 of block b + 1 is written into bank 7 at D + 518 and first read by tile 15 at D + 560. A lost cycle
 per block would cost 0.25 MACs per column per cycle.
 
-With both streams always valid and the result stream ready, the first start decision of a job comes 514 cycles
-after the START write is performed (the ready signals rise two cycles after it, and the first block must be accepted
-whole), each later one 512 cycles after the one before, and the beat with ``m_res_last`` is taken 576 cycles after
-the last. ``STATUS.BUSY`` falls 5 cycles after that beat is taken (one result register and four job-end ranks), so
-``CYCLES`` reads 512 N + 584 at the end of a job of N blocks.
+With both streams always valid and the result stream ready, and with ``clk`` edges counted from the edge that
+performs the START (the edge at which ``STATUS.BUSY`` rises), the first activation beat is taken at edge 3. Blocks
+then follow each other every 512 cycles, and the beat with ``m_res_last`` of a job of N blocks is taken at edge
+512 N + 579. ``STATUS.BUSY`` falls at edge 512 N + 584, five edges after that beat (one result register and four
+job-end ranks), so ``CYCLES`` reads 512 N + 584 at the end of the job.
 
 Gradient banks and shadow load
 ------------------------------
@@ -273,7 +274,8 @@ request rank across two ``s_axi_aclk`` edges even without the three settle cycle
      - The job is aborted. Every FIFO, counter, valid bit and free flag is cleared, the advance tree returns to high
        and the stream outputs are low. The registers return to their reset values. The clock-side toggle receivers
        copy the request toggles, the response toggles are cleared, and the AXI side answers an accepted transaction
-       SLVERR. A transaction of which only AW or W had arrived is answered SLVERR when the other part arrives.
+       SLVERR. A transaction of which only AW or W had arrived is answered SLVERR when the other part arrives, and is
+       not performed.
    * - ``s_axi_aresetn``
      - The AXI channel registers and request toggles are cleared at the first ``s_axi_aclk`` edge that samples the
        reset, and the ready and valid outputs are low. The clock side copies the request toggles for one

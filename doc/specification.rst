@@ -274,6 +274,7 @@ stream ready signals stay low until the last rank has left reset.
 
 The shortest ``rst_n`` pulse that resets everything is 4 ``clk`` cycles. It covers the register tree, one full
 ``s_axi_aclk`` period in which the AXI side sees the core in reset, and the clock gates of the stalled pipelines.
+The shortest ``s_axi_aresetn`` pulse is one ``s_axi_aclk`` cycle.
 
 Scan
 ----
