@@ -15,7 +15,7 @@ Releases are named by their commit.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | e93118b | both levels, from run U | `wge_tile` and `wge_top` `SIGNOFF PASS` in run U and in their release runs (28 and 30 checks, `runs/release-tile.txt`, `runs/release-top.txt`); `make handoff` read back with READ_BACK PASS at both levels |
-| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results) | not signed off: ECO run 2's sign-off failed `slack`, `parasitics` and `lvs`, see below |
+| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results) | not signed off: ECO run 2's sign-off failed `slack`, `parasitics` and `lvs`; ECO run 3 met setup and missed hold at FF by 18.5 ps and was not signed off; the three misses are in `signoff/pending` |
 
 Release 1.0 is signed off at both levels. In run U, `make signoff` in a clean clone on an empty build folder,
 `wge_tile` and `wge_top` each ended `SIGNOFF PASS`, and every one of the project's own checks passed. The run started
@@ -27,22 +27,22 @@ sign-off were kept by their content stamps, and the top's sign-off and the proje
 (`runs/top-closure.rst`, section "Release 1.0"). The specification is `doc/specification.rst`, with the ports and
 registers in `doc/interface.rst`.
 
-ECO 1 is the state of this repository and is not yet signed off. Its RTL and bench are patches in `eco/` that make
+ECO 1 is the state of this repository. Its RTL and bench are patches in `eco/` that make
 applies to a copy, so `rtl/`, `tb/`, `constraints/` and the flow's stages are still those of release 1.0, and
 `make top-final` rebuilds release 1.0's top. The ECO runs on the released top's routed database before fill, after a
 check against the fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), and has its own sign-off
 configuration, `signoff/wge_top_eco1.toml`. The fingerprint was written from a clean rebuild at e93118b and was seen
 to fail on the databases of that rebuild's earlier stages.
 
-On that rebuild, ECO run 2 (flows of 25035d0 with the leaves kept out of the repair's global route) added 107 cells,
-removed 5 and routed 220 nets with 0 router violations, every released wire and every wire of the six clock leaves
-kept. Its sign-off (`signoff/wge_top_eco1.toml`, `runs/eco1.rst`, section "Sign-off of ECO run 2") failed three
-checks. `slack`: setup -15.8 ps at SS on one new path (`m_res_ready` into `job_rank[3].nonfinite_in_reg`), because
-the repair had timed the new nets as ideal wires; the repair now uses placement estimates (ea8798a). `parasitics` and
-`lvs`: the new registers' scan enable pins were left open, and two released M2 wires ran over one new flip-flop, which
-draws M2 itself; the scan enables are now routed as branches like the clocks, and such a cell goes only under free M2
-tracks (d51e3f5). Neither later fix has been through the route and sign-off yet. Release 1.1 needs them to pass in
-one uninterrupted `make signoff` from a clean checkout.
+ECO 1 is not signed off. Its misses stand in `signoff/pending`, with the runs in `runs/eco1.rst`:
+
+| Check | Run | Figure | Cause | State of the fix |
+|---|---|---|---|---|
+| `slack` | ECO run 2, sign-off | setup -15.8 ps at SS, `m_res_ready` into `job_rank[3].nonfinite_in_reg` | the repair timed the new nets as ideal wires | repair on placement estimates (ea8798a); ECO run 3 met setup at SS with +2.4 ps |
+| `slack` | ECO run 3, own timing on its extraction | hold -18.5 ps at FF (TNS -37.2 ps) on `u_regs.nonfinite_reg` and `read_data[2]_reg` | the repair's hold margin of 10 ps on placement estimates fell 34 ps short of the routed wires | not yet in a run; ECO run 3 was not signed off |
+| `parasitics`, `lvs` | ECO run 2, sign-off | the six new registers' scan enable pins open; two released M2 wires short to a new flip-flop that draws M2 itself | scan enables not routed; site search allowed such a cell under released M2 | scan enable branches and the M2 rule (d51e3f5), not yet routed |
+
+Release 1.1 needs every fix to pass in one uninterrupted `make signoff` from a clean checkout.
 
 ## Status
 
@@ -78,8 +78,8 @@ are typical only. Timing is at SS for setup and at FF for hold, in `func` unless
 | Sign-off of the tile | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks passed (lock and die-area goal included) | `make signoff-tile` |
 | Sign-off of the top | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed (routing, LVS, DRC, IR drop, clocks, levels and the die-area goal among them) | `make signoff-top` |
 
-`signoff/pending` is empty. The runs that led here, and the misses that each of them left, are in `runs/index.rst`
-and `runs/top-closure.rst`.
+Release 1.0 was signed off with an empty `signoff/pending`, which now holds only the misses of ECO 1 above. The runs
+that led here, and the misses that each of them left, are in `runs/index.rst` and `runs/top-closure.rst`.
 
 ## RTL freeze
 
