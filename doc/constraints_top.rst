@@ -114,7 +114,10 @@ Each stream input reaches its registers through a few gates, so the 400 ps and 3
 rest of the cycle to the wire from the pin. The ingress units and the result FIFO compute their next ready, count,
 free flags and ``adv`` from registers for both outcomes of the cycle, and the port's handshake selects between them.
 ``rst_n`` goes straight into the three registers of the request rank, the copy for the middle of the strip and one
-at each end, about 460 um from the pin.
+at each end, about 460 um from the pin, and into the ``s_axi_aclk`` register of the AXI4-Lite slave that closes
+its ready signals. That path is timed from the ``clk`` edge that launches ``rst_n`` to the next ``s_axi_aclk``
+edge, one ``clk`` cycle as for the request rank, with the same 400 ps budget and the 30 ps port skew of
+``s_axi_aclk`` on top.
 
 In ``shift`` every port has a budget of 1600 ps on its own clock: ``s_axi_aclk`` for the AXI4-Lite ports and chain
 8, ``clk`` for all others.

@@ -458,7 +458,8 @@ GDS, the tile is an empty cell too, and any other empty cell fails the stage.
 ECO 1
 -----
 
-Release 1.1 adds the non-finite result flag (*Specification*, section Non-finite results) as a functional ECO on
+Release 1.1 adds the non-finite result flag (*Specification*, section Non-finite results) and closes the AXI4-Lite
+ready signals at the first ``s_axi_aclk`` edge of a core reset (*Specification*, section Resets) as a functional ECO on
 release 1.0's layout. The released RTL, benches and flow stay as they are, so ``make top-final`` still builds release
 1.0. The RTL and bench changes are the patches ``eco/eco1_rtl.patch`` and ``eco/eco1_tb.patch``, which make applies to
 a copy in ``build/wge_top_eco1/src/``. The copy is synthesised with the released top's script and settings, and that
@@ -476,10 +477,14 @@ when it is missing (``make eco1-fingerprint``).
 
 * the new registers are the registers of the patched netlist that the layout lacks (the egress flag, one rank
   beside each of the four job-end ranks, and ``u_regs.nonfinite_reg``), and the changed ones are the read-data
-  registers of ``STATUS[2]`` and ``CONFIG[16]``;
+  registers of ``STATUS[2]`` and ``CONFIG[16]`` and the AXI4-Lite slave's ready gate ``u_axil.open_reg``;
 * the logic in front of each of them is copied from the patched netlist, gate for gate, back to registers, clock
   gates, macros and the ports' own buffers, whose outputs are found in the layout by name;
-* the gates that fed only the two read-data bits are removed, and no other cell;
+* the gates that fed only the changed registers are removed, and no other cell;
+* ``rst_n`` keeps its lines, which are laid out for its budget (section Repair on the routed database). A new gate
+  that reads it joins the line of the request register nearest to the register that the gate serves, as a branch
+  from that request register's data pin, and goes into a free site beside it (for ``u_axil.open_reg`` the west
+  copy's line);
 * each new register is a scan flip-flop (``SDFHx1``) in a free site beside the job-end register that it joins, and
   each gate goes into the free site nearest the mean of the cells that it connects; no released cell moves;
 * a site is taken only where no released M1 or V1 shape of another net lies over the cell, and each M2 track taken
@@ -494,17 +499,18 @@ gain a register, as dont_touch, so that repair can act only on the new and chang
 placement estimates, because with the released route's SPEF read, every net that the SPEF lacks, the new ones among
 them, is timed as an ideal wire (*ECO 1 on wge_top*). The session repairs slew, then setup only when an ECO endpoint
 (a new register's data or scan input, a changed register's data input, or the scan input behind a new register) has
-less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay
-cells in front of each ECO endpoint with less than 10 ps of hold at FF or SS, in capture and in shift
-(``ECO1_HOLD_MARGIN_PS``). The resizer's own hold repair is not used, because it works on every violating path and
+less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay cells in front of each ECO endpoint with less than 45 ps of
+hold at FF or SS, in capture and in shift (``ECO1_HOLD_MARGIN_PS``), where setup at SS keeps at least 40 ps. The hold
+margin covers the difference between placement estimates and routed wires on the new paths, which reached 34 ps
+(*ECO 1 on wge_top*). The resizer's own hold repair is not used, because it works on every violating path and
 stops on a released driver that it may not buffer. Each leaf that gains a register must then show no slew or
 capacitance violation on its driver or sinks. The session legalizes the new cells with every released cell locked,
 and takes up the wires of the changed nets. The clock leaves keep their wires.
 
 The router has no branch mode: a routed net that gains a pin is not routed again in its first iterations, and its
-new pin would stay open. The clock leaf and the scan enable net that each new register joins are such nets. For the
-route, the new register's pin and that of the register beside it (the anchor) are therefore put on a net of their
-own, which the router draws from the anchor's pin. The released net's wire still lands on the anchor's pin, which
+new pin would stay open. The clock leaf and the scan enable net that each new register joins, and the ``rst_n``
+line that a new gate reads, are such nets. For the route, the new cell's pin and the pin of the register beside it
+(the anchor) are therefore put on a net of their own, which the router draws from the anchor's pin. The released net's wire still lands on the anchor's pin, which
 the router may report as a short that it cannot clear. Before the route,
 ``scripts/eco1_wire_type.py`` rewrites every released wire as FIXED, which the router neither reroutes nor rips up
 to clear a marker, and checks that each wire's encoding is otherwise unchanged. The router then draws only the new,
@@ -513,16 +519,16 @@ the anchor shorts, fails on any other marker, appends each branch's wire to its 
 on that net, so that every wire of the net stays and the branch meets it at the anchor's pin. The released wires are
 then written back as ROUTED. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
 
-After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves and scan enable
-nets that gained a register with the released route and fails when one is missing, and fails when a net outside the repair's list and
-the leaves has wires other than the released route's. ``make eco1-compare`` (``flow/eco1_compare.tcl``) times the
+After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves, scan enable
+nets and ``rst_n`` lines that gained a branch with the released route and fails when one is missing, and fails when
+a net outside the repair's list and those nets has wires other than the released route's. ``make eco1-compare`` (``flow/eco1_compare.tcl``) times the
 released database before fill on its own extraction and the ECO's final database on its extraction, and reports the
 top's worst slack, the paths between ``clk`` and ``s_axi_aclk``, and the clock arrival at the port registers of each
 port group (latest at SS, earliest at FF) before and after.
 
 The ECO has its own sign-off configuration, ``signoff/wge_top_eco1.toml``, with the same locked limits as
 ``wge_top``, a ``[frozen]`` table on the released routed database before fill (ports, pins, pin order, outline,
-placement and clock tree kept, with the clock leaves that gain a register and the removed gates named as exceptions)
+placement and clock tree kept, with the new clock sinks and the removed gates named as exceptions)
 and the ECO's own targets as goals.
 
 Results

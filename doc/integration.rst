@@ -296,9 +296,10 @@ reset may be released first and either may be applied alone.
    * - ``rst_n``
      - The job is aborted and the pipelines are emptied, also while the stream is stalled. ``s_act_ready``,
        ``s_grad_ready`` and ``m_res_valid`` are low from the second ``clk`` edge of the reset until a new job
-       starts. The registers return to their reset values. The AXI4-Lite ready signals are low while the core is in
-       reset, and a transaction that was already accepted completes with SLVERR. The first access after the
-       release is held off until the reset tree has left reset.
+       starts. The registers return to their reset values. The AXI4-Lite ready signals are low at every
+       ``s_axi_aclk`` edge after the first one that samples ``rst_n`` low, until the reset tree has left reset. A
+       transaction that was already accepted, or that is taken at that first edge, completes with SLVERR and is not
+       performed. The first access after the release is held off until the reset tree has left reset.
    * - ``s_axi_aresetn``
      - The AXI4-Lite channel state is cleared, and a transaction in progress is dropped without a response. The
        ready and response valid signals are low from the second ``s_axi_aclk`` edge of the reset. The job runs on

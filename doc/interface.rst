@@ -215,7 +215,9 @@ Outcomes where requests meet
      - The job is aborted and ``NONFINITE`` is cleared. ``s_act_ready``, ``s_grad_ready`` and ``m_res_valid`` are
        low from the first cycle of the reset until a new job starts. An AXI transaction that was already accepted
        completes with SLVERR. A write of which only AW or W had been accepted is answered SLVERR when the other part
-       arrives, and is not performed. The AXI ready signals are low while the core is in reset.
+       arrives, and is not performed. The AXI ready signals are low at every ``s_axi_aclk`` edge after the first one
+       that samples ``rst_n`` low, until the core's reset tree has left reset. A request taken at that first edge is
+       answered SLVERR and is not performed.
    * - ``s_axi_aresetn`` low in mid-transfer
      - The AXI transaction in progress is dropped without a response. The job and the registers, ``NONFINITE``
        included, are unchanged, and the streams run on.

@@ -259,8 +259,11 @@ are gated by the request rank at their own end, so they are low from the cycle a
 ``adv`` or by its local reset, so a reset empties a stalled pipeline.
 
 The AXI side sees the core as held (``core_hold``) from the west copy of the request rank until three cycles after
-the last copy has left reset, which covers the tiles' own input rank. While the core is held, the AXI ready signals
-are low, an accepted transaction is answered SLVERR without reaching the core, and the response toggles are copied.
+the last copy has left reset, which covers the tiles' own input rank. While the core is held, an accepted
+transaction is answered SLVERR without reaching the core, and the response toggles are copied. The ready signals
+are closed by an ``s_axi_aclk`` register that samples both ``core_hold`` and the ``rst_n`` port, so they are low
+from the first ``s_axi_aclk`` edge that samples ``rst_n`` low, even when that edge is also the request rank's first
+edge of the reset, and they open at the first ``s_axi_aclk`` edge after ``core_hold`` falls.
 The shortest ``rst_n`` pulse that resets everything is 4 cycles. Each rank passes the pulse on unchanged and every
 clock gate opens on its local reset, so a single cycle already clears every control register, and 4 cycles hold the
 request rank across two ``s_axi_aclk`` edges even without the three settle cycles.

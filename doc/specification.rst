@@ -128,8 +128,10 @@ nothing.
 
 ``CONFIG[19:16]`` is ``REVISION``. It reads 0 in release 1.0, which has no ``NONFINITE`` bit (``STATUS[2]`` reads 0
 there), and 1 from release 1.1 on. Software trusts ``NONFINITE`` only where ``REVISION`` is 1 or more. Both fields
-are added to the released layout by a functional ECO (ECO 1), and every other register, port and timing of release
-1.0 is unchanged.
+are added to the released layout by a functional ECO (ECO 1). The same ECO closes the AXI ready signals at the first
+``s_axi_aclk`` edge that samples ``rst_n`` low (section Resets). Release 1.0 closes them one ``s_axi_aclk`` edge later
+when that edge is also the first ``clk`` edge of the reset, and then takes a request in the reset and answers it
+SLVERR. Every other register, port and timing of release 1.0 is unchanged.
 
 Tile
 ----
@@ -266,8 +268,9 @@ stream ready signals stay low until the last rank has left reset.
    * - ``rst_n`` alone
      - The job is aborted and every pipeline is emptied, also while ``adv`` is low. ``s_act_ready``,
        ``s_grad_ready`` and ``m_res_valid`` are low. The registers return to their reset values. The AXI ready
-       signals are low while the registers behind them are in reset, and an AXI transaction that was already
-       accepted completes with SLVERR.
+       signals are low at every ``s_axi_aclk`` edge after the first one that samples ``rst_n`` low, until the reset
+       tree has left reset. An AXI transaction that was already accepted, or that is taken at that first edge,
+       completes with SLVERR and is not performed.
    * - ``s_axi_aresetn`` alone
      - The AXI channel state is cleared and a transaction in progress is dropped without a response, as AXI requires
        of a reset. The AXI ready signals are low during the reset. The job runs on, and no register changes.

@@ -84,8 +84,10 @@ Checks
        response appears without an outstanding request.
    * - Core reset
      - From the second rising ``clk`` edge with ``rst_n`` low, ``s_act_ready``, ``s_grad_ready`` and ``m_res_valid``
-       are low, and they stay low until a new job starts. From the sixth edge with ``rst_n`` low, the AXI ready
-       signals are low.
+       are low, and they stay low until a new job starts. The AXI ready signals are low at every rising
+       ``s_axi_aclk`` edge after the first one that samples ``rst_n`` low, through the second ``clk`` edge that
+       samples ``rst_n`` high again, in every pulse (with the bench patch of ECO 1; the released bench checks them
+       from the sixth edge with ``rst_n`` low).
    * - AXI reset
      - From the second rising ``s_axi_aclk`` edge with ``s_axi_aresetn`` low, the AXI ready and response valid
        signals are low.
@@ -139,7 +141,8 @@ Runs
        write a ``START``, and after a ``NUM_BLOCKS`` write: no request is repeated (``STATUS``, ``ERROR`` and
        ``NUM_BLOCKS`` at reset values, stream ready low for 100 cycles with beats presented). A 4-cycle pulse one
        cycle after ``m_res_last`` and one right after a ``START``: ``STATUS`` reads 0, the engine stays idle, and
-       the next job is exact.
+       the next job is exact. With the bench patch of ECO 1, four more pulses against the phase of ``s_axi_aclk``
+       (section Core reset against s_axi_aclk (ECO 1)).
      - core reset alone, S1
    * - ``+test=reset_stall``
      - ``mixed``, ``one_block``
@@ -420,6 +423,62 @@ as do all runs with no mutant selected. The egress's register mutant is equal to
 register loads the handshake, and ``m_res_valid`` is gated low from the edge before the egress enters reset, so the
 register always holds 0 when its reset begins.
 
+Core reset against s_axi_aclk (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI ready signals must be low at every ``s_axi_aclk`` edge after the first one that samples ``rst_n`` low, until
+the core's reset tree has left reset, and a request taken at that first edge is answered SLVERR and not performed
+(*Interface*, section Outcomes where requests meet). ECO 1 makes the slave meet this when the first edge of the
+reset is an ``s_axi_aclk`` edge, and the bench patch checks it in two ways.
+
+The AXI monitor counts the ``s_axi_aclk`` edges that sample ``rst_n`` low and the ``clk`` edges since ``rst_n``
+rose, and fails when a ready signal is high at an ``s_axi_aclk`` edge after the first one of a pulse, through the
+second ``clk`` edge with ``rst_n`` high again, where the last of the two ranks of the reset tree leaves reset. It
+applies in every run and every pulse. How long the ready signals stay low after that is not checked.
+
+At the end of ``+test=core_reset`` four 4-cycle pulses run with the engine idle and ``NUM_BLOCKS`` at 0x0F0F. The
+first edge with ``rst_n`` low is a rising ``s_axi_aclk`` edge (phase 0) or the ``clk`` edge after one (phase 1).
+
+.. list-table:: Pulses against the phase of s_axi_aclk
+   :header-rows: 1
+
+   * - Phase, requests
+     - Drives
+     - Expected
+   * - 0 and 1, after the first ``s_axi_aclk`` edge of the pulse
+     - A write of 0x100 to ``NUM_BLOCKS`` (AW and W together) and a read of it, presented at once and held until
+       taken
+     - Ready low before every later ``s_axi_aclk`` edge of the pulse. Both taken only after the core has left
+       reset and answered OKAY. ``NUM_BLOCKS`` reads 0x100.
+   * - 0 and 1, before the first ``s_axi_aclk`` edge of the pulse
+     - The same
+     - Both taken at that first edge and answered SLVERR. ``NUM_BLOCKS`` reads 0.
+
+In each case ``STATUS`` and ``ERROR`` read 0 after the pulse, and the engine stays idle for 100 cycles after the
+last one. On the patched RTL the requests of the late cases were taken 12 and 11 edges after the pulse's first edge
+(``rst_n`` low at edges 5684 to 5687 and 5747 to 5750, taken at edges 5696 and 5758), and those of the early cases at
+the pulse's first ``s_axi_aclk`` edge (5808 and 5862).
+
+The bench was run in Verilator 5 (``--binary --timing``, four build threads) on two scratch copies of ``rtl/``,
+``tb/`` and ``tests/`` with the bench patch: one with ``eco/eco1_rtl.patch``, and one with the RTL patch without the
+change to the slave's ready gate. On the first every one of the twelve runs passes. On the second, ``core_reset``
+fails with 8 errors, among them::
+
+   BENCH FAIL cycle 4272: AXI ready high during core reset, s_axi_aclk edge 2 with rst_n low: awready 1 wready 1 arready 1
+   BENCH FAIL cycle 5691: core reset at phase 0, requests after its first s_axi_aclk edge: write taken at edge 5686 answered 10, expected 00
+   BENCH FAIL cycle 5703: core reset at phase 0, requests after its first s_axi_aclk edge: register 010 reads 00000000, expected 00000100
+
+The first line is the monitor on the pulse one cycle after ``m_res_last``, the only earlier pulse of the run that
+starts on an ``s_axi_aclk`` edge. ``nonfinite_resets`` also fails there, at offsets 0, 2, 4 and 6 of its reset sweep,
+and the other ten runs pass. A mutant with the ready gate loaded from ``rst_n`` alone, which opens the ready signals
+before the core has left reset, fails ``core_reset`` and ``nonfinite_resets`` on the responses and the read of
+``NUM_BLOCKS`` rather than on the monitor, because the ready signals are registered on ``s_axi_aclk`` and the monitor
+watches only two ``clk`` edges after the release.
+
+The pulses run only with the engine idle, only for 4 cycles, and never together with ``s_axi_aresetn``. When a read
+and a write are taken at one edge, the bench takes the write as performed first, as in ``registers``. The read data
+of a SLVERR response is not checked.
+
 Throughput
 ----------
 
@@ -450,10 +509,11 @@ Limits of the bench
 -------------------
 
 The specification gives no exact latency from a reset edge to the ports. The bench therefore allows one ``clk``
-edge after ``rst_n`` falls for the stream ready signals and ``m_res_valid``, six ``clk`` edges for the AXI ready
-signals, one ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls, and two ``s_axi_aclk`` edges for the first access
-after ``s_axi_aresetn`` rises. The AXI ready signals are not checked during the 4-cycle ``rst_n`` pulses, which are
-shorter than that allowance. The saturation of ``CYCLES`` is not reached at the ports in a short run and is not
+edge after ``rst_n`` falls for the stream ready signals and ``m_res_valid``, one ``s_axi_aclk`` edge after
+``s_axi_aresetn`` falls, and two ``s_axi_aclk`` edges for the first access after ``s_axi_aresetn`` rises. The AXI
+ready signals may be high at the first ``s_axi_aclk`` edge that samples ``rst_n`` low, and are checked low from the
+next one through the second ``clk`` edge with ``rst_n`` high again. How much longer they stay low is not checked,
+and a request taken before the core's own hold ends is judged only by its response. The saturation of ``CYCLES`` is not reached at the ports in a short run and is not
 tested. A ``STATUS.DONE`` write in the very cycle in which a job ends is run only by ``nonfinite_clear`` of ECO 1.
 Scan is not exercised by this bench.
 

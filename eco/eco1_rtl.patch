@@ -1,3 +1,32 @@
+diff --git a/rtl/wge_axil.sv b/rtl/wge_axil.sv
+index fb9ad21..27c3f0b 100644
+--- a/rtl/wge_axil.sv
++++ b/rtl/wge_axil.sv
+@@ -21,6 +21,7 @@ module wge_axil (
+   output logic [1:0]  s_axi_rresp,
+ 
+   // requests to the clk side, answered by response toggles
++  input  logic        rst_n,
+   input  logic        core_hold,
+   output logic        axi_hold,
+   output logic        write_request,
+@@ -51,13 +52,15 @@ module wge_axil (
+ 
+   assign axi_hold = reset_seen | reset_seen_late;
+ 
++  // The core is held from the first clk edge that samples rst_n low. When that edge is also an s_axi_aclk edge,
++  // core_hold is not yet high there, so the port itself closes the ready signals from the next s_axi_aclk edge on.
+   logic open;
+ 
+   always_ff @(posedge s_axi_aclk) begin
+     if (!s_axi_aresetn) begin
+       open <= 1'b0;
+     end else begin
+-      open <= ~core_hold;
++      open <= ~core_hold & rst_n;
+     end
+   end
+ 
 diff --git a/rtl/wge_egress.sv b/rtl/wge_egress.sv
 index 0a7ea4c..98749eb 100644
 --- a/rtl/wge_egress.sv
@@ -120,7 +149,7 @@ index 9d3d4cf..7a295f8 100644
        10'd5: read_value = cycles;
        10'd6: read_value = {30'd0, error};
 diff --git a/rtl/wge_top.sv b/rtl/wge_top.sv
-index 464d8c5..606374e 100644
+index 464d8c5..a429c83 100644
 --- a/rtl/wge_top.sv
 +++ b/rtl/wge_top.sv
 @@ -174,6 +174,7 @@ module wge_top
@@ -131,7 +160,15 @@ index 464d8c5..606374e 100644
    logic        job_start;
    logic [15:0] job_blocks;
  
-@@ -230,20 +231,25 @@ module wge_top
+@@ -197,6 +198,7 @@ module wge_top
+     .s_axi_rready   (s_axi_rready),
+     .s_axi_rdata    (s_axi_rdata),
+     .s_axi_rresp    (s_axi_rresp),
++    .rst_n          (rst_n),
+     .core_hold      (core_hold),
+     .axi_hold       (axi_hold),
+     .write_request  (write_request),
+@@ -230,20 +232,25 @@ module wge_top
      .read_error      (read_error),
      .read_data       (read_data),
      .job_done        (job_done),
@@ -157,7 +194,7 @@ index 464d8c5..606374e 100644
  
      if (r == 0) begin : first
        assign start_in = job_start;
-@@ -255,8 +261,10 @@ module wge_top
+@@ -255,8 +262,10 @@ module wge_top
  
      if (r == REGIONS - 1) begin : last
        assign done_in = result_done;
@@ -168,7 +205,7 @@ index 464d8c5..606374e 100644
      end
  
      always_ff @(posedge clk) begin
-@@ -264,15 +272,18 @@ module wge_top
+@@ -264,15 +273,18 @@ module wge_top
          job_start_rank[r] <= 1'b0;
          job_blocks_rank[r] <= '0;
          job_done_rank[r] <= 1'b0;
@@ -187,7 +224,7 @@ index 464d8c5..606374e 100644
  
    // stream ingress
    logic [15:0]  act_blocks;
-@@ -628,7 +639,8 @@ module wge_top
+@@ -628,7 +640,8 @@ module wge_top
      .m_res_data      (m_res_data),
      .m_res_last      (m_res_last),
      .advance         (advance_root),

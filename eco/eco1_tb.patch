@@ -1,5 +1,5 @@
 diff --git a/tb/wge_tb.sv b/tb/wge_tb.sv
-index 887d3be..672a0a8 100644
+index 887d3be..cb96166 100644
 --- a/tb/wge_tb.sv
 +++ b/tb/wge_tb.sv
 @@ -9,9 +9,10 @@ module wge_tb;
@@ -14,8 +14,17 @@ index 887d3be..672a0a8 100644
    localparam logic [31:0] ERROR_START_BUSY = 32'h1;
    localparam logic [31:0] ERROR_START_ZERO = 32'h2;
    localparam logic [1:0] OKAY = 2'b00;
-@@ -43,10 +44,17 @@ module wge_tb;
-   localparam int AXI_CORE_RESET_EDGES = 6;
+@@ -38,15 +39,23 @@ module wge_tb;
+   // at that edge. From the next edge on the stream ready signals and m_res_valid must be low.
+   localparam int RESET_ENTRY_EDGES = 1;
+ 
+-  // The AXI ready signals are checked low during a core reset only after rst_n has been low for this many clk
+-  // edges, which covers the core's reset tree and one s_axi_aclk period for the AXI side to see it.
+-  localparam int AXI_CORE_RESET_EDGES = 6;
++  // rst_n reaches the core's registers through two ranks. The AXI ready signals must be low at every s_axi_aclk edge
++  // after the first one that samples rst_n low, through the edge at which the last rank takes rst_n high again. How
++  // long they stay low after that is not checked.
++  localparam int CORE_TREE_EDGES = 2;
  
    localparam int AXI_TIMEOUT = 4000;
 -  // STATUS shows the end of a job this many clk edges after the edge that accepts m_res_last
@@ -33,7 +42,7 @@ index 887d3be..672a0a8 100644
    // ports
    logic clk;
    logic rst_n;
-@@ -132,6 +140,7 @@ module wge_tb;
+@@ -132,6 +141,7 @@ module wge_tb;
    logic [255:0] act_memory [MAX_BLOCKS * ACT_BEATS + 1];
    logic [63:0] grad_memory [MAX_BLOCKS * GRAD_BEATS + 1];
    logic [127:0] result_memory [RESULT_BEATS + 1];
@@ -41,7 +50,7 @@ index 887d3be..672a0a8 100644
    logic [31:0] meta_memory [2];
    int case_blocks;
    string case_name;
-@@ -152,6 +161,8 @@ module wge_tb;
+@@ -152,6 +162,8 @@ module wge_tb;
    int result_flow;
    int result_ready_percent;
    bit result_hold;
@@ -50,15 +59,36 @@ index 887d3be..672a0a8 100644
    longint start_cycle;
  
    // stream state, owned by the stream processes
-@@ -160,6 +171,7 @@ module wge_tb;
+@@ -160,7 +172,9 @@ module wge_tb;
    int result_index;
    longint act_first_cycle;
    longint result_last_cycle;
 +  longint result_taken_cycle;
    int rst_low_edges;
++  int rst_high_edges;
  
    // axi state, owned by the axi monitor
-@@ -380,6 +392,7 @@ module wge_tb;
+   int aw_count;
+@@ -170,8 +184,10 @@ module wge_tb;
+   int r_count;
+   int axi_reset_count;
+   int axi_low_edges;
++  int rst_low_axi_edges;
+   longint aw_cycle;
+   longint w_cycle;
++  longint ar_cycle;
+   logic [1:0] b_resp_seen;
+   logic [1:0] r_resp_seen;
+   logic [31:0] r_data_seen;
+@@ -223,6 +239,7 @@ module wge_tb;
+   always @(posedge clk) begin
+     clk_count <= clk_count + 1;
+     rst_low_edges <= rst_n ? 0 : (rst_low_edges < 1000 ? rst_low_edges + 1 : rst_low_edges);
++    rst_high_edges <= !rst_n ? 0 : (rst_high_edges < 1000 ? rst_high_edges + 1 : rst_high_edges);
+   end
+ 
+   always @(posedge clk) begin
+@@ -380,6 +397,7 @@ module wge_tb;
          if (index == RESULT_BEATS - 1) begin
            result_last_cycle <= clk_count;
          end
@@ -66,7 +96,7 @@ index 887d3be..672a0a8 100644
          index++;
        end
      end
-@@ -391,7 +404,7 @@ module wge_tb;
+@@ -391,7 +409,7 @@ module wge_tb;
        FLOW_RANDOM: ready = (result_random % 100) < result_ready_percent;
        default: ready = 1'b1;
      endcase
@@ -75,7 +105,41 @@ index 887d3be..672a0a8 100644
      result_index <= index;
    end
  
-@@ -651,6 +664,7 @@ module wge_tb;
+@@ -406,13 +424,22 @@ module wge_tb;
+     int writes_open;
+     bit axi_in_reset;
+     bit core_in_reset;
++    string stage;
+     axi_in_reset = !s_axi_aresetn && axi_low_edges >= 1;
+-    core_in_reset = !rst_n && rst_low_edges + 1 >= AXI_CORE_RESET_EDGES;
++    core_in_reset = rst_low_axi_edges >= 1 && (!rst_n || rst_high_edges < CORE_TREE_EDGES);
+     axi_low_edges <= s_axi_aresetn ? 0 : axi_low_edges + 1;
++    rst_low_axi_edges <= !rst_n ? rst_low_axi_edges + 1 : (core_in_reset ? rst_low_axi_edges : 0);
+     if (checks_on) begin
+       if ((axi_in_reset || core_in_reset) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+-        fail($sformatf("AXI ready high during %0s reset: awready %0b wready %0b arready %0b",
+-                       axi_in_reset ? "AXI" : "core", s_axi_awready, s_axi_wready, s_axi_arready));
++        if (axi_in_reset) begin
++          stage = "AXI reset";
++        end else if (!rst_n) begin
++          stage = $sformatf("core reset, s_axi_aclk edge %0d with rst_n low", rst_low_axi_edges + 1);
++        end else begin
++          stage = $sformatf("core reset, clk edge %0d with rst_n high again", rst_high_edges + 1);
++        end
++        fail($sformatf("AXI ready high during %0s: awready %0b wready %0b arready %0b", stage, s_axi_awready,
++                       s_axi_wready, s_axi_arready));
+       end
+       if (axi_in_reset && (s_axi_bvalid || s_axi_rvalid)) begin
+         fail($sformatf("AXI response during AXI reset: bvalid %0b rvalid %0b", s_axi_bvalid, s_axi_rvalid));
+@@ -458,6 +485,7 @@ module wge_tb;
+       end
+       if (s_axi_arvalid && s_axi_arready) begin
+         ar_count <= ar_count + 1;
++        ar_cycle <= clk_count;
+       end
+       if (s_axi_rvalid && s_axi_rready && ar_count > r_count) begin
+         r_count <= r_count + 1;
+@@ -651,6 +679,7 @@ module wge_tb;
      act_mark = {8{32'hA5C3_5A3C}};
      grad_mark = {2{32'hA5C3_5A3C}};
      result_mark = {4{32'h7FBA_DBAD}};
@@ -83,7 +147,7 @@ index 887d3be..672a0a8 100644
      meta_memory[0] = 32'h0;
      meta_memory[1] = 32'h0;
      for (int index = 0; index <= MAX_BLOCKS * ACT_BEATS; index++) act_memory[index] = act_mark;
-@@ -667,8 +681,9 @@ module wge_tb;
+@@ -667,8 +696,9 @@ module wge_tb;
      $readmemh({"tests/cases/", name, ".act.hex"}, act_memory, 0, case_blocks * ACT_BEATS - 1);
      $readmemh({"tests/cases/", name, ".grad.hex"}, grad_memory, 0, case_blocks * GRAD_BEATS - 1);
      $readmemh({"tests/cases/", name, ".res.hex"}, result_memory, 0, RESULT_BEATS - 1);
@@ -94,7 +158,7 @@ index 887d3be..672a0a8 100644
        fail($sformatf("case %0s: a hex file is short", name));
      end
    endtask
-@@ -680,6 +695,8 @@ module wge_tb;
+@@ -680,6 +710,8 @@ module wge_tb;
      grad_total = case_blocks * GRAD_BEATS;
      act_on = 1'b1;
      grad_on = 1'b1;
@@ -103,7 +167,7 @@ index 887d3be..672a0a8 100644
      stream_epoch++;
      clocks(2);
    endtask
-@@ -688,9 +705,20 @@ module wge_tb;
+@@ -688,9 +720,20 @@ module wge_tb;
      job_open = 1'b0;
      act_on = 1'b0;
      grad_on = 1'b0;
@@ -124,7 +188,7 @@ index 887d3be..672a0a8 100644
    task automatic start_job(input string name, input bit write_blocks = 1'b1);
      logic [1:0] response;
      bit completed;
-@@ -722,12 +750,14 @@ module wge_tb;
+@@ -722,12 +765,14 @@ module wge_tb;
    task automatic finish_job(input int limit);
      logic [31:0] cycles;
      logic [31:0] status;
@@ -139,7 +203,7 @@ index 887d3be..672a0a8 100644
      if (act_index != act_total || grad_index != grad_total) begin
        fail($sformatf("job %0s ended with %0d activation and %0d gradient beats taken", case_name, act_index,
                       grad_index));
-@@ -735,10 +765,10 @@ module wge_tb;
+@@ -735,10 +780,10 @@ module wge_tb;
      note($sformatf("job %0s done, %0d cycles from the first activation beat to m_res_last", case_name,
                     result_last_cycle - act_first_cycle));
      read_register(ADDRESS_STATUS, status);
@@ -153,7 +217,119 @@ index 887d3be..672a0a8 100644
          issued = clk_count;
          read_register(ADDRESS_STATUS, status);
        end
-@@ -1286,6 +1316,8 @@ module wge_tb;
+@@ -1012,6 +1057,111 @@ module wge_tb;
+     check_register(ADDRESS_STATUS, 32'h0, "core reset right after a START");
+     check_idle(100, "core reset right after a START");
+     run_job("one_block", 4000);
++
++    // core reset against the phase of s_axi_aclk, with requests at its first s_axi_aclk edge and after it
++    core_reset_phases();
++  endtask
++
++  // The first low edge of the 4-cycle core reset is a rising s_axi_aclk edge in phase 0 and the clk edge after one
++  // in phase 1. A write of 0x100 to NUM_BLOCKS and a read of it are presented together just before the first
++  // s_axi_aclk edge of the reset when early is set, and just after it otherwise.
++  task automatic reset_phase_case(input int phase, input bit early);
++    logic [31:0] data;
++    logic [31:0] blocks;
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    logic [1:0] write_expected;
++    logic [1:0] read_expected;
++    bit write_completed;
++    bit read_completed;
++    longint low_edge;
++    longint axi_edge;
++    longint high_edge;
++    longint release_edge;
++    longint write_edge;
++    string what;
++    what = $sformatf("core reset at phase %0d, requests %0s its first s_axi_aclk edge", phase,
++                     early ? "before" : "after");
++    write_register(ADDRESS_NUM_BLOCKS, 32'h0F0F);
++    check_register(ADDRESS_NUM_BLOCKS, 32'h0F0F, $sformatf("%0s, before the reset", what));
++
++    // rst_n falls
++    if (phase == 0) begin
++      axi_before_edge();
++    end else begin
++      axi_point();
++    end
++    rst_n = 1'b0;
++    low_edge = clk_count;
++    axi_edge = low_edge + phase;
++    high_edge = low_edge + 4;
++    release_edge = high_edge + CORE_TREE_EDGES;
++
++    // requests and ready
++    if (early) begin
++      clocks(phase);
++    end else begin
++      axi_point();
++    end
++    fork
++      axi_write(ADDRESS_NUM_BLOCKS, 32'h100, 4'hF, ORDER_TOGETHER, 1'b0, write_response, write_completed);
++      axi_read(ADDRESS_NUM_BLOCKS, data, read_response, read_completed);
++      while (clk_count < release_edge) begin
++        if (clk_count == high_edge) begin
++          rst_n = 1'b1;
++        end
++        if (!s_axi_aclk && clk_count > axi_edge && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
++          fail($sformatf("%0s: AXI ready high at s_axi_aclk edge %0d: awready %0b wready %0b arready %0b", what,
++                         clk_count, s_axi_awready, s_axi_wready, s_axi_arready));
++        end
++        clocks(1);
++      end
++    join
++    if (!write_completed || !read_completed) begin
++      return;
++    end
++
++    // A request taken at the first s_axi_aclk edge of the reset is refused and not performed. A later one must wait
++    // until the core has left reset, and is then performed.
++    write_edge = aw_cycle > w_cycle ? aw_cycle : w_cycle;
++    note($sformatf("%0s: rst_n low from edge %0d to %0d, write taken at edge %0d (%02b), read at edge %0d (%02b)",
++                   what, low_edge, high_edge - 1, write_edge, write_response, ar_cycle, read_response));
++    if (write_edge > axi_edge && write_edge < release_edge) begin
++      fail($sformatf("%0s: write taken at edge %0d, before the core left reset at edge %0d", what, write_edge,
++                     release_edge));
++    end
++    if (ar_cycle > axi_edge && ar_cycle < release_edge) begin
++      fail($sformatf("%0s: read taken at edge %0d, before the core left reset at edge %0d", what, ar_cycle,
++                     release_edge));
++    end
++    write_expected = write_edge <= axi_edge ? SLVERR : OKAY;
++    read_expected = ar_cycle <= axi_edge ? SLVERR : OKAY;
++    blocks = write_expected == OKAY ? 32'h100 : 32'h0;
++    if (write_response !== write_expected) begin
++      fail($sformatf("%0s: write taken at edge %0d answered %02b, expected %02b", what, write_edge, write_response,
++                     write_expected));
++    end
++    if (read_response !== read_expected) begin
++      fail($sformatf("%0s: read taken at edge %0d answered %02b, expected %02b", what, ar_cycle, read_response,
++                     read_expected));
++    end else if (read_expected == OKAY && data !== (ar_cycle >= write_edge ? blocks : 32'h0)) begin
++      fail($sformatf("%0s: read taken at edge %0d returned %08h, expected %08h", what, ar_cycle, data,
++                     ar_cycle >= write_edge ? blocks : 32'h0));
++    end
++
++    // registers after the reset
++    check_register(ADDRESS_NUM_BLOCKS, blocks, what);
++    check_register(ADDRESS_STATUS, 32'h0, what);
++    check_register(ADDRESS_ERROR, 32'h0, what);
++  endtask
++
++  task automatic core_reset_phases();
++    for (int early = 0; early < 2; early++) begin
++      for (int phase = 0; phase < 2; phase++) begin
++        reset_phase_case(phase, early);
++      end
++    end
++    check_idle(100, "after the core resets");
+   endtask
+ 
+   task automatic test_reset_stall();
+@@ -1286,6 +1436,8 @@ module wge_tb;
      write_register(ADDRESS_STATUS, 32'h0);
      write_register(ADDRESS_STATUS, STATUS_DONE, 4'b1110);
      check_register(ADDRESS_STATUS, STATUS_DONE, "DONE after writes of 0");
@@ -162,7 +338,7 @@ index 887d3be..672a0a8 100644
      write_register(ADDRESS_NUM_BLOCKS, 32'h0);
      write_register(ADDRESS_CTRL, 32'h1);
      check_register(ADDRESS_STATUS, STATUS_DONE, "DONE after a refused START");
-@@ -1303,6 +1335,390 @@ module wge_tb;
+@@ -1303,6 +1455,390 @@ module wge_tb;
      check_register(ADDRESS_ERROR, 32'h0, "ERROR after the second job");
    endtask
  
@@ -553,7 +729,7 @@ index 887d3be..672a0a8 100644
    initial begin
      // The design's assertions are held off until the first reset has defined its state, because a gate-level
      // run starts every register at random.
-@@ -1325,12 +1741,15 @@ module wge_tb;
+@@ -1325,13 +1861,17 @@ module wge_tb;
      result_flow = FLOW_ALWAYS;
      result_ready_percent = 100;
      result_hold = 1'b0;
@@ -567,9 +743,22 @@ index 887d3be..672a0a8 100644
      result_last_cycle = 0;
 +    result_taken_cycle = 0;
      rst_low_edges = 0;
++    rst_high_edges = 0;
      act_epoch_seen = 0;
      grad_epoch_seen = 0;
-@@ -1401,7 +1820,9 @@ module wge_tb;
+     result_epoch_seen = 0;
+@@ -1347,8 +1887,10 @@ module wge_tb;
+     r_count = 0;
+     axi_reset_count = 0;
+     axi_low_edges = 0;
++    rst_low_axi_edges = 0;
+     aw_cycle = 0;
+     w_cycle = 0;
++    ar_cycle = 0;
+     b_resp_seen = 2'b00;
+     r_resp_seen = 2'b00;
+     r_data_seen = 32'h0;
+@@ -1401,7 +1943,9 @@ module wge_tb;
  
      case (test_name)
        "workload", "core_reset", "axi_reset", "registers": watchdog_cycles = 9000;
@@ -580,7 +769,7 @@ index 887d3be..672a0a8 100644
        default: watchdog_cycles = 8000;
      endcase
  
-@@ -1416,6 +1837,16 @@ module wge_tb;
+@@ -1416,6 +1960,16 @@ module wge_tb;
        "reset_stall": test_reset_stall();
        "axi_reset": test_axi_reset();
        "registers": test_registers();

@@ -9,9 +9,10 @@ ECO1_BASE ?= $(TOP_BUILD)/6_2_eco2.odb
 ECO1_FINGERPRINT := eco/wge_top_1.0.fingerprint
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_LOGS := $(ECO1_BUILD)/logs
-# Margins of the repair: the new paths are timed on placement estimates until they are routed.
+# Margins of the repair: the new paths are timed on placement estimates until they are routed. ECO run 3 met hold
+# at FF by 15.5 ps on estimates and missed it by 18.5 ps once routed, so the hold margin covers that 34 ps and 11 more.
 ECO1_SETUP_MARGIN_PS ?= 20
-ECO1_HOLD_MARGIN_PS ?= 10
+ECO1_HOLD_MARGIN_PS ?= 45
 # Router iterations, the router's own default. With every released wire fixed, the iterations after the first two
 # reroute only new nets near a marker, and the six shorts of the branches' anchors stay to the end.
 ECO1_ROUTE_ITERATIONS ?= 64

@@ -34,8 +34,9 @@ proc report_endpoints {stage ends} {
   }
 }
 
-# Each new register joins the clock leaf and the scan enable net of the register beside it (the anchor) as branches.
-# For the route, the new register's pin and the anchor's are put on a net of their own, so that the router draws
+# Each new register joins the clock leaf and the scan enable net of the register beside it (the anchor) as branches,
+# and a new gate that reads rst_n joins the line of the request register beside it at that register's data pin.
+# For the route, the new cell's pin and the anchor's are put on a net of their own, so that the router draws
 # only the branch from the anchor's pin and every wire of the released net stays. The released net's wire still
 # reaches the anchor's pin, which the router may report as a short that it cannot clear; the branch's wire is then
 # joined to the released net and both pins go back to it.
@@ -44,7 +45,8 @@ proc branch_list {block plan} {
   set index 0
   foreach branch [dict get $plan branches] {
     lappend branches [list eco1_branch_$index [$block findNet [dict get $branch net]] [dict get $branch pin] \
-      [$block findInst [dict get $branch register]] [$block findInst [dict get $branch anchor]]]
+      [$block findInst [dict get $branch register]] [$block findInst [dict get $branch anchor]] \
+      [dict get $branch anchor_pin]]
     incr index
   }
   return $branches
@@ -53,11 +55,10 @@ proc branch_list {block plan} {
 proc make_branches {block plan} {
   set branches {}
   foreach branch [branch_list $block $plan] {
-    lassign $branch name released pin register anchor
+    lassign $branch name released pin register anchor anchor_pin
     set net [odb::dbNet_create $block $name]
     $net setSigType [$released getSigType]
-    foreach inst [list $register $anchor] {
-      set term [$inst findITerm $pin]
+    foreach term [list [$register findITerm $pin] [$anchor findITerm $anchor_pin]] {
       $term disconnect
       $term connect $net
     }
@@ -146,7 +147,7 @@ if {$step eq "repair"} {
   }
 
   # Hold: a delay cell in front of each ECO endpoint under the margin at FF, in capture and in shift, up to four
-  # deep. The resizer's own hold repair works on every violating path and stopped on a released driver that it may
+  # deep, where setup at SS keeps twice its margin. The resizer's own hold repair works on every violating path and stopped on a released driver that it may
   # not buffer (RSZ-3009), so it is not used here.
   # The delay cell goes in front of a released register's pin in some cases, which the resizer refuses on a
   # dont_touch cell (RSZ-3017), so the endpoints' own cells are released for this step only.
@@ -166,6 +167,12 @@ if {$step eq "repair"} {
     for {set round 0} {$round < 4} {incr round} {
       set pins {}
       foreach pin $ends {
+        if {[endpoint_slack [list $pin] ss max] < 2 * $::env(ECO1_SETUP_MARGIN_PS)} {
+          if {$round == 0} {
+            puts "eco1 hold: [get_full_name $pin] keeps no setup room for a delay cell"
+          }
+          continue
+        }
         foreach corner {ff ss} {
           set path [find_timing_paths -to $pin -corner $corner -path_delay min]
           if {[llength $path] && [get_property [lindex $path 0] slack] < $::env(ECO1_HOLD_MARGIN_PS)} {
@@ -388,10 +395,10 @@ if {$step eq "join"} {
   # markers: each must be the short of a released net's wire on its branch's anchor pin
   set expected {}
   foreach branch $branches {
-    lassign $branch net leaf pin register anchor
-    set own [string map {\\ ""} [list net:[$net getName] net:[$leaf getName] iterm:[$anchor getName]/$pin \
+    lassign $branch net leaf pin register anchor anchor_pin
+    set own [string map {\\ ""} [list net:[$net getName] net:[$leaf getName] iterm:[$anchor getName]/$anchor_pin \
       iterm:[$register getName]/$pin]]
-    lappend expected [list $own [$leaf getName] [[$anchor findITerm $pin] getBBox]]
+    lappend expected [list $own [$leaf getName] [[$anchor findITerm $anchor_pin] getBBox]]
   }
   set violations 0
   set anchored 0
@@ -431,7 +438,7 @@ if {$step eq "join"} {
 
   # branches joined to their leaves
   foreach branch $branches {
-    lassign $branch net leaf pin register anchor
+    lassign $branch net leaf pin register anchor anchor_pin
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       puts "eco1: [$net getName] to [$register getName] has no wires"
@@ -440,8 +447,7 @@ if {$step eq "join"} {
     }
     [$leaf getWire] append $wire
     odb::dbWire_destroy $wire
-    foreach inst [list $register $anchor] {
-      set term [$inst findITerm $pin]
+    foreach term [list [$register findITerm $pin] [$anchor findITerm $anchor_pin]] {
       $term disconnect
       $term connect $leaf
     }

@@ -11,7 +11,9 @@ Patches and bench
 -----------------
 
 The RTL patch adds one flag register at the egress, one register beside each of the four job-end ranks and
-``u_regs.nonfinite_reg``, and changes the read data of ``STATUS[2]`` and ``CONFIG[16]``. Synthesised with the
+``u_regs.nonfinite_reg``, and changes the read data of ``STATUS[2]`` and ``CONFIG[16]``. Since ECO run 4 it also
+loads the AXI4-Lite slave's ready gate (``u_axil.open_reg``) with ``~core_hold & rst_n``, so that the ready signals
+are low from the first ``s_axi_aclk`` edge that samples ``rst_n`` low (section ECO run 4). Synthesised with the
 released top's script and settings, the patched copy has 24,249 own cells against release 1.0's 23,683, and 5,993
 flip-flops against 5,987. Its registers are release 1.0's with the six new ones, name for name. The cell count
 differs by more than the ECO because ABC maps the changed modules afresh; the layout takes only the logic in front of

@@ -12,10 +12,17 @@ SCAN_CELL = "SDFHx1_ASAP7_75t_L"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BOUNDARY_PREFIXES = ("DFF", "SDF", "ICG", "fake", "wge_tile")
 
-# Registers that the patch keeps but whose next state it changes: bit 2 of the read data returns STATUS.NONFINITE
-# and bit 16 returns CONFIG.REVISION. Every other register of the released netlist keeps its next-state function,
-# which the sign-off's equivalence check proves against the patched netlist.
-CHANGED_REGISTERS = ("read_data[2]_reg", "read_data[16]_reg")
+# Registers that the patch keeps but whose next state it changes: bit 2 of the read data returns STATUS.NONFINITE,
+# bit 16 returns CONFIG.REVISION, and the AXI4-Lite slave's ready gate also samples rst_n. Every other register of
+# the released netlist keeps its next-state function, which the sign-off's equivalence check proves against the
+# patched netlist.
+CHANGED_REGISTERS = ("read_data[2]_reg", "read_data[16]_reg", "u_axil.open_reg")
+
+# Input ports whose lines keep their wires. The reset input's lines are laid out for its budget (repeaters on a
+# straight line, clock pads on the request registers), so a new gate that reads rst_n joins the line of the request
+# register nearest to the register that the gate serves, as a branch from that register's data pin, and is placed
+# beside it.
+BRANCH_PORTS = ("rst_n",)
 
 # Site search for a new cell: within SEARCH_UM of its target, each M2 track taken above the cell costing as much as
 # TRACK_PENALTY_UM of distance.
@@ -137,6 +144,25 @@ class Layout:
         if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
             return self.output_net(loads[0].getInst())
         return net
+
+    def line_registers(self, port):
+        """Registers whose data input the port reaches through buffers only."""
+        found = []
+        stack = [self.block.findBTerm(port).getNet()]
+        while stack:
+            net = stack.pop()
+            for term in net.getITerms():
+                if not term.isInputSignal():
+                    continue
+                inst = term.getInst()
+                master = inst.getMaster().getName()
+                if master.startswith("BUF"):
+                    stack.append(self.output_net(inst))
+                elif master.startswith(("DFF", "SDF")) and term.getMTerm().getName() == "D":
+                    found.append(inst)
+        if not found:
+            raise SystemExit(f"eco1_edit: no register behind port {port}")
+        return found
 
     def clock_root(self, net):
         """The port that a clock net comes from, through buffers, inverters and clock gates."""
@@ -360,10 +386,12 @@ def main():
     # the logic in front of each new or changed register, copied from the patched netlist
     targets = new_registers + changed_registers
     copied = []
+    served = {}
     for name in targets:
         for cell in patched.cone(patched.cells[name][1]["D"]):
             if cell not in copied:
                 copied.append(cell)
+                served[cell] = name
     print(f"eco1_edit: {len(copied)} gates in front of them")
 
     # nets of the layout that the copied logic reads: register outputs by register name, ports behind their buffers
@@ -409,6 +437,21 @@ def main():
         output = new_net(f"eco1_{plain(name).replace('.', '_').replace('[', '_').replace(']', '')}_qn")
         inst.findITerm("QN").connect(output)
         net_map[patched.cells[name][1]["QN"]] = output
+
+    # a line of a branch port: the one whose request register lies nearest to the register that the reading gate
+    # serves
+    port_anchors = {}
+    for port in BRANCH_PORTS:
+        readers = [cell for cell in copied if port in patched.cells[cell][1].values()]
+        if not readers:
+            continue
+        served_center = layout.center(layout.inst(served[readers[0]]))
+        anchor = min(layout.line_registers(port), key=lambda inst: abs(layout.center(inst)[0] - served_center[0]) +
+                     abs(layout.center(inst)[1] - served_center[1]))
+        port_anchors[port] = anchor
+        net_map[port] = anchor.findITerm("D").getNet()
+        print(f"eco1_edit: {port} read at the data pin of {plain(anchor.getName())}, on net"
+              f" {net_map[port].getName()}")
 
     for net in sorted(leaves):
         if net in net_map:
@@ -475,9 +518,10 @@ def main():
         changed_nets.update(inputs)
         pending.extend(inputs)
 
-    # nets of the layout that gain a load
+    # nets of the layout that gain a load; a branch port's line keeps its wires and gains a branch instead
+    port_nets = {net_map[port].getName() for port in port_anchors}
     for net in net_map.values():
-        if net not in added_nets:
+        if net not in added_nets and net.getName() not in port_nets:
             changed_nets.add(net.getName())
 
     # place: each new register beside its neighbour, each gate at the mean of what it joins
@@ -486,8 +530,17 @@ def main():
     positions = {}
     for name in new_registers:
         positions[name] = layout.center(neighbours[name])
+    fixed = set(new_registers)
+    port_branches = []
     for index, cell in enumerate(copied):
         positions[f"eco1_gate_{index}"] = None
+        for pin, net in patched.cells[cell][1].items():
+            if net in port_anchors and pin not in OUTPUT_PINS:
+                anchor = port_anchors[net]
+                positions[f"eco1_gate_{index}"] = layout.center(anchor)
+                fixed.add(f"eco1_gate_{index}")
+                port_branches.append({"net": net_map[net].getName(), "pin": pin, "register": f"eco1_gate_{index}",
+                                      "anchor": anchor.getName(), "anchor_pin": "D"})
     # A gate's target is the mean of its inputs' drivers and its output's loads, placed or new; other loads of an
     # input net do not count, since a shared net such as a reset reaches far across the strip.
     def anchors(inst):
@@ -513,6 +566,8 @@ def main():
 
     for _ in range(50):
         for index in range(len(copied)):
+            if f"eco1_gate_{index}" in fixed:
+                continue
             inst = new_insts[f"eco1_gate_{index}"]
             points = anchors(inst)
             if points:
@@ -547,7 +602,7 @@ def main():
 
     released_fanout = max(fanout(net) for net in block.getNets() if net.getSigType() == "CLOCK" and
                           any(term.getMTerm().getName() == "CLK" for term in net.getITerms()))
-    branches = []
+    branches = list(port_branches)
     scan_enable_nets = []
     for name in new_registers:
         inst = new_insts[name]
@@ -555,7 +610,7 @@ def main():
         clock = neighbour.findITerm("CLK").getNet()
         before = fanout(clock)
         inst.findITerm("CLK").connect(clock)
-        branches.append({"net": clock.getName(), "pin": "CLK", "register": inst.getName(),
+        branches.append({"net": clock.getName(), "pin": "CLK", "anchor_pin": "CLK", "register": inst.getName(),
                          "anchor": neighbour.getName(), "fanout_before": before, "fanout_after": fanout(clock)})
         print(f"eco1_edit: clock leaf {clock.getName()}: fanout {before} to {fanout(clock)} with"
               f" {plain(name)} (largest released leaf {released_fanout})")
@@ -563,7 +618,7 @@ def main():
             raise SystemExit(f"eco1_edit: clock leaf {clock.getName()} has no fanout to spare")
         scan_enable = neighbour.findITerm("SE").getNet()
         inst.findITerm("SE").connect(scan_enable)
-        branches.append({"net": scan_enable.getName(), "pin": "SE", "register": inst.getName(),
+        branches.append({"net": scan_enable.getName(), "pin": "SE", "anchor_pin": "SE", "register": inst.getName(),
                          "anchor": neighbour.getName()})
         scan_enable_nets.append(scan_enable.getName())
         leaf_nets.append(clock.getName())
@@ -591,7 +646,7 @@ def main():
         x, y = inst.getLocation()
         print(f"eco1_edit: placed {plain(name)} {inst.getMaster().getName()} at {x / dbu:.3f} {y / dbu:.3f}"
               f" ({distance / dbu:.1f} um from its target, {tracks} M2 tracks taken above it)")
-    changed_nets -= set(leaf_nets) | set(scan_enable_nets)
+    changed_nets -= set(leaf_nets) | set(scan_enable_nets) | port_nets
     plan = {
         "registers_added": [plain(name) for name in new_registers],
         "registers_changed": [plain(name) for name in changed_registers],
@@ -602,6 +657,7 @@ def main():
         "nets_removed": sorted(removed_nets),
         "clock_leaves": sorted(set(leaf_nets)),
         "scan_enable_nets": sorted(set(scan_enable_nets)),
+        "port_nets": sorted(port_nets),
         "branches": branches,
         "scan_insertions": insertions,
         "endpoints": endpoints,
