@@ -497,13 +497,19 @@ when it is missing (``make eco1-fingerprint``).
 The repair session (``flow/eco1.tcl``, step ``repair``) marks every released cell and net, and the clock leaves that
 gain a register, as dont_touch, so that repair can act only on the new and changed nets. Every net is timed on
 placement estimates, because with the released route's SPEF read, every net that the SPEF lacks, the new ones among
-them, is timed as an ideal wire (*ECO 1 on wge_top*). The session repairs slew, then setup only when an ECO endpoint
-(a new register's data or scan input, a changed register's data input, or the scan input behind a new register) has
-less than 20 ps (``ECO1_SETUP_MARGIN_PS``), and puts delay cells in front of each ECO endpoint with less than 45 ps of
-hold at FF or SS, in capture and in shift (``ECO1_HOLD_MARGIN_PS``), where setup at SS keeps at least 40 ps. The hold
-margin covers the difference between placement estimates and routed wires on the new paths, which reached 34 ps
-(*ECO 1 on wge_top*). The resizer's own hold repair is not used, because it works on every violating path and
-stops on a released driver that it may not buffer. Each leaf that gains a register must then show no slew or
+them, is timed as an ideal wire (*ECO 1 on wge_top*). The session repairs slew. Each new gate on the worst path of
+an ECO endpoint (a new register's data or scan input, a changed register's data input, or the scan input behind a new
+register) with less than 20 ps of setup at SS (``ECO1_SETUP_MARGIN_PS``) then takes, of the drive strengths and Vt
+(LVT or SLVT) of its function that come within 5 ps of the most slack, the LVT one before the SLVT one and then the
+narrowest, and the resizer's setup repair follows only where an endpoint still lacks the margin. Hold is mended
+with delay cells (``HB2xp67``), one a round and up to twelve, on the path of each ECO endpoint with less than 45 ps
+of hold at FF or SS, in capture and in shift (``ECO1_HOLD_MARGIN_PS``). A cell goes in front of the endpoint where
+setup at SS keeps the margin and 40 ps more there, or else in front of the input of a new gate on the path, nearest
+the endpoint, through which setup keeps that, so that a path sharing a gate with a setup-critical one (``core_hold``
+and ``rst_n`` into ``u_axil.open_reg``) is delayed on its own input. The hold margin covers the difference between
+placement estimates and routed wires on the new paths, which reached 34 ps (*ECO 1 on wge_top*). The resizer's own
+hold repair is not used, because it works on every violating path and stops on a released driver that it may not
+buffer. Every ECO endpoint still under either margin is listed in the log. Each leaf that gains a register must then show no slew or
 capacitance violation on its driver or sinks. The session legalizes the new cells with every released cell locked,
 and takes up the wires of the changed nets. The clock leaves keep their wires.
 

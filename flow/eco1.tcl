@@ -139,6 +139,57 @@ if {$step eq "repair"} {
   top_report_slack "eco1 design" "placement estimates"
   report_endpoints "eco1 design" $ends
 
+  # New gates on the worst path of each ECO endpoint under the setup margin take the drive strength and Vt (LVT or
+  # SLVT) that give that endpoint the most slack, each trial on estimates made again, since a replaced cell's nets
+  # otherwise keep no parasitics and time as ideal wires. The resizer's setup repair starts from the worst released paths on
+  # estimates, which it may not touch, and left the AND3 in front of u_axil.open_reg, at the end of rst_n's west line,
+  # at its smallest size.
+  set resized 0
+  foreach pin $ends {
+    if {[endpoint_slack [list $pin] ss max] >= $::env(ECO1_SETUP_MARGIN_PS)} continue
+    # the path's gates are listed before any is resized, since a resize ends the path object
+    set gates {}
+    set path [lindex [find_timing_paths -to $pin -corner ss -path_delay max] 0]
+    foreach point [get_property $path points] {
+      set driver [get_property $point pin]
+      if {[get_property $driver direction] ne "output"} continue
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[dict exists $open_cells $name] && [regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master -> function]} {
+        lappend gates [list $name $master $function]
+      }
+    }
+    foreach gate $gates {
+      lassign $gate name master function
+      set trials {}
+      foreach variant [lsort -unique [lmap lib_cell [get_lib_cells */${function}x*_ASAP7_75t_*] { get_name $lib_cell }]] {
+        if {![regexp {_(L|SL)$} $variant -> vt] || [llength [lmap pattern $::env(TOP_DONT_USE) {
+              if {![string match $pattern $variant]} continue; set pattern }]]} {
+          continue
+        }
+        replace_cell $name $variant
+        estimate_parasitics -placement
+        lappend trials [list [endpoint_slack [list $pin] ss max] [[[ord::get_db] findMaster $variant] getWidth] \
+          [expr {$vt eq "SL"}] $variant]
+      }
+      # of the variants within 5 ps of the most slack, LVT before SLVT and then the narrowest, so that a gate on a
+      # long wire keeps a sharp edge for the delay cells that hold may put behind it
+      set most [lindex [lsort -real -decreasing -index 0 $trials] 0 0]
+      set near [lmap trial $trials { if {[lindex $trial 0] < $most - 5} continue; set trial }]
+      set best [lindex [lsort -integer -index 2 [lsort -integer -index 1 $near]] 0]
+      replace_cell $name [lindex $best 3]
+      estimate_parasitics -placement
+      if {[lindex $best 3] ne $master} {
+        puts [format "eco1 size: %s %s to %s, %s %.1f ps" $name $master [lindex $best 3] [get_full_name $pin] \
+          [lindex $best 0]]
+        incr resized
+      }
+    }
+  }
+  puts "eco1 size: $resized new gates resized"
+  report_endpoints "eco1 sized" $ends
+
   # Setup is repaired only when an ECO endpoint lacks its margin. The released paths meet on the extraction, so the
   # repair then works on the new ones.
   if {[endpoint_slack $ends ss max] < $::env(ECO1_SETUP_MARGIN_PS)} {
@@ -146,9 +197,12 @@ if {$step eq "repair"} {
     report_endpoints "eco1 setup" $ends
   }
 
-  # Hold: a delay cell in front of each ECO endpoint under the margin at FF, in capture and in shift, up to four
-  # deep, where setup at SS keeps twice its margin. The resizer's own hold repair works on every violating path and stopped on a released driver that it may
-  # not buffer (RSZ-3009), so it is not used here.
+  # Hold: a delay cell (HB2) on the hold path of each ECO endpoint under the margin at FF or SS, in capture and in
+  # shift, up to twelve deep. It goes in front of the endpoint where setup at SS keeps the margin and 40 ps for the
+  # cell, or else in front of the input of a new gate on the path, nearest the endpoint, through which setup keeps
+  # that, so that a path that shares a gate with a setup-critical one (core_hold and rst_n into u_axil.open_reg) is
+  # delayed on its own input. The resizer's own hold repair works on every violating path and stopped on a released
+  # driver that it may not buffer (RSZ-3009), so it is not used here.
   # The delay cell goes in front of a released register's pin in some cases, which the resizer refuses on a
   # dont_touch cell (RSZ-3017), so the endpoints' own cells are released for this step only.
   set endpoint_cells {}
@@ -159,33 +213,64 @@ if {$step eq "repair"} {
       lappend endpoint_cells $inst
     }
   }
+  set room [expr {$::env(ECO1_SETUP_MARGIN_PS) + 40}]
   set mended 0
   foreach mode {capture shift} {
     if {$mode eq "shift"} {
       set_case_analysis 1 [get_ports scan_en]
     }
-    for {set round 0} {$round < 4} {incr round} {
-      set pins {}
+    for {set round 0} {$round < 12} {incr round} {
+      set places [dict create]
       foreach pin $ends {
-        if {[endpoint_slack [list $pin] ss max] < 2 * $::env(ECO1_SETUP_MARGIN_PS)} {
-          if {$round == 0} {
-            puts "eco1 hold: [get_full_name $pin] keeps no setup room for a delay cell"
-          }
-          continue
-        }
+        # a path object lasts only until the next search, so each one is read out at once
+        set worst {}
         foreach corner {ff ss} {
-          set path [find_timing_paths -to $pin -corner $corner -path_delay min]
-          if {[llength $path] && [get_property [lindex $path 0] slack] < $::env(ECO1_HOLD_MARGIN_PS)} {
-            lappend pins $pin
+          set slack [endpoint_slack [list $pin] $corner min]
+          if {$slack < $::env(ECO1_HOLD_MARGIN_PS) && ($worst eq "" || $slack < [lindex $worst 0])} {
+            set worst [list $slack $corner]
+          }
+        }
+        if {$worst eq ""} continue
+        lassign $worst slack corner
+        set candidates [list [get_full_name $pin]]
+        set path [lindex [find_timing_paths -to $pin -corner $corner -path_delay min] 0]
+        foreach point [lreverse [get_property $path points]] {
+          set load [get_full_name [get_property $point pin]]
+          if {[get_property [get_property $point pin] direction] ne "input" || $load eq [get_full_name $pin] ||
+              ![regexp {^(.*)/[^/]+$} $load -> owner]} {
+            continue
+          }
+          if {[dict exists $open_cells [string map {\\ ""} $owner]]} {
+            lappend candidates $load
+          }
+        }
+        set place ""
+        foreach candidate $candidates {
+          set setup [lindex [find_timing_paths -through [get_pins $candidate] -corner ss -path_delay max] 0]
+          if {$setup eq "" || [get_property $setup slack] >= $room} {
+            set place $candidate
             break
           }
         }
+        if {$place eq ""} {
+          puts [format "eco1 hold: %s %.1f ps, no place on its path keeps setup room" [get_full_name $pin] $slack]
+          continue
+        }
+        dict set places $place [get_full_name $pin]
       }
-      if {![llength $pins]} break
+      if {![dict size $places]} break
+      puts "eco1 hold: $mode round $round: [join [lsort [dict keys $places]] {, }]"
       unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
-      foreach pin $pins {
-        insert_buffer -buffer_cell [lindex $::env(TOP_HOLD_CELLS) 1] -load_pins [list [get_full_name $pin]] \
+      # each delay cell starts on its load's place, which legalization keeps it near; left where the command puts
+      # it, its wire to the load was estimated long enough to take 190 ps of setup
+      foreach place [dict keys $places] {
+        insert_buffer -buffer_cell [lindex $::env(TOP_HOLD_CELLS) 1] -load_pins [list $place] \
           -buffer_name eco1_hold_$mended -net_name eco1_hold_net
+        set load [get_pins $place]
+        set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
         incr mended
       }
       set_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
@@ -196,8 +281,16 @@ if {$step eq "repair"} {
   foreach inst $endpoint_cells {
     $inst setDoNotTouch 1
   }
-  puts "eco1 hold: $mended delay cells in front of ECO endpoints"
+  puts "eco1 hold: $mended delay cells on the hold paths of ECO endpoints"
   report_endpoints "eco1 repaired" $ends
+  foreach pin $ends {
+    set setup [endpoint_slack [list $pin] ss max]
+    set hold [expr {min([endpoint_slack [list $pin] ff min], [endpoint_slack [list $pin] ss min])}]
+    if {$setup < $::env(ECO1_SETUP_MARGIN_PS) || $hold < $::env(ECO1_HOLD_MARGIN_PS)} {
+      puts [format "eco1 endpoint under its margins: %s setup %.1f ps at SS, hold %.1f ps" [get_full_name $pin] \
+        $setup $hold]
+    }
+  }
   report_checks -path_delay max -to $ends -group_path_count [llength $ends] -endpoint_path_count 1 -corner ss \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_eco1_2_repair.setup.rpt
   report_checks -path_delay min -to $ends -group_path_count [llength $ends] -endpoint_path_count 1 -corner ff \

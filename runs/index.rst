@@ -387,3 +387,15 @@ only. The records give the report lines, the cause and the fix.
      - 0 router markers
      - 107 cells added (24 by the repair), 5 removed; 32,763 cells, 4,945 um2
      - *ECO 1 on wge_top*, section "ECO run 2"
+   * - ECO run 3, repair on placement estimates (without the scan enable branches and the M2 rule)
+     - ea8798a
+     - wge_top (ECO 1)
+     - GDS and own timing; 13 repair cells, 203 nets routed, every released wire kept; hold misses at FF on two new
+       endpoints; not signed off
+     - +2.4 (own timing, SS)
+     - 0.0
+     - -18.5, TNS -37.2 (own timing, FF)
+     - not read
+     - 0 router markers
+     - not read
+     - *ECO 1 on wge_top*, section "ECO run 3: repair on placement estimates"
