@@ -501,7 +501,8 @@ them, is timed as an ideal wire (*ECO 1 on wge_top*). The session repairs slew. 
 an ECO endpoint (a new register's data or scan input, a changed register's data input, or the scan input behind a new
 register) with less than 20 ps of setup at SS (``ECO1_SETUP_MARGIN_PS``) then takes, of the drive strengths and Vt
 (LVT or SLVT) of its function that come within 5 ps of the most slack, the LVT one before the SLVT one and then the
-narrowest, and the resizer's setup repair follows only where an endpoint still lacks the margin. Hold is mended
+narrowest. The resizer's setup repair is not used, because on estimates it works from the worst released paths,
+which it may not touch, and it stopped on a new gate's pin on the ``rst_n`` line. Hold is mended
 with delay cells (``HB2xp67``), one a round and up to twelve, on the path of each ECO endpoint with less than 45 ps
 of hold at FF or SS, in capture and in shift (``ECO1_HOLD_MARGIN_PS``). A cell goes in front of the endpoint where
 setup at SS keeps the margin and 40 ps more there, or else in front of the input of a new gate on the path, nearest

@@ -141,9 +141,9 @@ if {$step eq "repair"} {
 
   # New gates on the worst path of each ECO endpoint under the setup margin take the drive strength and Vt (LVT or
   # SLVT) that give that endpoint the most slack, each trial on estimates made again, since a replaced cell's nets
-  # otherwise keep no parasitics and time as ideal wires. The resizer's setup repair starts from the worst released paths on
-  # estimates, which it may not touch, and left the AND3 in front of u_axil.open_reg, at the end of rst_n's west line,
-  # at its smallest size.
+  # otherwise keep no parasitics and time as ideal wires. The resizer's own setup repair is not used: on estimates it
+  # works from the worst released paths, which it may not touch, and it stopped trying to move a new gate's pin off
+  # the rst_n line, which keeps its wires (ODB-0372).
   set resized 0
   foreach pin $ends {
     if {[endpoint_slack [list $pin] ss max] >= $::env(ECO1_SETUP_MARGIN_PS)} continue
@@ -189,13 +189,6 @@ if {$step eq "repair"} {
   }
   puts "eco1 size: $resized new gates resized"
   report_endpoints "eco1 sized" $ends
-
-  # Setup is repaired only when an ECO endpoint lacks its margin. The released paths meet on the extraction, so the
-  # repair then works on the new ones.
-  if {[endpoint_slack $ends ss max] < $::env(ECO1_SETUP_MARGIN_PS)} {
-    repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN_PS)
-    report_endpoints "eco1 setup" $ends
-  }
 
   # Hold: a delay cell (HB2) on the hold path of each ECO endpoint under the margin at FF or SS, in capture and in
   # shift, up to twelve deep. It goes in front of the endpoint where setup at SS keeps the margin and 40 ps for the
