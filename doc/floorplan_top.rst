@@ -481,10 +481,11 @@ when it is missing (``make eco1-fingerprint``).
 * the logic in front of each of them is copied from the patched netlist, gate for gate, back to registers, clock
   gates, macros and the ports' own buffers, whose outputs are found in the layout by name;
 * the gates that fed only the changed registers are removed, and no other cell;
-* ``rst_n`` keeps its lines, which are laid out for its budget (section Repair on the routed database). A new gate
-  that reads it joins the line of the request register nearest to the register that the gate serves, as a branch
-  from that request register's data pin, and goes into a free site beside it (for ``u_axil.open_reg`` the west
-  copy's line);
+* ``rst_n``'s lines are laid out for its budget (section Repair on the routed database). A new gate that reads it
+  joins the last hop of the line of the request register nearest to the register that the gate serves, and goes into
+  a free site beside that request register (for ``u_axil.open_reg`` the west copy's line). The hop is routed again
+  with the gate on it, because a branch would leave the released hop with its driver alone, which the router stops
+  on;
 * each new register is a scan flip-flop (``SDFHx1``) in a free site beside the job-end register that it joins, and
   each gate goes into the free site nearest the mean of the cells that it connects; no released cell moves;
 * a site is taken only where no released M1 or V1 shape of another net lies over the cell, and each M2 track taken
@@ -515,9 +516,9 @@ capacitance violation on its driver or sinks. The session legalizes the new cell
 and takes up the wires of the changed nets. The clock leaves keep their wires.
 
 The router has no branch mode: a routed net that gains a pin is not routed again in its first iterations, and its
-new pin would stay open. The clock leaf and the scan enable net that each new register joins, and the ``rst_n``
-line that a new gate reads, are such nets. For the route, the new cell's pin and the pin of the register beside it
-(the anchor) are therefore put on a net of their own, which the router draws from the anchor's pin. The released net's wire still lands on the anchor's pin, which
+new pin would stay open. The clock leaf and the scan enable net that each new register joins are such nets. For the
+route, the new register's pin and the pin of the register beside it (the anchor) are therefore put on a net of their
+own, which the router draws from the anchor's pin. The released net's wire still lands on the anchor's pin, which
 the router may report as a short that it cannot clear. Before the route,
 ``scripts/eco1_wire_type.py`` rewrites every released wire as FIXED, which the router neither reroutes nor rips up
 to clear a marker, and checks that each wire's encoding is otherwise unchanged. The router then draws only the new,
@@ -526,9 +527,9 @@ the anchor shorts, fails on any other marker, appends each branch's wire to its 
 on that net, so that every wire of the net stays and the branch meets it at the anchor's pin. The released wires are
 then written back as ROUTED. Fill, the final stage, the GDS and timing are the released stages, run in ``build/wge_top_eco1/``.
 
-After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves, scan enable
-nets and ``rst_n`` lines that gained a branch with the released route and fails when one is missing, and fails when
-a net outside the repair's list and those nets has wires other than the released route's. ``make eco1-compare`` (``flow/eco1_compare.tcl``) times the
+After the route, ``scripts/eco1_wires.py`` compares every wire segment and via of the clock leaves and scan enable
+nets that gained a branch with the released route and fails when one is missing, and fails when a net outside the
+repair's list and those nets has wires other than the released route's. ``make eco1-compare`` (``flow/eco1_compare.tcl``) times the
 released database before fill on its own extraction and the ECO's final database on its extraction, and reports the
 top's worst slack, the paths between ``clk`` and ``s_axi_aclk``, and the clock arrival at the port registers of each
 port group (latest at SS, earliest at FF) before and after.

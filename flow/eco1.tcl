@@ -34,8 +34,7 @@ proc report_endpoints {stage ends} {
   }
 }
 
-# Each new register joins the clock leaf and the scan enable net of the register beside it (the anchor) as branches,
-# and a new gate that reads rst_n joins the line of the request register beside it at that register's data pin.
+# Each new register joins the clock leaf and the scan enable net of the register beside it (the anchor) as branches.
 # For the route, the new cell's pin and the anchor's are put on a net of their own, so that the router draws
 # only the branch from the anchor's pin and every wire of the released net stays. The released net's wire still
 # reaches the anchor's pin, which the router may report as a short that it cannot clear; the branch's wire is then

@@ -18,11 +18,12 @@ BOUNDARY_PREFIXES = ("DFF", "SDF", "ICG", "fake", "wge_tile")
 # patched netlist.
 CHANGED_REGISTERS = ("read_data[2]_reg", "read_data[16]_reg", "u_axil.open_reg")
 
-# Input ports whose lines keep their wires. The reset input's lines are laid out for its budget (repeaters on a
-# straight line, clock pads on the request registers), so a new gate that reads rst_n joins the line of the request
-# register nearest to the register that the gate serves, as a branch from that register's data pin, and is placed
-# beside it.
-BRANCH_PORTS = ("rst_n",)
+# Input ports read through their lines. The reset input's lines are laid out for its budget (repeaters on a straight
+# line, clock pads on the request registers), so a new gate that reads rst_n joins the last hop of the line of the
+# request register nearest to the register that the gate serves, and is placed beside that request register. The hop
+# is routed again with the gate on it: a branch would leave the released hop with its driver alone, which the router
+# stops on (DRT-0222).
+LINE_PORTS = ("rst_n",)
 
 # Site search for a new cell: within SEARCH_UM of its target, each M2 track taken above the cell costing as much as
 # TRACK_PENALTY_UM of distance.
@@ -441,7 +442,7 @@ def main():
     # a line of a branch port: the one whose request register lies nearest to the register that the reading gate
     # serves
     port_anchors = {}
-    for port in BRANCH_PORTS:
+    for port in LINE_PORTS:
         readers = [cell for cell in copied if port in patched.cells[cell][1].values()]
         if not readers:
             continue
@@ -518,10 +519,9 @@ def main():
         changed_nets.update(inputs)
         pending.extend(inputs)
 
-    # nets of the layout that gain a load; a branch port's line keeps its wires and gains a branch instead
-    port_nets = {net_map[port].getName() for port in port_anchors}
+    # nets of the layout that gain a load
     for net in net_map.values():
-        if net not in added_nets and net.getName() not in port_nets:
+        if net not in added_nets:
             changed_nets.add(net.getName())
 
     # place: each new register beside its neighbour, each gate at the mean of what it joins
@@ -531,16 +531,12 @@ def main():
     for name in new_registers:
         positions[name] = layout.center(neighbours[name])
     fixed = set(new_registers)
-    port_branches = []
     for index, cell in enumerate(copied):
         positions[f"eco1_gate_{index}"] = None
         for pin, net in patched.cells[cell][1].items():
             if net in port_anchors and pin not in OUTPUT_PINS:
-                anchor = port_anchors[net]
-                positions[f"eco1_gate_{index}"] = layout.center(anchor)
+                positions[f"eco1_gate_{index}"] = layout.center(port_anchors[net])
                 fixed.add(f"eco1_gate_{index}")
-                port_branches.append({"net": net_map[net].getName(), "pin": pin, "register": f"eco1_gate_{index}",
-                                      "anchor": anchor.getName(), "anchor_pin": "D"})
     # A gate's target is the mean of its inputs' drivers and its output's loads, placed or new; other loads of an
     # input net do not count, since a shared net such as a reset reaches far across the strip.
     def anchors(inst):
@@ -602,7 +598,7 @@ def main():
 
     released_fanout = max(fanout(net) for net in block.getNets() if net.getSigType() == "CLOCK" and
                           any(term.getMTerm().getName() == "CLK" for term in net.getITerms()))
-    branches = list(port_branches)
+    branches = []
     scan_enable_nets = []
     for name in new_registers:
         inst = new_insts[name]
@@ -646,7 +642,7 @@ def main():
         x, y = inst.getLocation()
         print(f"eco1_edit: placed {plain(name)} {inst.getMaster().getName()} at {x / dbu:.3f} {y / dbu:.3f}"
               f" ({distance / dbu:.1f} um from its target, {tracks} M2 tracks taken above it)")
-    changed_nets -= set(leaf_nets) | set(scan_enable_nets) | port_nets
+    changed_nets -= set(leaf_nets) | set(scan_enable_nets)
     plan = {
         "registers_added": [plain(name) for name in new_registers],
         "registers_changed": [plain(name) for name in changed_registers],
@@ -657,7 +653,6 @@ def main():
         "nets_removed": sorted(removed_nets),
         "clock_leaves": sorted(set(leaf_nets)),
         "scan_enable_nets": sorted(set(scan_enable_nets)),
-        "port_nets": sorted(port_nets),
         "branches": branches,
         "scan_insertions": insertions,
         "endpoints": endpoints,

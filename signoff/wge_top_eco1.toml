@@ -10,13 +10,13 @@ odb = "build/wge_top_eco1/6_final.odb"
 gds = "build/wge_top_eco1/6_final.gds"
 
 # ECO 1 is made on release 1.0's routed database before fill (Floorplan of wge_top, section ECO 1). It adds cells in
-# free sites and removes only the gates of the two read-data bits that it replaces, and the clock leaves of the
-# job-end registers each gain the new register beside them as a branch.
+# free sites and removes only the gates that fed the two read-data bits and the AXI4-Lite slave's ready gate, whose
+# logic it replaces, and the clock leaves of the job-end registers each gain the new register beside them as a branch.
 [frozen]
 start = "build/wge_top/6_2_eco2.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["job_nonfinite_reg", "job_rank[0].nonfinite_in_reg", "job_rank[1].nonfinite_in_reg", "job_rank[2].nonfinite_in_reg", "job_rank[3].nonfinite_in_reg", "u_regs.nonfinite_reg", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
-reason = "the registers named (*nonfinite*) are the new sinks of the clock tree, each on the leaf of the job-end register beside it as a branch that meets the leaf at that register's clock pin, and the gates named (_NNNNN_) fed only the read data bits 2 and 16, whose logic the ECO replaces (scripts/eco1_edit.py lists both in build/wge_top_eco1/6_eco1_1_edit.json)"
+except = ["job_nonfinite_reg", "job_rank[0].nonfinite_in_reg", "job_rank[1].nonfinite_in_reg", "job_rank[2].nonfinite_in_reg", "job_rank[3].nonfinite_in_reg", "u_regs.nonfinite_reg", "_36036_", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
+reason = "the registers named (*nonfinite*) are the new sinks of the clock tree, each on the leaf of the job-end register beside it as a branch that meets the leaf at that register's clock pin, and the gates named (_NNNNN_) fed only the read data bits 2 and 16 and the data input of u_axil.open_reg, whose logic the ECO replaces (scripts/eco1_edit.py lists both in build/wge_top_eco1/6_eco1_1_edit.json)"
 
 [[mode]]
 name = "func"
@@ -70,19 +70,19 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 figure = "cells_moved"
 max = 0
 
-# Plan of ECO run 2 (runs/eco1.rst): 83 cells of the edit (6 registers, 77 gates) and 24 of the repair (18 of them
-# hold delay cells); 5 gates removed
+# Plan of ECO run 4 (runs/eco1.rst): 83 cells of the edit (6 registers, 77 gates) and 44 hold delay cells of the
+# repair; 6 gates removed
 [[goal]]
 figure = "cells_added"
-max = 107
+max = 127
 
 [[goal]]
 figure = "cells_removed"
-max = 5
+max = 6
 
-# nets of ECO run 2: 214 new and changed nets routed and 6 clock leaves with a branch, the 5 outputs of the removed
-# gates, and the tie net that carries scan_out[4]'s name before fill, which the released final stage renames, counted
-# under both names
+# nets of ECO run 4: 237 new and changed nets routed, 13 released nets with a branch (6 clock leaves, 6 scan enable
+# nets and rst_n's west line), the 6 outputs of the removed gates, and the tie net that carries scan_out[4]'s name
+# before fill, which the released final stage renames, counted under both names
 [[goal]]
 figure = "nets_rerouted"
-max = 227
+max = 258
