@@ -242,6 +242,139 @@ Setup now meets, and hold at FF misses by 18.5 ps on two endpoints (``build/wge_
 through sign-off. The join of this run ran with the flow of a6ac323, because its routed database predates the
 scan enable branches.
 
+ECO run 4: the AXI4-Lite ready gate, scan enable branches and the M2 rule
+-------------------------------------------------------------------------
+
+ECO run 4 is ``make eco1-final`` in the project's own checkout at 8c932f0, on a clean rebuild of release 1.0 made
+with main's flow (``make tile-final top-synth``, then ``make top-eco``) on a new machine whose build folder started
+empty. The rebuild's ``6_2_eco2.odb`` matched the committed fingerprint (``FINGERPRINT MATCH``), and its tile signed
+off again with ``SIGNOFF PASS`` (28 checks, record compared). The RTL patch now also loads ``u_axil.open_reg`` with
+``~core_hold & rst_n`` (*Interface*, section Outcomes where requests meet).
+
+The edit found the six new registers, changed three registers, and read ``rst_n`` where the west copy's line ends::
+
+   eco1_edit: rst_n read at the data pin of reset_request_west_n_reg, on net reset_line_net_1020923
+   eco1_edit: 83 cells added (6 registers), 6 removed, 83 nets added, 110 changed, 6 clock leaves gain a sink
+
+The repair sized four new gates and added 44 hold delay cells, 32 of them on the two inputs of the AND3 in front of
+``u_axil.open_reg`` (``core_hold`` and ``s_axi_aresetn``), which shares its third input with the ``rst_n`` path::
+
+   eco1 size: eco1_gate_76 AND3x1_ASAP7_75t_L to AND3x2_ASAP7_75t_SL, u_axil.open_reg/D 2.5 ps
+   eco1 repaired ss ECO endpoints: setup 2.7 ps, hold 85.9 ps
+   eco1 repaired ff ECO endpoints: setup 128.9 ps, hold 45.4 ps
+   eco1 endpoint under its margins: u_axil.open_reg/D setup 2.7 ps at SS, hold 50.3 ps
+   eco1 repair: 238 nets to route, 6 clock leaves keep their wires
+
+The route took 1,778 s and ended with 0 violations, the join found no marker, and every released wire and every wire
+of the six clock leaves and six scan enable nets stayed (``ECO1_WIRES PASS``, 250 nets with wires other than the
+released route's, all planned). Its own timing after fill misses both ways on one endpoint each::
+
+   final func ss setup WNS -102.0 ps, TNS -102.0 ps, hold WNS 13.0 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 37.2 ps, TNS 0.0 ps, hold WNS -14.9 ps, TNS -14.9 ps (extracted)
+
+.. list-table:: ECO endpoints of run 4, placement estimates against the extraction
+   :header-rows: 1
+
+   * - Path
+     - Repair, estimates
+     - Final, extracted
+   * - ``rst_n`` into ``u_axil.open_reg`` (setup, SS)
+     - +2.7 ps
+     - -102.0 ps
+   * - ``u_axil.write_data[2]_reg`` into ``u_regs.nonfinite_reg`` (hold, FF)
+     - over 45 ps
+     - -14.9 ps
+   * - ``rst_n`` into ``reset_request_west_n_reg`` (setup, SS, released path whose last hop was routed again)
+     - -1.6 ps (trial)
+     - +0.2 ps
+
+Both misses lie on paths between ``clk`` and ``s_axi_aclk``. On placement estimates, which the repair makes for
+every net, clock nets included, the ``s_axi_aclk`` tree reached ``u_axil.open_reg`` 614 ps after its port at SS (the
+trial of the same edit); on the extraction it arrives at 547 ps, 67 ps earlier, and the data path from ``rst_n`` to
+the register's input, its last hop routed again, is 29 ps slower than estimated. The hold miss is a launch by an
+``s_axi_aclk`` register (``u_axil.write_data[2]_reg``, clocked at 310 ps at FF) into a ``clk`` register on the new
+logic; its estimate was not kept, so the clock's share of the gap there was not measured. ECO run 3 missed hold on the same two endpoints, which its record read as a gap between
+estimated and routed wires; its reports were lost with its machine, so the cause there was not read again. In run 4
+the larger hold margin did not cover the miss. The released wires, the clock trees included, have an extraction of their own, so the repair
+must time the released nets on it and estimate only the new and changed ones. The ``rst_n`` path into
+``u_axil.open_reg`` also needs its capture clock later by some 100 ps, as the request registers have (three
+``BUFx2`` pads on the west copy), or a register of its own on ``s_axi_aclk`` beside the west copy that gates the
+ready outputs; neither is in the flow yet.
+
+Its sign-off is in section "Sign-off of ECO run 4".
+
+Sign-off of ECO run 4
+---------------------
+
+``make signoff-top-eco1`` (``signoff run signoff/wge_top_eco1.toml -j 12``) ran on ECO run 4's final database with
+the pending list of 8c932f0, which still held ECO run 2's rows for ``slack``, ``parasitics`` and ``lvs``. It was
+stopped at the end of the session, after 50 minutes, with ``drc``, ``routing``, ``levels``, ``goals`` and ``record``
+not finished, so it gives no verdict. The checks that ended:
+
+.. list-table:: Sign-off of ECO run 4, checks that ended
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, size, equiv, structure, design, bench (16 of 16), crossings, frozen (7 of 7, the six new clock sinks
+       and the six removed gates as exceptions), coverage, gatesim (24 of 24), rtl, mutants, grid, power,
+       placement, macros, electrical, corners, ir, exceptions, clocks (16 of 16), constrained, sdc
+   * - every item passes, and the check fails only on the stale pending row
+     - ``lvs`` (7 of 8: ``nothing fails under the pending row wge_top_eco1:lvs: remove the row``), ``parasitics``
+       (3 of 4, the same)
+   * - open on the pending row
+     - ``slack``, 32 of 36 items
+   * - not applicable
+     - rebuilt, antenna
+
+The misses of ``slack``::
+
+   fail setup/func/SS: -0.10103 ns (at least 0), rst_n to u_axil.open_reg/D; 1 of 24268 endpoints miss
+   fail setup/func/TT: -0.010141 ns (at least 0), rst_n to u_axil.open_reg/D; 1 of 24268 endpoints miss
+   fail hold/func/FF: -0.01489 ns (at least 0), u_axil.write_data[2]_reg/QN to u_regs.nonfinite_reg/D; 1 of 24268 endpoints miss
+   fail hold/shift/FF: -0.01489 ns (at least 0), u_axil.write_data[2]_reg/QN to u_regs.nonfinite_reg/D; 1 of 24268 endpoints miss
+
+The scan enable branches and the rule that keeps a cell drawing M2 under free tracks (d51e3f5) are therefore
+confirmed by ``lvs`` and ``parasitics``, and the rows of ECO run 2 for those checks are taken out of the pending
+list. The project's checks on the same top (``make checks`` with the ECO's database, netlist, stitch file and patched
+RTL) pass: scan shift simulation of the tile's 4 chains and the top's 9 chains (chains 4 to 8 of 1,424, 1,480,
+1,467, 1,534 and 88 flip-flops), four-state reset simulation after 4- and 16-cycle resets, SLVT share 9.1% and the
+floorplan checks.
+
+``make eco1-compare`` on the same database:
+
+.. list-table:: Before and after ECO run 4 (own timing on each extraction)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - worst setup at SS
+     - +4.0 ps
+     - -102.0 ps (``u_axil.open_reg``)
+   * - worst hold at FF
+     - +5.6 ps
+     - -14.9 ps (``u_regs.nonfinite_reg``)
+   * - ``clk`` to ``s_axi_aclk``, setup at SS
+     - +37.7 ps
+     - -102.0 ps
+   * - ``clk`` to ``s_axi_aclk``, hold at FF
+     - +25.9 ps
+     - +26.2 ps
+   * - ``s_axi_aclk`` to ``clk``, setup at SS
+     - +73.7 ps
+     - +59.5 ps
+   * - ``s_axi_aclk`` to ``clk``, hold at FF
+     - +16.2 ps
+     - -14.9 ps
+   * - ``m_res_`` input registers, clock arrival at SS (mean, spread)
+     - 21 registers, 617.5 ps, 11.9 ps
+     - 22 registers, 618.0 ps, 12.5 ps
+   * - ``s_axi_`` input registers, clock arrival at SS (mean, spread)
+     - 85 registers, 661.7 ps, 13.5 ps
+     - 85 registers, 662.0 ps, 13.3 ps
+
 Checks of the ECO flow seen failing
 -----------------------------------
 
@@ -262,9 +395,12 @@ have not been seen failing.
 Open
 ----
 
-- ECO run 3's hold miss at FF (-18.5 ps, two endpoints): a larger hold margin or hold repair on the routed ECO nets.
-- The scan enable branches and the M2 rule (d51e3f5) have not been routed or signed off.
-- The goals of ``signoff/wge_top_eco1.toml`` are ECO run 2's plan; the run that signs off must state its own.
+- ECO run 4's ``slack`` misses: the repair must time the released nets, clock trees included, on the released
+  extraction and estimate only the new and changed ones; the ``rst_n`` sample into ``u_axil.open_reg`` needs a later
+  capture clock (pads like the request registers', or a register of its own on ``s_axi_aclk`` that gates the ready
+  outputs).
+- The sign-off of ECO run 4 did not reach ``drc``, ``routing``, ``levels``, ``goals`` and ``record``; the goals of
+  ``signoff/wge_top_eco1.toml`` are ECO run 4's plan and must be those of the run that signs off.
 
 - The fingerprint of release 1.0, its check, and its failure on a database of another run (E3).
 - The ECO on ``6_2_eco2.odb``, fill, final stage, its sign-off and the project's checks on its top.

@@ -399,3 +399,16 @@ only. The records give the report lines, the cause and the fix.
      - 0 router markers
      - not read
      - *ECO 1 on wge_top*, section "ECO run 3: repair on placement estimates"
+   * - ECO run 4 on a clean rebuild of release 1.0 (main's flow, new machine): the AXI4-Lite ready gate, scan enable
+       branches, the M2 rule, gate sizing and hold on the path's own input
+     - 8c932f0
+     - wge_top (ECO 1)
+     - GDS; 127 cells added (44 hold delay cells), 6 removed, 250 nets routed, every released, leaf and scan enable
+       wire kept (``ECO1_WIRES PASS``); sign-off passes parasitics and LVS items, misses slack; project checks pass
+     - -101.0 (sign-off, SS, ``rst_n`` into ``u_axil.open_reg``)
+     - -101.0
+     - -14.9 (sign-off, FF)
+     - not read
+     - 0 router markers
+     - 32,782 cells, 4,947 um2
+     - *ECO 1 on wge_top*, section "ECO run 4: the AXI4-Lite ready gate, scan enable branches and the M2 rule"

@@ -15,7 +15,7 @@ Releases are named by their commit.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | e93118b | both levels, from run U | `wge_tile` and `wge_top` `SIGNOFF PASS` in run U and in their release runs (28 and 30 checks, `runs/release-tile.txt`, `runs/release-top.txt`); `make handoff` read back with READ_BACK PASS at both levels |
-| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results), and the AXI4-Lite ready signals low from the first `s_axi_aclk` edge that samples `rst_n` low (section Resets) | not signed off: ECO run 2's sign-off failed `slack`, `parasitics` and `lvs`; ECO run 3 met setup and missed hold at FF by 18.5 ps and was not signed off; the three misses are in `signoff/pending` |
+| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results), and the AXI4-Lite ready signals low from the first `s_axi_aclk` edge that samples `rst_n` low (section Resets) | not signed off: ECO run 4's sign-off misses `slack` (setup -101.0 ps at SS on `rst_n` into `u_axil.open_reg`, hold -14.9 ps at FF), listed in `signoff/pending` |
 
 Release 1.0 is signed off at both levels. In run U, `make signoff` in a clean clone on an empty build folder,
 `wge_tile` and `wge_top` each ended `SIGNOFF PASS`, and every one of the project's own checks passed. The run started
@@ -34,13 +34,20 @@ check against the fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), an
 configuration, `signoff/wge_top_eco1.toml`. The fingerprint was written from a clean rebuild at e93118b and was seen
 to fail on the databases of that rebuild's earlier stages.
 
-ECO 1 is not signed off. Its misses stand in `signoff/pending`, with the runs in `runs/eco1.rst`:
+ECO 1 is not signed off. ECO run 4 (`runs/eco1.rst`, section "ECO run 4"), on a clean rebuild of release 1.0 whose
+routed top matched the fingerprint, added 127 cells, removed 6 and routed 250 nets with 0 router violations, every
+released wire and every wire of the six clock leaves and six scan enable nets kept. Its sign-off (section "Sign-off
+of ECO run 4") passed frozen, equiv, bench, gatesim, coverage, mutants, placement, grid, power, electrical and the
+other checks that it reached, and every item of `parasitics` and `lvs`, so the open scan enable pins and the M2 shorts
+of ECO run 2 are gone. It misses `slack`, which stands in `signoff/pending`:
 
-| Check | Run | Figure | Cause | State of the fix |
-|---|---|---|---|---|
-| `slack` | ECO run 2, sign-off | setup -15.8 ps at SS, `m_res_ready` into `job_rank[3].nonfinite_in_reg` | the repair timed the new nets as ideal wires | repair on placement estimates (ea8798a); ECO run 3 met setup at SS with +2.4 ps |
-| `slack` | ECO run 3, own timing on its extraction | hold -18.5 ps at FF (TNS -37.2 ps) on `u_regs.nonfinite_reg` and `read_data[2]_reg` | the repair's hold margin of 10 ps on placement estimates fell 34 ps short of the routed wires | hold margin 45 ps where setup keeps 40 ps, not yet in a run; ECO run 3 was not signed off |
-| `parasitics`, `lvs` | ECO run 2, sign-off | the six new registers' scan enable pins open; two released M2 wires short to a new flip-flop that draws M2 itself | scan enables not routed; site search allowed such a cell under released M2 | scan enable branches and the M2 rule (d51e3f5), not yet routed |
+| Check | Figure | Cause | State of the fix |
+|---|---|---|---|
+| `slack`, setup | -101.0 ps at SS, -10.1 ps at TT, `rst_n` into `u_axil.open_reg` | the repair timed the `s_axi_aclk` tree on placement estimates, 67 ps later at that register than the extraction; the `rst_n` sample at the end of the west reset line needs a later capture clock, as the request registers have | not in the flow yet |
+| `slack`, hold | -14.9 ps at FF in `func` and `shift`, `u_axil.write_data[2]_reg` into `u_regs.nonfinite_reg` | a path from `s_axi_aclk` to `clk` that the repair timed on placement estimates, which put the `s_axi_aclk` tree late where it was measured | not in the flow yet |
+
+The project's own checks pass on ECO run 4's top: scan shift simulation of every chain, four-state reset simulation
+of the patched RTL, SLVT share 9.1% and the floorplan checks (`runs/check-*.txt`).
 
 Release 1.1 needs every fix to pass in one uninterrupted `make signoff` from a clean checkout.
 
