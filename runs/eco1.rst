@@ -307,11 +307,12 @@ Sign-off of ECO run 4
 ---------------------
 
 ``make signoff-top-eco1`` (``signoff run signoff/wge_top_eco1.toml -j 12``) ran on ECO run 4's final database with
-the pending list of 8c932f0, which still held ECO run 2's rows for ``slack``, ``parasitics`` and ``lvs``. It was
-stopped at the end of the session, after 50 minutes, with ``drc``, ``routing``, ``levels``, ``goals`` and ``record``
-not finished, so it gives no verdict. The checks that ended:
+the pending list of 8c932f0, which still held ECO run 2's rows for ``slack``, ``parasitics`` and ``lvs``. It took 60
+minutes and ended::
 
-.. list-table:: Sign-off of ECO run 4, checks that ended
+   SIGNOFF FAIL wge_top_eco1 (not signed off): 27 passed; failed: lvs, parasitics, record; open: slack; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Sign-off of ECO run 4
    :header-rows: 1
 
    * - Result
@@ -319,14 +320,18 @@ not finished, so it gives no verdict. The checks that ended:
    * - pass
      - lock, size, equiv, structure, design, bench (16 of 16), crossings, frozen (7 of 7, the six new clock sinks
        and the six removed gates as exceptions), coverage, gatesim (24 of 24), rtl, mutants, grid, power,
-       placement, macros, electrical, corners, ir, exceptions, clocks (16 of 16), constrained, sdc
+       placement, macros, electrical, corners, ir, exceptions, clocks (16 of 16), constrained, sdc, drc, routing,
+       levels, goals (6 of 6: 127 cells added, 6 removed, 258 nets rerouted at most, no cell moved)
    * - every item passes, and the check fails only on the stale pending row
      - ``lvs`` (7 of 8: ``nothing fails under the pending row wge_top_eco1:lvs: remove the row``), ``parasitics``
        (3 of 4, the same)
    * - open on the pending row
      - ``slack``, 32 of 36 items
+   * - error
+     - ``record``: ``runs/signoff.csv has no row for wge_top_eco1``; the figures are written with ``make
+       signoff-record`` once the ECO signs off, and the check stands in the pending list until then
    * - not applicable
-     - rebuilt, antenna
+     - rebuilt, antenna, faults
 
 The misses of ``slack``::
 
@@ -399,8 +404,8 @@ Open
   extraction and estimate only the new and changed ones; the ``rst_n`` sample into ``u_axil.open_reg`` needs a later
   capture clock (pads like the request registers', or a register of its own on ``s_axi_aclk`` that gates the ready
   outputs).
-- The sign-off of ECO run 4 did not reach ``drc``, ``routing``, ``levels``, ``goals`` and ``record``; the goals of
-  ``signoff/wge_top_eco1.toml`` are ECO run 4's plan and must be those of the run that signs off.
+- ``record`` of ``wge_top_eco1``: no row yet in ``runs/signoff.csv``. The goals of ``signoff/wge_top_eco1.toml`` are
+  ECO run 4's plan and must be those of the run that signs off.
 
 - The fingerprint of release 1.0, its check, and its failure on a database of another run (E3).
 - The ECO on ``6_2_eco2.odb``, fill, final stage, its sign-off and the project's checks on its top.

@@ -37,9 +37,10 @@ to fail on the databases of that rebuild's earlier stages.
 ECO 1 is not signed off. ECO run 4 (`runs/eco1.rst`, section "ECO run 4"), on a clean rebuild of release 1.0 whose
 routed top matched the fingerprint, added 127 cells, removed 6 and routed 250 nets with 0 router violations, every
 released wire and every wire of the six clock leaves and six scan enable nets kept. Its sign-off (section "Sign-off
-of ECO run 4") passed frozen, equiv, bench, gatesim, coverage, mutants, placement, grid, power, electrical and the
-other checks that it reached, and every item of `parasitics` and `lvs`, so the open scan enable pins and the M2 shorts
-of ECO run 2 are gone. It misses `slack`, which stands in `signoff/pending`:
+of ECO run 4") ended `SIGNOFF FAIL` with 27 checks passed, frozen, equiv, bench, gatesim, coverage, mutants, clocks,
+DRC, routing, IR drop and the ECO's goals among them, and every item of `parasitics` and `lvs` passed, so the open
+scan enable pins and the M2 shorts of ECO run 2 are gone. It misses `slack`, and `record` has no row for the ECO yet
+(`make signoff-record` writes it once the ECO signs off); both stand in `signoff/pending`:
 
 | Check | Figure | Cause | State of the fix |
 |---|---|---|---|
