@@ -117,7 +117,8 @@ free flags and ``adv`` from registers for both outcomes of the cycle, and the po
 at each end, about 460 um from the pin, and into the ``s_axi_aclk`` register of the AXI4-Lite slave that closes
 its ready signals. That path is timed from the ``clk`` edge that launches ``rst_n`` to the next ``s_axi_aclk``
 edge, one ``clk`` cycle as for the request rank, with the same 400 ps budget and the 30 ps port skew of
-``s_axi_aclk`` on top.
+``s_axi_aclk`` on top. That register stands at the end of the west copy's line and takes its clock late through
+pads, as the request registers do (*Floorplan of wge_top*, section ECO 1).
 
 In ``shift`` every port has a budget of 1600 ps on its own clock: ``s_axi_aclk`` for the AXI4-Lite ports and chain
 8, ``clk`` for all others.

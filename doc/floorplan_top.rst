@@ -496,24 +496,44 @@ when it is missing (``make eco1-fingerprint``).
   to it, and the chain lengths are written for the scan simulation.
 
 The repair session (``flow/eco1.tcl``, step ``repair``) marks every released cell and net, and the clock leaves that
-gain a register, as dont_touch, so that repair can act only on the new and changed nets. Every net is timed on
-placement estimates, because with the released route's SPEF read, every net that the SPEF lacks, the new ones among
-them, is timed as an ideal wire (*ECO 1 on wge_top*). The session repairs slew. Each new gate on the worst path of
-an ECO endpoint (a new register's data or scan input, a changed register's data input, or the scan input behind a new
-register) with less than 20 ps of setup at SS (``ECO1_SETUP_MARGIN_PS``) then takes, of the drive strengths and Vt
-(LVT or SLVT) of its function that come within 5 ps of the most slack, the LVT one before the SLVT one and then the
-narrowest. The resizer's setup repair is not used, because on estimates it works from the worst released paths,
-which it may not touch, and it stopped on a new gate's pin on the ``rst_n`` line. Hold is mended
-with delay cells (``HB2xp67``), one a round and up to twelve, on the path of each ECO endpoint with less than 45 ps
-of hold at FF or SS, in capture and in shift (``ECO1_HOLD_MARGIN_PS``). A cell goes in front of the endpoint where
-setup at SS keeps the margin and 40 ps more there, or else in front of the input of a new gate on the path, nearest
-the endpoint, through which setup keeps that, so that a path sharing a gate with a setup-critical one (``core_hold``
-and ``rst_n`` into ``u_axil.open_reg``) is delayed on its own input. The hold margin covers the difference between
-placement estimates and routed wires on the new paths, which reached 34 ps (*ECO 1 on wge_top*). The resizer's own
-hold repair is not used, because it works on every violating path and stops on a released driver that it may not
-buffer. Every ECO endpoint still under either margin is listed in the log. Each leaf that gains a register must then show no slew or
-capacitance violation on its driver or sinks. The session legalizes the new cells with every released cell locked,
-and takes up the wires of the changed nets. The clock leaves keep their wires.
+gain a register, as dont_touch, so that repair can act only on the new and changed nets. It repairs slew on placement
+estimates of every net. From then on, every released net is timed on the released top's extraction
+(``6_eco1_0_base.spef``, written by ``flow/top_extract.tcl`` in the edit step) and each new or changed net on an
+estimate: a rectilinear spanning tree over its pins from the driver, at the platform's signal wire RC, written as
+SPEF into a copy of the extraction in place of the net's released wires (``scripts/eco1_spef.py``, which fails when
+the two files' units differ). The timer holds one set of parasitics for each corner, and a SPEF read replaces the
+resizer's estimates, so the two are merged in the file. On placement estimates alone the ``s_axi_aclk`` tree
+reaches ``u_axil.open_reg`` 98 ps later than the extraction has it (*ECO 1 on wge_top*). A resized cell keeps its
+nets' parasitics, and an inserted cell goes beside its load, where its new net is timed without wire.
+
+A register that samples ``rst_n`` through a new gate at the end of a request register's line (a port sampler in the
+edit's plan: ``u_axil.open_reg``, some 35 um past the west request register) misses the budget of a register on the
+mean clock, as the request registers do. Before any gate is sized, it takes ``BUFx2`` pads in front of its clock pin
+in the same way, one at a time and at most twelve (``ECO1_CLOCK_PADS``), while its input has less than the setup
+margin and the paths that it launches keep the margin and one pad's delay (``TOP_ECO_PAD_SS_PS``). The first pad takes
+its place on the clock leaf, which is routed again, and the sign-off configuration lists the register as clocked apart
+on purpose (``timing.offset``).
+
+The ECO endpoints are the new registers' data and scan inputs, the changed registers' data inputs, the scan inputs
+behind the new registers, a port sampler's scan input and the data input of the request register whose line the
+sampler's gate joins. Each new gate on the worst path of an ECO endpoint with less than 20 ps of setup at SS
+(``ECO1_SETUP_MARGIN_PS``) then takes, of the drive strengths and Vt (LVT or SLVT) of its function that come within 5
+ps of the most slack, the LVT one before the SLVT one and then the narrowest. The resizer's setup repair is not used,
+because it works from the worst released paths, which it may not touch, and it stopped on a new gate's pin on the
+``rst_n`` line.
+
+Hold is mended with delay cells, one a round and up to 24, on the path of each ECO endpoint with less than 25 ps of
+hold at FF or SS, in capture and in shift (``ECO1_HOLD_MARGIN_PS``): ``HB4xp67`` while the endpoint misses the
+margin by more than 40 ps, ``HB2xp67`` after. A cell goes in front of the endpoint where setup at SS keeps the margin
+and 40 ps more there, or else in front of the input of a new gate on the path, nearest the endpoint, through which
+setup keeps that, so that a path sharing a gate with a setup-critical one (``core_hold`` and ``s_axi_aresetn``
+beside ``rst_n`` into ``u_axil.open_reg``) is delayed on its own input. The margins cover the difference between
+estimated and routed wires on the ECO's own nets. The resizer's own hold repair is not used, because it works on
+every violating path and stops on a released driver that it may not buffer. Every ECO endpoint still under either
+margin is listed in the log, and a port sampler whose input still misses setup fails the step. Each leaf that gains a
+register must then show no slew or capacitance violation on its driver or sinks. The session legalizes the new cells
+with every released cell locked, and takes up the wires of the changed nets. The clock leaves that gain a register
+keep their wires.
 
 The router has no branch mode: a routed net that gains a pin is not routed again in its first iterations, and its
 new pin would stay open. The clock leaf and the scan enable net that each new register joins are such nets. For the

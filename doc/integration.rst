@@ -279,6 +279,8 @@ and one at each end of the strip. A second rank, copied per end and region, then
 the tiles included. Datapath registers have no reset. The three registers of the first rank take their clock up to
 six pads late on purpose, so that ``rst_n`` reaches the ends within its budget (in run S the east copy two pads
 and the west copy three, some 33 and 50 ps at SS); they are listed as clocked apart in the sign-off configuration.
+From ECO 1 on, the AXI4-Lite slave's ready register, which samples ``rst_n`` at the end of the west copy's line, takes
+its clock late through pads in the same way and is listed with them.
 The chip's timing of ``rst_n`` is unaffected: its budget counts from the registers' mean arrival.
 
 At power-up both resets are held low with both clocks running. ``rst_n`` must stay low for at least 4 ``clk``

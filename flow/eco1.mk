@@ -9,14 +9,17 @@ ECO1_BASE ?= $(TOP_BUILD)/6_2_eco2.odb
 ECO1_FINGERPRINT := eco/wge_top_1.0.fingerprint
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_LOGS := $(ECO1_BUILD)/logs
-# Margins of the repair: the new paths are timed on placement estimates until they are routed. ECO run 3 met hold
-# at FF by 15.5 ps on estimates and missed it by 18.5 ps once routed, so the hold margin covers that 34 ps and 11 more.
+# Margins of the repair, which times the released nets on their extraction and the ECO's new and changed nets on
+# estimates until they are routed: the margins cover the difference between an estimated and a routed wire.
 ECO1_SETUP_MARGIN_PS ?= 20
-ECO1_HOLD_MARGIN_PS ?= 45
+ECO1_HOLD_MARGIN_PS ?= 25
+# clock pads at most on a register that samples rst_n at the end of a request register's line, as the released
+# repair allows the request registers (TOP_ECO_RESET_PADS) and more, since such a register sits past the line's end
+ECO1_CLOCK_PADS ?= 12
 # Router iterations, the router's own default. With every released wire fixed, the iterations after the first two
 # reroute only new nets near a marker, and the six shorts of the branches' anchors stay to the end.
 ECO1_ROUTE_ITERATIONS ?= 64
-export ECO1_BUILD ECO1_SETUP_MARGIN_PS ECO1_HOLD_MARGIN_PS ECO1_ROUTE_ITERATIONS
+export ECO1_BUILD ECO1_SETUP_MARGIN_PS ECO1_HOLD_MARGIN_PS ECO1_CLOCK_PADS ECO1_ROUTE_ITERATIONS
 
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL_FILES))
 
@@ -73,10 +76,10 @@ $(ECO1_BUILD)/6_eco1_1_edit.odb: $(ECO1_STAMPS)/edit
 	$(call eco1_run,env TOP_BUILD=$(ECO1_BUILD) TOP_ECO_IN=6_eco1_0_base $(TOP_OPENROAD) flow/top_extract.tcl,6_eco1_1_extract)
 
 # repair of the new nets, their guides and their route, each in a session of its own
-ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb flow/eco1.tcl scripts/eco1_wire_type.py scripts/eco1_wires.py \
-  $(TOP_LATE_SETUP)
+ECO1_ROUTE_INPUTS = $(ECO1_BUILD)/6_eco1_1_edit.odb $(ECO1_BUILD)/6_eco1_0_base.spef flow/eco1.tcl \
+  scripts/eco1_spef.py scripts/eco1_wire_type.py scripts/eco1_wires.py $(TOP_LATE_SETUP)
 $(ECO1_STAMPS)/route: $(ECO1_BUILD)/6_eco1_1_edit.odb $(TOP_PATCHED_LIBS) top-force
-	$(call top_digest,$(ECO1_ROUTE_INPUTS),"$(ECO1_SETUP_MARGIN_PS)" "$(ECO1_HOLD_MARGIN_PS)" "$(ECO1_ROUTE_ITERATIONS)" \
+	$(call top_digest,$(ECO1_ROUTE_INPUTS),"$(ECO1_SETUP_MARGIN_PS)" "$(ECO1_HOLD_MARGIN_PS)" "$(ECO1_CLOCK_PADS)" "$(ECO1_ROUTE_ITERATIONS)" \
 	  $(TOP_ECO_SETTINGS),openroad -version)
 
 $(ECO1_BUILD)/6_eco1_4_route.odb: $(ECO1_STAMPS)/route

@@ -34,6 +34,122 @@ proc report_endpoints {stage ends} {
   }
 }
 
+# Estimated wires of the nets that the ECO makes or changes, as SPEF in the units of the released extraction (PF,
+# OHM). Each net is a rectilinear spanning tree over its pins, grown from the driver; each edge is a resistor with half
+# of its capacitance at either end, at the platform's signal wire RC (set_wire_rc -signal).
+proc spef_escape {name} {
+  return [string map {[ \\[ ] \\] . \\. / \\/ : \\:} [string map {\\ ""} $name]]
+}
+
+proc write_wire_spef {file names r_ohm_um c_ff_um} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set channel [open $file w]
+  puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"[[ord::get_db_block] getName]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM\
+    \"flow/eco1.tcl\"\n*VERSION \"\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]\
+    \n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  set written 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set nodes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set kind [expr {[$iterm isOutputSignal] ? "O" : "I"}]
+      lappend nodes [list "[spef_escape [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]" *I $kind \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set kind [expr {[$bterm getIoType] eq "INPUT" ? "I" : "O"}]
+      lappend nodes [list [spef_escape [$bterm getName]] *P $kind \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {[llength $nodes] < 2} continue
+    # the driver first: an output pin, or an input port
+    set first 0
+    for {set k 0} {$k < [llength $nodes]} {incr k} {
+      lassign [lindex $nodes $k] node type kind
+      if {($type eq "*I" && $kind eq "O") || ($type eq "*P" && $kind eq "I")} {
+        set first $k
+        break
+      }
+    }
+    set tree [list $first]
+    set rest {}
+    for {set k 0} {$k < [llength $nodes]} {incr k} {
+      if {$k != $first} { lappend rest $k }
+    }
+    set caps [dict create]
+    set edges {}
+    while {[llength $rest]} {
+      set best ""
+      foreach k $rest {
+        lassign [lindex $nodes $k] - - - x y
+        foreach t $tree {
+          lassign [lindex $nodes $t] - - - tx ty
+          set length [expr {abs($x - $tx) + abs($y - $ty)}]
+          if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $k $t]
+          }
+        }
+      }
+      lassign $best length k t
+      lappend tree $k
+      set rest [lsearch -all -inline -not -exact $rest $k]
+      lappend edges [list $t $k $length]
+      foreach end [list $t $k] {
+        set before [expr {[dict exists $caps $end] ? [dict get $caps $end] : 0.0}]
+        dict set caps $end [expr {$before + $length * $c_ff_um / 2.0}]
+      }
+    }
+    set total 0.0
+    dict for {k cap} $caps {
+      set total [expr {$total + $cap}]
+    }
+    puts $channel "*D_NET [spef_escape $name] [format %.6g [expr {$total / 1000.0}]]\n*CONN"
+    foreach node $nodes {
+      lassign $node pin type kind
+      puts $channel "$type $pin $kind"
+    }
+    puts $channel "*CAP"
+    set id 0
+    dict for {k cap} $caps {
+      puts $channel "[incr id] [lindex $nodes $k 0] [format %.6g [expr {$cap / 1000.0}]]"
+    }
+    puts $channel "*RES"
+    set id 0
+    foreach edge $edges {
+      lassign $edge t k length
+      # a zero resistor is no edge to the timer; pins that share a place are one micron apart
+      puts $channel "[incr id] [lindex $nodes $t 0] [lindex $nodes $k 0] [format %.6g [expr {max($length, 1.0) * $r_ohm_um}]]"
+    }
+    puts $channel "*END\n"
+    incr written
+  }
+  close $channel
+  return $written
+}
+
+# Timing of the repair: every released net on its routed wires, from the released top's extraction
+# (build/wge_top_eco1/6_eco1_0_base.spef, flow/top_extract.tcl), and the new and changed nets on estimates in place of
+# theirs. The timer holds one set of parasitics for each corner, and a SPEF read replaces the resizer's estimates
+# (with -increment as well), so the estimates are written into a copy of the extraction. On placement estimates alone,
+# ECO run 4's repair saw the s_axi_aclk tree reach u_axil.open_reg 97 ps later than the extraction has it, and the
+# route then missed setup there by 101 ps and hold elsewhere by 15 ps. A cell that the repair resizes keeps its nets'
+# parasitics; a buffer that it inserts goes beside its load, and its short new net is timed without wire.
+proc read_wire_estimates {names} {
+  set rc [sta::find_scene ss]
+  set written [write_wire_spef $::build/6_eco1_2_estimates.spef $names \
+    [expr {[est::wire_signal_resistance $rc] * 1e-6}] [expr {[est::wire_signal_capacitance $rc] * 1e9}]]
+  exec python3 scripts/eco1_spef.py --base $::build/6_eco1_0_base.spef --nets $::build/6_eco1_2_estimates.spef \
+    --out $::build/6_eco1_2_timing.spef >@ stdout
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build/6_eco1_2_timing.spef
+  }
+  puts "eco1 timing: $written nets estimated, every other net extracted"
+}
+
 # Each new register joins the clock leaf and the scan enable net of the register beside it (the anchor) as branches.
 # For the route, the new cell's pin and the anchor's are put on a net of their own, so that the router draws
 # only the branch from the anchor's pin and every wire of the released net stays. The released net's wire still
@@ -83,9 +199,9 @@ proc unguided_nets {} {
 }
 
 # Repair of the new and changed nets only. Every other cell and net is marked dont_touch, and the clock leaves that
-# gain a register too, so that the repair can neither size a released cell nor buffer a leaf. Every net is timed on
-# placement estimates: with the released route's SPEF read, a net that the SPEF lacks has no wire at all, and the
-# new nets were timed as ideal wires.
+# gain a register too, so that the repair can neither size a released cell nor buffer a leaf. The slew repair works
+# on placement estimates of every net; sizing, clock pads and hold on the released extraction with the ECO's nets
+# estimated (read_wire_estimates).
 if {$step eq "repair"} {
   read_db $build/6_eco1_1_edit.odb
   top_parasitics_setup
@@ -138,11 +254,72 @@ if {$step eq "repair"} {
   top_report_slack "eco1 design" "placement estimates"
   report_endpoints "eco1 design" $ends
 
+  # From here on the released nets are timed on their extraction. The constraints pick their reference register by
+  # the arrival with wires, so they are read again on it, and the extraction once more after their loads.
+  set estimated [dict keys $open_nets]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name] ||
+        [dict get $pins_before $name] ne [net_pins $net])} {
+      lappend estimated $name
+    }
+  }
+  read_wire_estimates $estimated
+  incr errors [read_constraints $::env(TOP_SDC_FUNC)]
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_eco1_2_timing.spef
+  }
+  tee -file $reports/6_eco1_2_repair.annotation.rpt -quiet "report_parasitic_annotation"
+  top_report_slack "eco1 design" "released extraction, ECO nets estimated"
+  report_endpoints "eco1 design" $ends
+
+  # A register that samples a line port at the end of a request register's line (the plan's port samplers) takes
+  # its clock late as the request registers do: pads in front of its clock pin, one at a time, while its input misses
+  # the setup margin and the paths that it launches keep the margin and a pad's step. Its clock leaf is routed again
+  # with the first pad in the register's place. The register is listed in the sign-off configuration as clocked apart
+  # on purpose.
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set pad_ps $::env(TOP_ECO_PAD_SS_PS)
+  set pads 0
+  foreach name [dict get $plan port_samplers] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set leaf [[$inst findITerm CLK] getNet]
+    $inst setDoNotTouch 0
+    $leaf setDoNotTouch 0
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    lassign [$inst getLocation] x y
+    set count 0
+    while 1 {
+      set input [endpoint_slack [list [get_pins $name/D]] ss max]
+      set output 1e9
+      set launched [find_timing_paths -through $outputs -corner ss -path_delay max]
+      if {[llength $launched]} {
+        set output [get_property [lindex $launched 0] slack]
+      }
+      if {$input >= $::env(ECO1_SETUP_MARGIN_PS) || $count >= $::env(ECO1_CLOCK_PADS) ||
+          $output < $::env(ECO1_SETUP_MARGIN_PS) + $pad_ps} {
+        break
+      }
+      insert_buffer -buffer_cell $::env(TOP_CTS_PAD_BUFFER) -load_pins [get_pins $name/CLK] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco1_clock_pad_$pads \
+        -net_name eco1_clock_pad_net_$pads
+      incr count
+      incr pads
+    }
+    $inst setDoNotTouch 1
+    $leaf setDoNotTouch 1
+    puts [format "eco1 clock pads: %s, %d pads, input %.1f ps, launched paths %.1f ps" $name $count $input $output]
+    if {$input < 0} {
+      incr errors
+    }
+  }
+  report_endpoints "eco1 padded" $ends
+
   # New gates on the worst path of each ECO endpoint under the setup margin take the drive strength and Vt (LVT or
-  # SLVT) that give that endpoint the most slack, each trial on estimates made again, since a replaced cell's nets
-  # otherwise keep no parasitics and time as ideal wires. The resizer's own setup repair is not used: on estimates it
-  # works from the worst released paths, which it may not touch, and it stopped trying to move a new gate's pin off
-  # the rst_n line, which keeps its wires (ODB-0372).
+  # SLVT) that give that endpoint the most slack. The resizer's own setup repair is not used: it works from the worst
+  # released paths, which it may not touch, and it stopped trying to move a new gate's pin off the rst_n line, which
+  # keeps its wires (ODB-0372).
   set resized 0
   foreach pin $ends {
     if {[endpoint_slack [list $pin] ss max] >= $::env(ECO1_SETUP_MARGIN_PS)} continue
@@ -168,7 +345,6 @@ if {$step eq "repair"} {
           continue
         }
         replace_cell $name $variant
-        estimate_parasitics -placement
         lappend trials [list [endpoint_slack [list $pin] ss max] [[[ord::get_db] findMaster $variant] getWidth] \
           [expr {$vt eq "SL"}] $variant]
       }
@@ -178,7 +354,6 @@ if {$step eq "repair"} {
       set near [lmap trial $trials { if {[lindex $trial 0] < $most - 5} continue; set trial }]
       set best [lindex [lsort -integer -index 2 [lsort -integer -index 1 $near]] 0]
       replace_cell $name [lindex $best 3]
-      estimate_parasitics -placement
       if {[lindex $best 3] ne $master} {
         puts [format "eco1 size: %s %s to %s, %s %.1f ps" $name $master [lindex $best 3] [get_full_name $pin] \
           [lindex $best 0]]
@@ -189,20 +364,23 @@ if {$step eq "repair"} {
   puts "eco1 size: $resized new gates resized"
   report_endpoints "eco1 sized" $ends
 
-  # Hold: a delay cell (HB2) on the hold path of each ECO endpoint under the margin at FF or SS, in capture and in
-  # shift, up to twelve deep. It goes in front of the endpoint where setup at SS keeps the margin and 40 ps for the
-  # cell, or else in front of the input of a new gate on the path, nearest the endpoint, through which setup keeps
-  # that, so that a path that shares a gate with a setup-critical one (core_hold and rst_n into u_axil.open_reg) is
+  # Hold: a delay cell on the hold path of each ECO endpoint under the margin at FF or SS, in capture and in shift, up
+  # to 24 deep: HB4 while the endpoint misses the margin by more than 40 ps, HB2 after. It goes in front of the
+  # endpoint where setup at SS keeps the margin and 40 ps for the cell, or else in front of the input of a new gate on
+  # the path, nearest the endpoint, through which setup keeps that, so that a path that shares a gate with a setup-critical one (core_hold and rst_n into u_axil.open_reg) is
   # delayed on its own input. The resizer's own hold repair works on every violating path and stopped on a released
   # driver that it may not buffer (RSZ-3009), so it is not used here.
   # The delay cell goes in front of a released register's pin in some cases, which the resizer refuses on a
-  # dont_touch cell (RSZ-3017), so the endpoints' own cells are released for this step only.
+  # dont_touch cell (RSZ-3017), so the endpoints' own cells and nets are released for this step only.
   set endpoint_cells {}
   foreach name [dict get $plan endpoints] {
     set inst [$block findInst [file dirname $name]]
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend endpoint_cells $inst
+    set net [[$inst findITerm [file tail $name]] getNet]
+    foreach object [list $inst $net] {
+      if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend endpoint_cells $object
+      }
     }
   }
   set room [expr {$::env(ECO1_SETUP_MARGIN_PS) + 40}]
@@ -211,7 +389,7 @@ if {$step eq "repair"} {
     if {$mode eq "shift"} {
       set_case_analysis 1 [get_ports scan_en]
     }
-    for {set round 0} {$round < 12} {incr round} {
+    for {set round 0} {$round < 24} {incr round} {
       set places [dict create]
       foreach pin $ends {
         # a path object lasts only until the next search, so each one is read out at once
@@ -248,7 +426,7 @@ if {$step eq "repair"} {
           puts [format "eco1 hold: %s %.1f ps, no place on its path keeps setup room" [get_full_name $pin] $slack]
           continue
         }
-        dict set places $place [get_full_name $pin]
+        dict set places $place [expr {$slack < $::env(ECO1_HOLD_MARGIN_PS) - 40 ? 3 : 1}]
       }
       if {![dict size $places]} break
       puts "eco1 hold: $mode round $round: [join [lsort [dict keys $places]] {, }]"
@@ -256,7 +434,7 @@ if {$step eq "repair"} {
       # each delay cell starts on its load's place, which legalization keeps it near; left where the command puts
       # it, its wire to the load was estimated long enough to take 190 ps of setup
       foreach place [dict keys $places] {
-        insert_buffer -buffer_cell [lindex $::env(TOP_HOLD_CELLS) 1] -load_pins [list $place] \
+        insert_buffer -buffer_cell [lindex $::env(TOP_HOLD_CELLS) [dict get $places $place]] -load_pins [list $place] \
           -buffer_name eco1_hold_$mended -net_name eco1_hold_net
         set load [get_pins $place]
         set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
@@ -266,7 +444,6 @@ if {$step eq "repair"} {
         incr mended
       }
       set_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
-      estimate_parasitics -placement
     }
     set_case_analysis 0 [get_ports scan_en]
   }

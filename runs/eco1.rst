@@ -14,8 +14,8 @@ The RTL patch adds one flag register at the egress, one register beside each of 
 ``u_regs.nonfinite_reg``, and changes the read data of ``STATUS[2]`` and ``CONFIG[16]``. Since ECO run 4 it also
 loads the AXI4-Lite slave's ready gate (``u_axil.open_reg``) with ``~core_hold & rst_n``, so that the ready signals
 are low from the first ``s_axi_aclk`` edge that samples ``rst_n`` low (section ECO run 4). Synthesised with the
-released top's script and settings, the patched copy has 24,249 own cells against release 1.0's 23,683, and 5,993
-flip-flops against 5,987. Its registers are release 1.0's with the six new ones, name for name. The cell count
+released top's script and settings, the patched copy has 23,651 own cells against release 1.0's 23,683, and 5,993
+flip-flops against 5,987 (synthesis logs of ECO run 5's build and of the clean rebuild of release 1.0). Its registers are release 1.0's with the six new ones, name for name. The cell count
 differs by more than the ECO because ABC maps the changed modules afresh; the layout takes only the logic in front of
 the new and changed registers from it.
 
@@ -379,6 +379,47 @@ floorplan checks.
    * - ``s_axi_`` input registers, clock arrival at SS (mean, spread)
      - 85 registers, 661.7 ps, 13.5 ps
      - 85 registers, 662.0 ps, 13.3 ps
+
+ECO run 5: the repair on the released extraction, and clock pads on the ready register
+------------------------------------------------------------------------------------------
+
+ECO run 5 is ``make eco1-final`` on the same rebuild of release 1.0, with the flow of the commit that adds this
+section except two points named below. Its repair times every released net on the released top's extraction and each
+new or changed net on an estimate written into a copy of it (*Floorplan of wge_top*, section ECO 1). The two views of
+the same edit differ where run 4 missed::
+
+   eco1 design ss ECO endpoints: setup -23.4 ps, hold -90.5 ps                                 (placement estimates)
+   eco1 design ss ECO endpoints: setup -124.1 ps, hold -67.9 ps   (released extraction, ECO nets estimated)
+
+On the edit's database, timed both ways in a probe, the ``s_axi_aclk`` tree reaches ``u_axil.open_reg/CLK`` at
+2391.7 ps on placement estimates and at 2294.1 ps on the extraction, 98 ps earlier; the extraction gives 2294.4 ps in
+run 4's final timing. The repair sized ``eco1_gate_76`` (``AND3x2_ASAP7_75t_SL``, -104.5 ps on ``u_axil.open_reg/D``)
+and then gave the register eight ``BUFx2`` pads::
+
+   eco1 clock pads: u_axil.open_reg, 8 pads, input 24.7 ps, launched paths 418.6 ps
+   eco1 hold: 26 delay cells on the hold paths of ECO endpoints
+   eco1 repaired ss ECO endpoints: setup 24.9 ps, hold 56.2 ps
+   eco1 repaired ff ECO endpoints: setup 104.5 ps, hold 26.0 ps
+
+The repair added 41 cells (7 slew buffers, 8 pads, 26 delay cells); 236 nets were routed in 1,925 s with 0
+violations, and ``ECO1_WIRES PASS`` (248 nets). Its own timing after fill met setup and missed hold on one path::
+
+   final func ss setup WNS 0.1 ps, TNS 0.0 ps, hold WNS -58.8 ps, TNS -58.8 ps (extracted)
+   final func ff setup WNS 111.8 ps, TNS 0.0 ps, hold WNS -39.0 ps, TNS -39.0 ps (extracted)
+
+The hold miss is the scan path from ``u_axil.aw_full_reg/QN`` into ``u_axil.open_reg/SI``: both registers hang on
+the same leaf, and the eight pads put the second one's clock 89 ps later at FF. The register's scan input was not an
+ECO endpoint. The worst setup is the released path from
+``rst_n`` into ``reset_request_west_n_reg``, +0.07 ps against +3.98 ps on the released database's own extraction.
+The line's last hop, routed again with the gate on it, is 0.7 ps slower (9.76 ps of wire to the data pin against
+9.10 ps, 70.7 um against 69.3 um); the other 3.3 ps are the reference of the budget: the register nearest the mean
+``clk`` arrival, from which the budget counts, is ``grad_bus_data[420]_reg`` at 631.5 ps in run 5 and
+``grad_bus_data[115]_reg`` at 628.2 ps on the released database. ``rst_n`` into ``u_axil.open_reg`` met with at
+least 25.7 ps (not among the ten worst of its group).
+
+The commit therefore adds two points that run 5 lacked: a port sampler's scan input and the data input of the
+request register whose line its gate joins are ECO endpoints, and the pads come before the sizing, so that a gate on
+the line is sized only if the pads cannot close its path.
 
 Checks of the ECO flow seen failing
 -----------------------------------

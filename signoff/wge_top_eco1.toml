@@ -15,8 +15,8 @@ gds = "build/wge_top_eco1/6_final.gds"
 [frozen]
 start = "build/wge_top/6_2_eco2.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["job_nonfinite_reg", "job_rank[0].nonfinite_in_reg", "job_rank[1].nonfinite_in_reg", "job_rank[2].nonfinite_in_reg", "job_rank[3].nonfinite_in_reg", "u_regs.nonfinite_reg", "_36036_", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
-reason = "the registers named (*nonfinite*) are the new sinks of the clock tree, each on the leaf of the job-end register beside it as a branch that meets the leaf at that register's clock pin, and the gates named (_NNNNN_) fed only the read data bits 2 and 16 and the data input of u_axil.open_reg, whose logic the ECO replaces (scripts/eco1_edit.py lists both in build/wge_top_eco1/6_eco1_1_edit.json)"
+except = ["job_nonfinite_reg", "job_rank[0].nonfinite_in_reg", "job_rank[1].nonfinite_in_reg", "job_rank[2].nonfinite_in_reg", "job_rank[3].nonfinite_in_reg", "u_regs.nonfinite_reg", "u_axil.open_reg", "eco1_clock_pad_*", "_36036_", "_29676_", "_29675_", "_29674_", "_29625_", "_29624_"]
+reason = "the registers named (*nonfinite*) are the new sinks of the clock tree, each on the leaf of the job-end register beside it as a branch that meets the leaf at that register's clock pin; u_axil.open_reg, which now samples rst_n at the end of the west reset line, takes its clock through the new pads eco1_clock_pad_* in front of its clock pin, as the request registers do; and the gates named (_NNNNN_) fed only the read data bits 2 and 16 and the data input of u_axil.open_reg, whose logic the ECO replaces (scripts/eco1_edit.py lists the registers and gates in build/wge_top_eco1/6_eco1_1_edit.json, flow/eco1.tcl the pads in its log)"
 
 [[mode]]
 name = "func"
@@ -48,6 +48,10 @@ lib = { slow = "build/wge_tile/views/wge_tile_ss.lib", typical = "build/wge_tile
 name = ["reset_request_n_reg", "reset_request_west_n_reg", "reset_request_east_n_reg"]
 reason = "the reset input's request registers may take their clock up to six pads late, so that rst_n's lines of up to 480 um meet its budget, which counts from the register nearest the mean; the repair on the routed database adds a pad only while the paths that the register launches keep 40 ps and one pad's delay (Floorplan of wge_top, section Repair on the routed database)"
 
+[[timing.offset]]
+name = ["u_axil.open_reg"]
+reason = "the AXI4-Lite slave's ready register samples rst_n at the end of the west request register's line, some 35 um past that register, so it takes its clock late through pads as the request registers do; the repair adds a pad only while its input misses 20 ps of setup and the paths that it launches, to the ready outputs and the slave's own registers, keep 20 ps and one pad's delay (Floorplan of wge_top, section ECO 1)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -70,19 +74,20 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 figure = "cells_moved"
 max = 0
 
-# Plan of ECO run 4 (runs/eco1.rst): 83 cells of the edit (6 registers, 77 gates) and 44 hold delay cells of the
-# repair; 6 gates removed
+# Plan of ECO run 6 (runs/eco1.rst): 83 cells of the edit (6 registers, 77 gates) and 45 of the repair (7 slew
+# buffers, 9 clock pads on u_axil.open_reg, 29 hold delay cells); 6 gates removed
 [[goal]]
 figure = "cells_added"
-max = 127
+max = 128
 
 [[goal]]
 figure = "cells_removed"
 max = 6
 
-# nets of ECO run 4: 237 new and changed nets routed, 13 released nets with a branch (6 clock leaves, 6 scan enable
-# nets and rst_n's west line), the 6 outputs of the removed gates, and the tie net that carries scan_out[4]'s name
-# before fill, which the released final stage renames, counted under both names
+# nets of ECO run 6: 241 new and changed nets routed (rst_n's west line and u_axil.open_reg's clock leaf among
+# them), 12 released nets with a branch (6 clock leaves, 6 scan enable nets), the 6 outputs of the removed gates, and
+# the tie net that carries scan_out[4]'s name before fill, which the released final stage renames, counted under both
+# names
 [[goal]]
 figure = "nets_rerouted"
-max = 258
+max = 261
