@@ -142,7 +142,8 @@ the change and the released layout. The plan was fixed as below before the patch
      - medium
      - The ECO starts from the released routed database before fill (``6_2_eco2.odb``), and fill follows the ECO.
        The ``[frozen]`` table compares with that database.
-     - ECO sign-off ``frozen`` and ``placement`` (not run yet, *ECO 1 on wge_top*)
+     - ECO sign-off ``frozen`` and ``placement``, passed on ECO run 6 (*ECO 1 on wge_top*, section "Sign-off of
+       ECO run 6")
    * - E2
      - Clock leaves. Each new flip-flop joins the clock leaf of its neighbour, which may be a port register or a
        register-file leaf matched to ``s_axi_aclk``, and rerouting that leaf moves every sink on it. A frozen clock
@@ -151,8 +152,9 @@ the change and the released layout. The plan was fixed as below before the patch
      - New flip-flops join the leaves of the job-end registers as added branches, with the leaves' wires kept. The
        ``[frozen]`` table keeps the clock tree and names the leaves that gain a sink. Port-register skew and
        ``clk`` to ``s_axi_aclk`` hold are reported before and after at SS and FF.
-     - ECO sign-off ``clocks`` and ``slack`` at SS and FF, and the before-and-after table (not run yet, *ECO 1 on
-       wge_top*); the leaves' wires are compared with the release's by ``scripts/eco1_wires.py`` after the route
+     - ECO sign-off ``clocks`` and ``slack`` at SS, TT and FF, passed on ECO run 6, and the before-and-after table
+       (*ECO 1 on wge_top*, section "Sign-off of ECO run 6"); the leaves' wires are compared with the release's by
+       ``scripts/eco1_wires.py`` after the route
    * - E3
      - Frozen reference. Routed databases are not committed, so the ECO patches, and is compared with, a rebuild of
        1.0. After a tool update that rebuild can differ from the shipped layout in nearly every cell, and the ECO
@@ -169,7 +171,7 @@ the change and the released layout. The plan was fixed as below before the patch
      - medium
      - ``CONFIG[19:16]`` is ``REVISION``: 0 in release 1.0, 1 from ECO 1 on.
      - bench ``registers`` and ``nonfinite`` (``CONFIG`` 0x00011034) on the ECO's RTL, passed; ``gatesim`` on its
-       netlist not run yet
+       final netlist, passed in the sign-off of ECO run 6
    * - E5
      - START against a set. A set that meets a ``START`` at one edge can only come from the previous job, and set
        priority would carry it into the new job.

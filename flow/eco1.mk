@@ -122,3 +122,13 @@ eco1-compare: $(ECO1_BUILD)/reports/6_eco1_compare.after.txt
 $(ECO1_BUILD)/reports/6_eco1_compare.after.txt: $(ECO1_BUILD)/6_final.odb flow/eco1_compare.tcl
 	$(call eco1_run,env ECO1_COMPARE=before $(TOP_OPENROAD) flow/eco1_compare.tcl,6_eco1_5_compare_before)
 	$(call eco1_run,env ECO1_COMPARE=after $(TOP_OPENROAD) flow/eco1_compare.tcl,6_eco1_5_compare_after)
+
+# picture of the ECO's corner of the top around u_axil.open_reg: released cells pale, new gates, delay cells, clock
+# pads and new and changed registers in colour, and the wires of the nets that the ECO routed
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_BUILD)/6_final.odb
+	$(call eco1_run,openroad -python -exit scripts/eco1_shapes.py $(ECO1_BUILD)/6_final.odb \
+	  $(ECO1_BUILD)/6_eco1_2_repair.nets $(ECO1_BUILD)/6_eco1_1_edit.json $(ECO1_BUILD)/6_eco1_6_shapes.json,6_eco1_6_shapes)
+	$(call eco1_run,klayout -zz -r flow/eco1_picture.py -rd shapes=$(ECO1_BUILD)/6_eco1_6_shapes.json \
+	  -rd image=$(ECO1_BUILD)/6_eco1_picture.png -rd width=900,6_eco1_6_picture)
+	@grep -h '^eco1_shapes' $(ECO1_LOGS)/6_eco1_6_shapes.log

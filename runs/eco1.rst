@@ -4,8 +4,8 @@ ECO 1 on wge_top
 ECO 1 adds ``STATUS.NONFINITE`` and ``CONFIG.REVISION`` to release 1.0 (commit e93118b) as a functional ECO on
 the released top's routed database before fill (*Floorplan of wge_top*, section ECO 1). This record covers the
 patches and their benches, the clean rebuild of release 1.0 and its fingerprint, a trial of the ECO flow, and the
-ECO runs on the rebuilt database with the sign-off of the first one that reached GDS. The ECO is not signed off yet,
-and release 1.1 is not made.
+ECO runs on the rebuilt database with the sign-offs of runs 2, 4 and 6. ECO run 6 is signed off; release 1.1 is not
+made.
 
 Patches and bench
 -----------------
@@ -421,6 +421,152 @@ The commit therefore adds two points that run 5 lacked: a port sampler's scan in
 request register whose line its gate joins are ECO endpoints, and the pads come before the sizing, so that a gate on
 the line is sized only if the pads cannot close its path.
 
+ECO run 6
+---------
+
+ECO run 6 is ``make eco1-final`` at 8df4208 on the same rebuild, after run 5 in the same build folder, so the edit
+and every later step ran again. The edit's plan is run 5's with the two new endpoints. With the pads first, the gate
+on the line stays ``AND3x1_ASAP7_75t_L`` and the register takes nine pads::
+
+   eco1 clock pads: u_axil.open_reg, 9 pads, input 21.6 ps, launched paths 400.0 ps
+   eco1 size: 3 new gates resized
+   eco1 hold: 29 delay cells on the hold paths of ECO endpoints
+   eco1 repaired ss ECO endpoints: setup 3.3 ps, hold 56.2 ps
+   eco1 repaired ff ECO endpoints: setup 103.8 ps, hold 26.0 ps
+   eco1 endpoint under its margins: reset_request_west_n_reg/D setup 3.3 ps at SS, hold 154.4 ps
+   eco1 repair: 45 cells added by the repair, 0 released cells changed
+   eco1 repair: 241 nets to route, 6 clock leaves keep their wires
+
+Three of the delay cells went in front of ``u_axil.open_reg/SI``. The route took 1,509 s and ended with 0 violations,
+the join found no marker, and ``ECO1_WIRES PASS`` (253 nets with wires other than the released route's, all
+planned). Its own timing after fill meets both ways in both modes::
+
+   final func ss setup WNS 0.1 ps, TNS 0.0 ps, hold WNS 13.0 ps, TNS 0.0 ps (extracted)
+   final func ff setup WNS 115.5 ps, TNS 0.0 ps, hold WNS 5.6 ps, TNS 0.0 ps (extracted)
+   final shift ss setup WNS 1662.5 ps, TNS 0.0 ps, hold WNS 13.0 ps, TNS 0.0 ps (extracted)
+   final shift ff setup WNS 1965.8 ps, TNS 0.0 ps, hold WNS 5.6 ps, TNS 0.0 ps (extracted)
+
+.. list-table:: Paths of the ECO, run 6's own timing on its extraction
+   :header-rows: 1
+
+   * - Path
+     - Repair
+     - Final
+   * - ``rst_n`` into ``u_axil.open_reg`` (setup, SS)
+     - +21.6 ps
+     - +35.4 ps
+   * - ``rst_n`` into ``reset_request_west_n_reg`` (setup, SS, released path whose last hop was routed again)
+     - +3.3 ps
+     - +0.11 ps
+   * - worst hold at FF
+     - +26.0 ps (ECO endpoints)
+     - +5.6 ps (released, ``u_egress.entry[162]_reg`` into ``reset_request_east_n_reg/SI``)
+
+The worst setup is the released ``rst_n`` line into the west request register, 3.9 ps below its +3.98 ps on the
+released database, for the reasons read in run 5: the reference register of the budget (3.3 ps) and the hop's
+wire (0.6 ps). The repair's estimate of the hop was 3.2 ps too kind.
+
+Sign-off of ECO run 6
+---------------------
+
+``signoff run signoff/wge_top_eco1.toml --out build/signoff/wge_top_eco1 -j 12 --record`` ran on ECO run 6's final
+database at 8df4208 with ``signoff/pending`` emptied, since both of its rows (``slack`` and ``record``) were to be
+judged. It took 50 minutes and ended::
+
+   SIGNOFF PASS wge_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run with ``--record``: it wrote the ECO's 14 figures into ``runs/signoff.csv``
+(the rows of ``wge_top_eco1``). The 30 checks that passed are lock, size, structure, equiv, design, bench (16 of 16),
+frozen (7 of 7; 15 clock-tree changes allowed: the six new registers, ``u_axil.open_reg`` and its nine pads),
+coverage, crossings, gatesim (24 of 24), rtl, mutants, lvs (7 of 7), placement, grid, parasitics, electrical,
+slack (36 of 36), corners, exceptions, clocks (16 of 16), constrained, sdc, drc, power, macros, ir, routing, levels
+and goals (6 of 6).
+
+.. list-table:: Sign-off of ECO run 6, worst items
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, ``func``, SS
+     - +2.2 ps, ``rst_n`` into ``reset_request_west_n_reg``
+   * - setup, ``func``, TT
+     - +77.5 ps, the same path
+   * - setup, ``func``, FF
+     - +114.8 ps, ``rst_n`` into ``u_axil.open_reg``
+   * - hold, ``func``, FF and SS
+     - +5.6 ps (``u_egress.entry[162]_reg`` into ``reset_request_east_n_reg/SI``), +13.0 ps
+   * - ``shift``
+     - setup +1,662.4 ps at SS, hold +5.6 ps at FF
+   * - port skew at SS
+     - ``clk`` 36.4 ps (limit 44.4 ps), ``s_axi_aclk`` 7.0 ps over 84 port registers (limit 88.9 ps);
+       ``u_axil.open_reg`` is clocked apart on purpose and not among them
+   * - clock slew at TT
+     - 46.9 ps (limit 60 ps)
+   * - IR drop
+     - VSS 1.63% (11.4 mV), VDD 1.43% (10.0 mV), both at ``psum_bank[5]``
+   * - power at TT on the workload
+     - 465.6 mW
+   * - goals
+     - 128 cells added (at most 128), 6 removed, 261 nets rerouted (at most 261), 0 moved
+
+The project's checks on the same top (``make checks`` with the ECO's database, netlist, stitch file and patched RTL)
+pass: scan shift simulation of the tile's 4 chains and the top's 9 chains (chains 4 to 8 of 1,424, 1,480, 1,467,
+1,534 and 88 flip-flops), four-state reset simulation after 4- and 16-cycle resets, SLVT share 9.1% (2,986 of 32,783
+cells) and the floorplan checks (``runs/check-*.txt``).
+
+``make eco1-compare`` on the same database, and release 1.0's sign-off (run U) beside ECO run 6's:
+
+.. list-table:: Before and after ECO 1 (ECO run 6)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO run 6
+   * - cells added, removed, moved; nets rerouted
+     - 
+     - 128, 6, 0; 261
+   * - setup at SS, sign-off
+     - +3.0 ps (run U)
+     - +2.2 ps
+   * - hold at FF, sign-off
+     - +5.6 ps (run U)
+     - +5.6 ps
+   * - worst setup at SS, own timing on each extraction
+     - +4.0 ps
+     - +0.1 ps
+   * - ``clk`` to ``s_axi_aclk``, setup at SS and hold at FF, own timing
+     - +37.7 ps, +25.9 ps
+     - +28.2 ps, +20.5 ps (``u_axil.open_reg``)
+   * - ``s_axi_aclk`` to ``clk``, setup at SS and hold at FF, own timing
+     - +73.7 ps, +16.2 ps
+     - +58.9 ps, +20.8 ps (``u_regs.nonfinite_reg``)
+   * - ``clk`` port registers, skew at SS, sign-off
+     - 36.5 ps (run U)
+     - 36.4 ps
+   * - ``s_axi_aclk`` port registers, skew at SS, sign-off
+     - 6.8 ps (run U)
+     - 7.0 ps
+   * - ``s_axi_`` input registers, clock arrival at SS, own timing (mean, spread)
+     - 85 registers, 661.7 ps, 13.5 ps
+     - 85 registers, 664.4 ps, 182.0 ps, ``u_axil.open_reg`` at 838.6 ps included
+   * - IR drop, VSS and VDD
+     - 1.63%, 1.43% (run U)
+     - 1.63%, 1.43%
+   * - power at TT
+     - 465.6 mW (run U)
+     - 465.6 mW
+
+``make eco1-compare`` counts every register on a port path, the one clocked apart on purpose included; sign-off's
+port-skew bar leaves it out (``timing.offset``).
+
+.. figure:: wge_top_eco1_corner.png
+
+   The south-west corner of ECO run 6's top, 50 x 45 um from the die's corner (``make eco1-picture``): released
+   cells pale grey, new gates blue, delay cells green, clock pads red, new registers orange and changed registers
+   purple, with the wires of the 241 routed nets by layer (M2 dark grey, M3 teal, M4 yellow, M5 brown, M6 pink). The
+   nine pads stand at ``u_axil.open_reg`` near the south edge, the gate that reads ``rst_n`` and the delay cells of
+   its other inputs beside ``reset_request_west_n_reg`` some 35 um north; the grey block is an SRAM.
+
 Checks of the ECO flow seen failing
 -----------------------------------
 
@@ -433,6 +579,11 @@ second::
    eco1 route markers: 1 on branch anchors, 1 others
    eco1 route violations: 1
 
+``scripts/eco1_spef.py`` was run on the released extraction (``C_UNIT 1 PF``) with a file of estimated nets written
+in femtofarads by a probe, before the writer was changed to the extraction's units, and stopped::
+
+   eco1_spef: units of /var/cache/wge/probe/open.spef ({'*DIVIDER': '/', '*DELIMITER': ':', '*T_UNIT': '1 NS', '*C_UNIT': '1 FF', '*R_UNIT': '1 OHM', '*L_UNIT': '1 HENRY'}) are not those of build/wge_top_eco1/6_eco1_0_base.spef ({'*DIVIDER': '/', '*DELIMITER': ':', '*T_UNIT': '1 NS', '*C_UNIT': '1 PF', '*R_UNIT': '1 OHM', '*L_UNIT': '1 HENRY'})
+
 The wire decoding that ``scripts/eco1_edit.py`` and ``scripts/eco1_wires.py`` share was moved into one function after
 these runs; the edit on the rebuilt database gave the same plan and placements as before, and the wire check the
 same report on ECO run 2. The leaf fanout limit of the edit and the encoding checks of ``scripts/eco1_wire_type.py``
@@ -441,16 +592,7 @@ have not been seen failing.
 Open
 ----
 
-- ECO run 4's ``slack`` misses: the repair must time the released nets, clock trees included, on the released
-  extraction and estimate only the new and changed ones; the ``rst_n`` sample into ``u_axil.open_reg`` needs a later
-  capture clock (pads like the request registers', or a register of its own on ``s_axi_aclk`` that gates the ready
-  outputs).
-- ``record`` of ``wge_top_eco1``: no row yet in ``runs/signoff.csv``. The goals of ``signoff/wge_top_eco1.toml`` are
-  ECO run 4's plan and must be those of the run that signs off.
-
-- The fingerprint of release 1.0, its check, and its failure on a database of another run (E3).
-- The ECO on ``6_2_eco2.odb``, fill, final stage, its sign-off and the project's checks on its top.
-- The before-and-after table (cells, nets rerouted, setup and hold at SS and FF, port-register skew, ``clk`` to
-  ``s_axi_aclk`` hold, IR drop, power), and the goals of ``signoff/wge_top_eco1.toml`` for cells added and nets
-  rerouted, which wait for the planned figures of the real run.
-- Release 1.1: one ``make signoff`` from a clean checkout, the release runs and the hand-off of the ECO's top.
+- Release 1.1: one uninterrupted ``make signoff`` from a clean checkout, the release runs of ``wge_tile`` and
+  ``wge_top_eco1`` and the hand-off of the ECO's top. ECO run 6 and its sign-off ran in a build folder that held
+  ECO runs 4 and 5 and the rebuild of release 1.0; flat timing and the clock report on it are in section "Flat
+  timing on ECO run 6".

@@ -412,3 +412,29 @@ only. The records give the report lines, the cause and the fix.
      - 0 router markers
      - 32,782 cells, 4,947 um2
      - *ECO 1 on wge_top*, section "ECO run 4: the AXI4-Lite ready gate, scan enable branches and the M2 rule"
+   * - ECO run 5: the repair on the released extraction with the ECO's nets estimated, eight clock pads on
+       ``u_axil.open_reg``
+     - 8df4208 without the port sampler's scan input as an endpoint and with the sizing before the pads
+     - wge_top (ECO 1)
+     - GDS; 124 cells added (26 hold delay cells, 8 pads), 6 removed, 248 nets routed, ``ECO1_WIRES PASS``
+     - +0.1 (own, SS, ``rst_n`` into ``reset_request_west_n_reg``)
+     - 0
+     - -39.0 (own, FF, ``u_axil.aw_full_reg`` into ``u_axil.open_reg/SI``)
+     - not read
+     - 0 router markers
+     - 32,779 cells, 4,947 um2
+     - *ECO 1 on wge_top*, section "ECO run 5: the repair on the released extraction, and clock pads on the ready
+       register"
+   * - ECO run 6: the port sampler's scan input an ECO endpoint, pads before sizing, nine pads on
+       ``u_axil.open_reg``; its sign-off with ``--record``
+     - 8df4208
+     - wge_top (ECO 1)
+     - GDS; 128 cells added (29 hold delay cells, 9 pads), 6 removed, 253 nets routed, ``ECO1_WIRES PASS``;
+       ``SIGNOFF PASS`` (30 checks, figures recorded); project checks pass
+     - +2.2 (sign-off, SS, ``rst_n`` into ``reset_request_west_n_reg``)
+     - 0
+     - +5.6 (sign-off, FF)
+     - not read
+     - 0 router markers; DRC, LVS and routing pass
+     - 32,783 cells, 4,947 um2
+     - *ECO 1 on wge_top*, sections "ECO run 6" and "Sign-off of ECO run 6"

@@ -27,3 +27,17 @@ wge_top,setup_slack_ns,0.002977
 wge_top,synth_cells,23683
 wge_top,timed_endpoints,48872
 wge_top,wire_length_um,1.00921e+06
+wge_top_eco1,bench_macs_per_column_cycle,128
+wge_top_eco1,bench_macs_per_cycle,512
+wge_top_eco1,cell_area_um2,4947.04
+wge_top_eco1,core_area_um2,221515
+wge_top_eco1,die_area_um2,226733
+wge_top_eco1,excepted_endpoints,0
+wge_top_eco1,exceptions,2
+wge_top_eco1,hold_slack_ns,0.005642
+wge_top_eco1,period_ns,0.8889
+wge_top_eco1,power_mw,465.581
+wge_top_eco1,setup_slack_ns,0.002193
+wge_top_eco1,synth_cells,23651
+wge_top_eco1,timed_endpoints,48896
+wge_top_eco1,wire_length_um,1.01162e+06

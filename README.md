@@ -15,7 +15,7 @@ Releases are named by their commit.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | e93118b | both levels, from run U | `wge_tile` and `wge_top` `SIGNOFF PASS` in run U and in their release runs (28 and 30 checks, `runs/release-tile.txt`, `runs/release-top.txt`); `make handoff` read back with READ_BACK PASS at both levels |
-| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results), and the AXI4-Lite ready signals low from the first `s_axi_aclk` edge that samples `rst_n` low (section Resets) | not signed off: ECO run 4's sign-off misses `slack` (setup -101.0 ps at SS on `rst_n` into `u_axil.open_reg`, hold -14.9 ps at FF), listed in `signoff/pending` |
+| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results), and the AXI4-Lite ready signals low from the first `s_axi_aclk` edge that samples `rst_n` low (section Resets) | ECO run 6 at 8df4208: `wge_top_eco1` `SIGNOFF PASS` (30 checks, figures recorded into `runs/signoff.csv`); the tile keeps release 1.0's sign-off; no release run yet |
 
 Release 1.0 is signed off at both levels. In run U, `make signoff` in a clean clone on an empty build folder,
 `wge_tile` and `wge_top` each ended `SIGNOFF PASS`, and every one of the project's own checks passed. The run started
@@ -34,21 +34,22 @@ check against the fingerprint of release 1.0 (`eco/wge_top_1.0.fingerprint`), an
 configuration, `signoff/wge_top_eco1.toml`. The fingerprint was written from a clean rebuild at e93118b and was seen
 to fail on the databases of that rebuild's earlier stages.
 
-ECO 1 is not signed off. ECO run 4 (`runs/eco1.rst`, section "ECO run 4"), on a clean rebuild of release 1.0 whose
-routed top matched the fingerprint, added 127 cells, removed 6 and routed 250 nets with 0 router violations, every
-released wire and every wire of the six clock leaves and six scan enable nets kept. Its sign-off (section "Sign-off
-of ECO run 4") ended `SIGNOFF FAIL` with 27 checks passed, frozen, equiv, bench, gatesim, coverage, mutants, clocks,
-DRC, routing, IR drop and the ECO's goals among them, and every item of `parasitics` and `lvs` passed, so the open
-scan enable pins and the M2 shorts of ECO run 2 are gone. It misses `slack`, and `record` has no row for the ECO yet
-(`make signoff-record` writes it once the ECO signs off); both stand in `signoff/pending`:
+ECO 1 is signed off on ECO run 6 (`runs/eco1.rst`, sections "ECO run 6" and "Sign-off of ECO run 6"), made by
+`make eco1-final` at 8df4208 on a clean rebuild of release 1.0 whose routed top matched the fingerprint. The repair
+times every released net on the released top's extraction and only the ECO's new and changed nets on estimates,
+and gives `u_axil.open_reg`, which samples `rst_n` at the end of the west reset line, nine clock pads as the
+request registers have theirs (`doc/floorplan_top.rst`, section ECO 1). `signoff run signoff/wge_top_eco1.toml
+--record` on it ended `SIGNOFF PASS` with 30 checks passed and wrote the ECO's figures into `runs/signoff.csv`;
+`signoff/pending` is empty. The project's own checks pass on its top: scan shift simulation of every chain,
+four-state reset simulation of the patched RTL, SLVT share 9.1% and the floorplan checks (`runs/check-*.txt`).
 
-| Check | Figure | Cause | State of the fix |
+| ECO 1 (ECO run 6) | Specification | Measured | Source |
 |---|---|---|---|
-| `slack`, setup | -101.0 ps at SS, -10.1 ps at TT, `rst_n` into `u_axil.open_reg` | the repair timed the `s_axi_aclk` tree on placement estimates, 67 ps later at that register than the extraction; the `rst_n` sample at the end of the west reset line needs a later capture clock, as the request registers have | not in the flow yet |
-| `slack`, hold | -14.9 ps at FF in `func` and `shift`, `u_axil.write_data[2]_reg` into `u_regs.nonfinite_reg` | a path from `s_axi_aclk` to `clk` that the repair timed on placement estimates, which put the `s_axi_aclk` tree late where it was measured | not in the flow yet |
-
-The project's own checks pass on ECO run 4's top: scan shift simulation of every chain, four-state reset simulation
-of the patched RTL, SLVT share 9.1% and the floorplan checks (`runs/check-*.txt`).
+| Change | the ECO's plan | 128 cells added (83 of the edit, 7 slew buffers, 9 clock pads, 29 hold delay cells), 6 gates removed, 0 cells moved, 261 nets rerouted; every released wire and every wire of the six clock leaves and six scan enable nets that gained a branch kept | sign-off `goals`, `frozen`; `ECO1_WIRES PASS` |
+| Timing | 0 at sign-off | setup +2.2 ps at SS (`rst_n` into `reset_request_west_n_reg`), +114.8 ps at FF; hold +5.6 ps at FF (`u_egress.entry[162]_reg` into `reset_request_east_n_reg/SI`) and +13.0 ps at SS; `shift` met; 48,896 endpoints | sign-off `slack` |
+| Clocks | port registers within 5% of the period of their mean; slew 60 ps at TT | `clk` 36.4 ps at SS (limit 44.4 ps), `s_axi_aclk` 7.0 ps, `u_axil.open_reg` clocked apart on purpose; slew 46.9 ps | sign-off `clocks` |
+| Layout | clean | router 0 violations, DRC, LVS, routing and parasitics pass; IR drop VSS 1.63%, VDD 1.43%; 465.6 mW at TT | sign-off |
+| Bench on the patched RTL | every run passes | 16 of 16 items, gate level 24 of 24, coverage and mutants pass | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 
 Release 1.1 needs every fix to pass in one uninterrupted `make signoff` from a clean checkout.
 
@@ -86,7 +87,7 @@ are typical only. Timing is at SS for setup and at FF for hold, in `func` unless
 | Sign-off of the tile | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks passed (lock and die-area goal included) | `make signoff-tile` |
 | Sign-off of the top | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed (routing, LVS, DRC, IR drop, clocks, levels and the die-area goal among them) | `make signoff-top` |
 
-Release 1.0 was signed off with an empty `signoff/pending`, which now holds only the misses of ECO 1 above. The runs
+Release 1.0 and ECO run 6 were signed off with an empty `signoff/pending`. The runs
 that led here, and the misses that each of them left, are in `runs/index.rst` and `runs/top-closure.rst`.
 
 ## RTL freeze
