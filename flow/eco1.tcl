@@ -134,9 +134,8 @@ proc write_wire_spef {file names r_ohm_um c_ff_um} {
 # Timing of the repair: every released net on its routed wires, from the released top's extraction
 # (build/wge_top_eco1/6_eco1_0_base.spef, flow/top_extract.tcl), and the new and changed nets on estimates in place of
 # theirs. The timer holds one set of parasitics for each corner, and a SPEF read replaces the resizer's estimates
-# (with -increment as well), so the estimates are written into a copy of the extraction. On placement estimates alone,
-# ECO run 4's repair saw the s_axi_aclk tree reach u_axil.open_reg 97 ps later than the extraction has it, and the
-# route then missed setup there by 101 ps and hold elsewhere by 15 ps. A cell that the repair resizes keeps its nets'
+# (with -increment as well), so the estimates are written into a copy of the extraction. Placement estimates put the
+# s_axi_aclk tree at u_axil.open_reg 98 ps later than its extraction. A cell that the repair resizes keeps its nets'
 # parasitics; a buffer that it inserts goes beside its load, and its short new net is timed without wire.
 proc read_wire_estimates {names} {
   set rc [sta::find_scene ss]

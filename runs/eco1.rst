@@ -567,6 +567,41 @@ port-skew bar leaves it out (``timing.offset``).
    nine pads stand at ``u_axil.open_reg`` near the south edge, the gate that reads ``rst_n`` and the delay cells of
    its other inputs beside ``reset_request_west_n_reg`` some 35 um north; the grey block is an SRAM.
 
+Flat timing on ECO run 6
+------------------------
+
+``make flat-timing clock-report FLAT_TOP_OUT=build/signoff/wge_top_eco1`` read the tile's sign-off and ECO run 6's
+sign-off (netlists and extractions) with every tile flat; its reports are ``runs/timing/flat_*.txt`` and
+``runs/timing/clock_*.txt``.
+
+.. list-table:: Flat timing of ECO run 6's top with its tiles
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Worst crossing
+   * - ``func``, SS
+     - +3.0 ps
+     - +13.0 ps
+     - hold tile to top +13.6 ps
+   * - ``func``, FF
+     - +113.8 ps
+     - +1.1 ps
+     - hold tile to top +1.1 ps
+   * - ``shift``, SS
+     - +1,662.4 ps
+     - +13.0 ps
+     - hold tile to top +13.6 ps
+   * - ``shift``, FF
+     - +1,966.0 ps
+     - +1.1 ps
+     - hold tile to top +1.1 ps
+
+Clock insertion across both levels: ``clk`` registers 629.0 ps mean at SS and 403.4 ps at FF, as in release 1.0;
+``s_axi_aclk`` registers 664.2 ps and 423.6 ps (661.6 ps and 422.1 ps in release 1.0), the spread of 182.0 ps at SS
+being ``u_axil.open_reg`` with its pads at 838.6 ps.
+
 Checks of the ECO flow seen failing
 -----------------------------------
 
@@ -594,5 +629,4 @@ Open
 
 - Release 1.1: one uninterrupted ``make signoff`` from a clean checkout, the release runs of ``wge_tile`` and
   ``wge_top_eco1`` and the hand-off of the ECO's top. ECO run 6 and its sign-off ran in a build folder that held
-  ECO runs 4 and 5 and the rebuild of release 1.0; flat timing and the clock report on it are in section "Flat
-  timing on ECO run 6".
+  ECO runs 4 and 5 and the rebuild of release 1.0, not in one ``make signoff``.

@@ -50,6 +50,7 @@ four-state reset simulation of the patched RTL, SLVT share 9.1% and the floorpla
 | Clocks | port registers within 5% of the period of their mean; slew 60 ps at TT | `clk` 36.4 ps at SS (limit 44.4 ps), `s_axi_aclk` 7.0 ps, `u_axil.open_reg` clocked apart on purpose; slew 46.9 ps | sign-off `clocks` |
 | Layout | clean | router 0 violations, DRC, LVS, routing and parasitics pass; IR drop VSS 1.63%, VDD 1.43%; 465.6 mW at TT | sign-off |
 | Bench on the patched RTL | every run passes | 16 of 16 items, gate level 24 of 24, coverage and mutants pass | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Flat timing across the levels | met | `func` at SS setup +3.0 ps and hold +13.0 ps, at FF hold +1.1 ps (tile to top); `shift` met; `s_axi_aclk` registers 664.2 ps mean at SS; reports in `runs/timing/` | `make flat-timing`, `make clock-report` |
 
 Release 1.1 needs every fix to pass in one uninterrupted `make signoff` from a clean checkout.
 
@@ -58,7 +59,7 @@ Release 1.1 needs every fix to pass in one uninterrupted `make signoff` from a c
 The table gives release 1.0 (commit e93118b). Figures that rest on the SRAM views are estimates, because those views
 are typical only. Timing is at SS for setup and at FF for hold, in `func` unless named, with 5% derate and 27 ps
 (setup) and 8 ps (hold) uncertainty. Every figure is from run U (fada3d0, flows of 78acef6); earlier runs are in
-`runs/index.rst`.
+`runs/index.rst`. The flat timing and clock reports now in `runs/timing/` are those of ECO run 6 (table above).
 
 | Target | Specification | Measured, run U | Source |
 |---|---|---|---|
