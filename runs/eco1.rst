@@ -476,7 +476,14 @@ judged. It took 50 minutes and ended::
    SIGNOFF PASS wge_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ``record`` is not applicable in a run with ``--record``: it wrote the ECO's 14 figures into ``runs/signoff.csv``
-(the rows of ``wge_top_eco1``). The 30 checks that passed are lock, size, structure, equiv, design, bench (16 of 16),
+(the rows of ``wge_top_eco1``). A second run on the same database at 30abd3a, without ``--record`` and with its own
+output folder (``build/signoff/wge_top_eco1_compare``), compared them with the committed record and took 47
+minutes::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS wge_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal the first run's, setup slack 0.002193 ns and hold slack 0.005642 ns among them. The 30 checks that passed are lock, size, structure, equiv, design, bench (16 of 16),
 frozen (7 of 7; 15 clock-tree changes allowed: the six new registers, ``u_axil.open_reg`` and its nine pads),
 coverage, crossings, gatesim (24 of 24), rtl, mutants, lvs (7 of 7), placement, grid, parasitics, electrical,
 slack (36 of 36), corners, exceptions, clocks (16 of 16), constrained, sdc, drc, power, macros, ir, routing, levels

@@ -430,7 +430,8 @@ only. The records give the report lines, the cause and the fix.
      - 8df4208
      - wge_top (ECO 1)
      - GDS; 128 cells added (29 hold delay cells, 9 pads), 6 removed, 253 nets routed, ``ECO1_WIRES PASS``;
-       ``SIGNOFF PASS`` (30 checks, figures recorded); project checks pass
+       ``SIGNOFF PASS`` (30 checks, figures recorded), then ``SIGNOFF PASS`` again with the record compared (31
+       checks); project checks and flat timing pass
      - +2.2 (sign-off, SS, ``rst_n`` into ``reset_request_west_n_reg``)
      - 0
      - +5.6 (sign-off, FF)

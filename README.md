@@ -15,7 +15,7 @@ Releases are named by their commit.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | e93118b | both levels, from run U | `wge_tile` and `wge_top` `SIGNOFF PASS` in run U and in their release runs (28 and 30 checks, `runs/release-tile.txt`, `runs/release-top.txt`); `make handoff` read back with READ_BACK PASS at both levels |
-| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results), and the AXI4-Lite ready signals low from the first `s_axi_aclk` edge that samples `rst_n` low (section Resets) | ECO run 6 at 8df4208: `wge_top_eco1` `SIGNOFF PASS` (30 checks, figures recorded into `runs/signoff.csv`); the tile keeps release 1.0's sign-off; no release run yet |
+| 1.1 | not made yet | ECO 1 on release 1.0's layout: `STATUS.NONFINITE` and `CONFIG.REVISION` (`doc/specification.rst`, section Non-finite results), and the AXI4-Lite ready signals low from the first `s_axi_aclk` edge that samples `rst_n` low (section Resets) | ECO run 6 at 8df4208: `wge_top_eco1` `SIGNOFF PASS` with `--record` (30 checks) and again with the record compared (31 checks); the tile keeps release 1.0's sign-off; no release run yet |
 
 Release 1.0 is signed off at both levels. In run U, `make signoff` in a clean clone on an empty build folder,
 `wge_tile` and `wge_top` each ended `SIGNOFF PASS`, and every one of the project's own checks passed. The run started
@@ -39,8 +39,8 @@ ECO 1 is signed off on ECO run 6 (`runs/eco1.rst`, sections "ECO run 6" and "Sig
 times every released net on the released top's extraction and only the ECO's new and changed nets on estimates,
 and gives `u_axil.open_reg`, which samples `rst_n` at the end of the west reset line, nine clock pads as the
 request registers have theirs (`doc/floorplan_top.rst`, section ECO 1). `signoff run signoff/wge_top_eco1.toml
---record` on it ended `SIGNOFF PASS` with 30 checks passed and wrote the ECO's figures into `runs/signoff.csv`;
-`signoff/pending` is empty. The project's own checks pass on its top: scan shift simulation of every chain,
+--record` on it ended `SIGNOFF PASS` with 30 checks passed and wrote the ECO's figures into `runs/signoff.csv`, and a
+second run that compared them with that record ended `SIGNOFF PASS` with 31; `signoff/pending` is empty. The project's own checks pass on its top: scan shift simulation of every chain,
 four-state reset simulation of the patched RTL, SLVT share 9.1% and the floorplan checks (`runs/check-*.txt`).
 
 | ECO 1 (ECO run 6) | Specification | Measured | Source |
